@@ -88,3 +88,17 @@ min    = 500.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 7400
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze: 52% utilization, south edge 1.6 times the depth
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 32800.0                       # 228.96 x 143.10 um, rounded up
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.59
+max    = 1.61
