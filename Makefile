@@ -13,7 +13,7 @@ SIM_MODELS   := $(sort $(wildcard tb/models/*.sv))
 
 export TMPDIR ?= /tmp
 
-.PHONY: all lint model cases cases-check bench mutants coverage ci signoff clean
+.PHONY: all lint model cases cases-check bench mutants coverage ci signoff clean feed-points feed-points-check ir-layers
 
 all: lint model bench
 
@@ -52,6 +52,47 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_CFG) --only coverage --out $(BUILD)/signoff/coverage
+
+# ------------------------------------------------------------------
+# Supply feed points for the drop analysis
+# ------------------------------------------------------------------
+
+# The top's M8 grid as the integration notes give it: straps of 1.6 um,
+# one for each net every 21.6 um, VDD centred at y = 10.8 um and VSS
+# 10.8 um above it.
+FEED_LAYOUT  ?= $(BUILD)/flow/final.def
+FEED_CONFIG  ?= $(SIGNOFF_CFG)
+FEED_MODEL   := --m8-width 1.6 --m8-pitch 21.6 --vdd-first 10.8 --vss-first 21.6
+
+feed-points:
+	python3 flow/feed_points.py --def $(FEED_LAYOUT) --toml $(FEED_CONFIG) $(FEED_MODEL)
+
+feed-points-check:
+	python3 flow/feed_points.py --def $(FEED_LAYOUT) --toml $(FEED_CONFIG) $(FEED_MODEL) --check
+
+# ------------------------------------------------------------------
+# Drop of a sign-off run, split by layer
+# ------------------------------------------------------------------
+
+# RUN is a sign-off run's folder with layout/ and ir/. The solver needs
+# SciPy, which is installed into a virtual environment of the build.
+RUN          ?= $(BUILD)/signoff/$(TOP)
+IR_PYTHON    := $(BUILD)/python/bin/python
+
+$(IR_PYTHON):
+	python3 -m venv $(BUILD)/python
+	$(BUILD)/python/bin/pip install --quiet numpy scipy
+
+ir-layers: $(IR_PYTHON)
+	@mkdir -p $(RUN)/layers
+	@for net in VDD VSS; do \
+	    IR_LAYOUT=$(RUN)/layout/final.odb IR_SCRIPT=$(RUN)/ir/$$net.tcl IR_NET=$$net \
+	    IR_OUTPUT=$(RUN)/layers/$$net.sp openroad -no_splash -no_init -threads 4 -exit \
+	        flow/ir_network.tcl > $(RUN)/layers/$$net.log 2>&1 || { tail -2 $(RUN)/layers/$$net.log; exit 1; }; \
+	    $(IR_PYTHON) flow/ir_layers.py --net $$net --network $(RUN)/layers/$$net.sp \
+	        --script $(RUN)/ir/$$net.tcl --voltages $(RUN)/ir/$$net.voltage.csv \
+	        --config $(SIGNOFF_CFG) --map $(RUN)/layers/$$net.png || exit 1; \
+	done
 
 include $(sort $(wildcard tools/*.mk))
 

@@ -54,13 +54,41 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $M6_M7_CUT_PITCH
 # The macros' supply pins are horizontal M4 bars, joined by M5 straps
 # that the core grid's M6 crosses. The grid's halo stays inside the
 # rows' halo, or the rails next to a macro lose their vias.
-define_pdn_grid -name macros -macro -cells $MACRO_MASTERS -voltage_domains CORE \
-    -halo [list $MACRO_ROWS_HALO_X $MACRO_GRID_HALO_Y $MACRO_ROWS_HALO_X $MACRO_GRID_HALO_Y]
-add_pdn_stripe -grid macros -layer M5 -width [dict get $MACRO_M5_STRAP width] \
-    -spacing [dict get $MACRO_M5_STRAP spacing] -pitch [dict get $MACRO_M5_STRAP pitch] \
-    -offset [dict get $MACRO_M5_STRAP offset]
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+#
+# Each master gets its own grid, so that a wide VSS and VDD pair sits
+# on the macro's centre line, where the drop analysis feeds each bar,
+# and the narrow pairs fall half a pitch to either side of it. Stripe
+# offsets count to the first strap's centre line.
+set macro_halo [list $MACRO_ROWS_HALO_X $MACRO_GRID_HALO_Y $MACRO_ROWS_HALO_X $MACRO_GRID_HALO_Y]
+set strap_pitch [dict get $MACRO_M5_STRAP pitch]
+set strap_width [dict get $MACRO_M5_STRAP width]
+set strap_spacing [dict get $MACRO_M5_STRAP spacing]
+set centre_width [dict get $MACRO_CENTRE_STRAP width]
+set centre_spacing [dict get $MACRO_CENTRE_STRAP spacing]
+foreach master $MACRO_MASTERS {
+    set half_width [microns [expr {[[[ord::get_db] findMaster $master] getWidth] / 2}]]
+    set centre_offset [expr {$half_width - ($centre_width + $centre_spacing) / 2.0}]
+    set side_offset [expr {fmod($half_width + ($strap_pitch - $strap_width - $strap_spacing) / 2.0, $strap_pitch)}]
+
+    define_pdn_grid -name macros_$master -macro -cells $master -voltage_domains CORE -halo $macro_halo
+    add_pdn_stripe -grid macros_$master -layer M5 -width $centre_width -spacing $centre_spacing \
+        -pitch [expr {4 * $half_width}] -offset $centre_offset -number_of_straps 1
+    add_pdn_stripe -grid macros_$master -layer M5 -width $strap_width -spacing $strap_spacing \
+        -pitch $strap_pitch -offset $side_offset
+    add_pdn_connect -grid macros_$master -layers {M4 M5}
+    add_pdn_connect -grid macros_$master -layers {M5 M6}
+
+    # A macro lower than two M6 pitches meets a single pair of the core's
+    # M6 straps, which would carry all of its current. It gets M6 pairs
+    # of its own at a 1.5 um pitch, each joined to the M7 above.
+    set height [microns [[[ord::get_db] findMaster $master] getHeight]]
+    if {$height < 2 * [dict get $M6_STRAP pitch]} {
+        add_pdn_stripe -grid macros_$master -layer M6 -width [dict get $MACRO_M6_STRAP width] \
+            -spacing [dict get $MACRO_M6_STRAP spacing] -pitch [dict get $MACRO_M6_STRAP pitch] \
+            -offset [dict get $MACRO_M6_STRAP offset]
+        add_pdn_connect -grid macros_$master -layers {M6 M7} -cut_pitch $M6_M7_CUT_PITCH
+    }
+}
 
 pdngen
 

@@ -69,8 +69,10 @@ set PIN_TRACK_PITCH        0.048
 set RAIL_WIDTH             0.018
 set M5_STRAP               {width 0.120 spacing 0.072 pitch 5.400 offset 0.300}
 set M6_STRAP               {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
-set M7_STRAP               {width 0.544 spacing 0.256 pitch 10.800 offset 2.000}
-set MACRO_M5_STRAP         {width 0.120 spacing 0.072 pitch 2.700 offset 0.600}
+set M7_STRAP               {width 0.544 spacing 0.256 pitch 5.400 offset 2.000}
+set MACRO_M5_STRAP         {width 0.120 spacing 0.072 pitch 2.700}
+set MACRO_CENTRE_STRAP     {width 0.312 spacing 0.072}
+set MACRO_M6_STRAP         {width 0.288 spacing 0.096 pitch 1.500 offset 0.600}
 set MACRO_GRID_HALO_Y      0.0
 set M6_M7_CUT_PITCH        {0.34 0.08}
 set TOP_SUPPLY_LAYER       M7
