@@ -26,6 +26,11 @@ signoff-1  route-2             sign-off      --      --      --     --        0 
 signoff-2  route-2             sign-off      +32.6   0       +8.9   --        0      9,360     signoff_full.rst
 signoff-3  route-3             sign-off      +44.0   0       +8.7   --        0      9,286     signoff_full.rst
 signoff-4  route-3, rebuilt    sign-off      +44.0   0       +8.7   --        0      9,286     signoff_full.rst
+grid-1     54,861 cells        final         +24.2   0       +8.9   12        0      16,438    ir_drop.rst
+ir-1       grid-1              power, ir     --      --      --     --        --     --        ir_drop.rst
+grid-2     54,861 cells        final         +29.1   0       +8.6   1         0      16,439    ir_drop.rst
+ir-2       grid-2              power, ir     --      --      --     --        --     --        ir_drop.rst
+signoff-5  grid-2              sign-off      +39.9   0       +5.9   --        0      9,283     signoff_full.rst
 =========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

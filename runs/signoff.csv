@@ -1,16 +1,17 @@
 name,figure,value
 bhangra_css,bench_latency_cycles,4156
 bhangra_css,bench_msps,500
-bhangra_css,cell_area_um2,9285.64
+bhangra_css,cell_area_um2,9282.68
 bhangra_css,core_area_um2,31965.2
 bhangra_css,die_area_um2,32764.2
+bhangra_css,die_aspect,1.6
 bhangra_css,excepted_endpoints,1392
 bhangra_css,exceptions,16
-bhangra_css,hold_slack_ns,0.008659
+bhangra_css,hold_slack_ns,0.005904
 bhangra_css,max_delays_ns,11
 bhangra_css,period_ns,1
-bhangra_css,power_mw,108.579
-bhangra_css,setup_slack_ns,0.043953
+bhangra_css,power_mw,108.623
+bhangra_css,setup_slack_ns,0.039853
 bhangra_css,synth_cells,54861
 bhangra_css,timed_endpoints,45857
-bhangra_css,wire_length_um,271658
+bhangra_css,wire_length_um,274124

@@ -117,7 +117,42 @@ then the own checks, in 25 minutes. Its verdict and summary::
 Its figures equal signoff-3's, and the record check passed against
 runs/signoff.csv, so the layout rebuilds exactly from the committed files.
 
-7. Not checked
+7. signoff-5, the grid-2 layout
+===============================
+
+After the power grid changes of runs/ir_drop.rst (commit dba26b8), the
+layout was rebuilt from the floorplan and judged by one whole run with
+--record, which renewed runs/signoff.csv. Every check passed::
+
+    PASS  ir           2 of 2 items passed
+          drop/VDD: 1.9146 % (at most 3), 12.1 mV at u_remap.u_slots.u_mem
+          drop/VSS: 1.5611 % (at most 3), 9.84 mV at u_remap.u_slots.u_mem
+    SIGNOFF PASS bhangra_css: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Its figures beside signoff-3's are listed below.
+
+==============================  ====================  =================
+Figure                          signoff-3             signoff-5
+==============================  ====================  =================
+setup slack, func SS            +44.0 ps              +39.9 ps
+hold slack, func FF             +8.7 ps               +5.9 ps
+setup slack, shift SS           +752.5 ps             +768.5 ps
+port skew, clk SS               5.2 ps                9.2 ps
+clock slew at TT                24.0 ps               23.9 ps
+cell area                       9,286 um2             9,283 um2
+wire length                     271,658 um            274,124 um
+power (workload)                108.6 mW              108.6 mW
+IR drop, VDD                    4.54%                 1.91%
+IR drop, VSS                    4.09%                 1.56%
+DRC deck markers                0                     0
+==============================  ====================  =================
+
+The worst hold path at FF is now scan_in[8] into a chain's first flop
+(+5.9 ps), the worst functional one u_remap's start table (+20.8 ps at
+SS). The worst setup path is in the IFFT's last twiddle multiplier.
+
+8. Not checked
 ==============
 
 The DRC deck ran on 69 of the die's 345 windows, as the command draws
