@@ -32,7 +32,7 @@ define flow_stage
 	if [ $$status -ne 0 ]; then grep -E 'FLOW FAIL|ERROR' $(FLOW_OUT)/logs/$(1).log | tail -5; exit 1; fi
 endef
 
-.PHONY: floorplan place cts route final gds views slack floorplan-check layout-picture early die-size \
+.PHONY: floorplan place cts route final gds views views-base slack floorplan-check layout-picture early die-size \
         flow-records ci-flow flow-clean
 
 # ------------------------------------------------------------------
@@ -111,11 +111,11 @@ gds: $(FLOW_OUT)/final.gds
 # Hand-off views
 # ------------------------------------------------------------------
 
-VIEWS_OUT     := $(BUILD)/views
+VIEWS_OUT     := $(BUILD)/views/base
 VIEW_CORNERS  := SS TT FF
 
-# one session for each corner; the first also writes the abstract,
-# the constraints and the pin order
+# one laypnr session for each corner; the first also writes the
+# abstract, the constraints and the pin order
 $(VIEWS_OUT)/$(TOP)_%.lib: $(FLOW_OUT)/final.odb flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS_OUT)
 	@start=$$(date +%s); \
@@ -125,10 +125,13 @@ $(VIEWS_OUT)/$(TOP)_%.lib: $(FLOW_OUT)/final.odb flow/views.tcl $(FLOW_COMMON)
 	echo "views_$* $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(FLOW_OUT)/logs/times.txt; \
 	if [ $$status -ne 0 ]; then grep -E 'FLOW FAIL|ERROR' $(FLOW_OUT)/logs/views_$*.log | tail -5; exit 1; fi
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib) $(FLOW_OUT)/final.gds
+views-base: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib) $(FLOW_OUT)/final.gds
 	cp $(FLOW_OUT)/final.gds $(VIEWS_OUT)/$(TOP).gds
 	cp $(FLOW_OUT)/final.v $(VIEWS_OUT)/$(TOP).v
 	@ls $(VIEWS_OUT)
+
+# both revisions, each in its own folder (views-rev2 in eco.mk)
+views: views-base views-rev2
 
 # ------------------------------------------------------------------
 # Sign-off between layouts
@@ -157,7 +160,13 @@ $(FLOW_ROUTED_PICTURE): $(FLOW_OUT)/final.def flow/picture.tcl flow/shrink_pictu
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(FLOW_VIEWER) flow/picture.tcl > $(FLOW_OUT)/logs/picture_final.log 2>&1
 	python3 flow/shrink_picture.py $(FLOW_OUT)/final.ppm $@
 
-layout-picture: $(FLOW_PICTURE) $(FLOW_ROUTED_PICTURE)
+# the small routed picture that opens the README
+FLOW_SMALL_PICTURE := doc/$(TOP)_small.png
+
+$(FLOW_SMALL_PICTURE): $(FLOW_ROUTED_PICTURE)
+	python3 flow/shrink_picture.py $(FLOW_OUT)/final.ppm $@ --factor 10
+
+layout-picture: $(FLOW_PICTURE) $(FLOW_ROUTED_PICTURE) $(FLOW_SMALL_PICTURE)
 
 die-size: $(FLOW_NETLIST)
 	@mkdir -p $(FLOW_OUT)/logs

@@ -2,7 +2,7 @@
 # signoff.mk   whole sign-off run and the project's own checks
 # ------------------------------------------------------------------
 
-OWN_DIR         := $(BUILD)/own
+OWN_DIR         ?= $(BUILD)/own
 OWN_THREADS     ?= 4
 
 OWN_SYNTH       := $(BUILD)/synth/$(TOP).v
@@ -26,7 +26,18 @@ OWN_CELLS       := tb/scan/kit_cells.py --models $(KIT_MODELS) \
 OWN_SIM         := poppy sim --threads $(OWN_THREADS)
 OWN_PNR         := laypnr -threads $(OWN_THREADS) -no_splash -exit
 
-OWN_CHECKS      := scan-shift four-state clock-check slvt-share floorplan-final
+OWN_CHECKS      ?= scan-shift four-state clock-check slvt-share floorplan-final feed-points-check
+OWN_KEY_SUFFIX  ?=
+FLOOR_ARGS      ?=
+CLOCK_FLOW_OUT  ?= $(FLOW_OUT)
+
+# Revision 2 keeps the base's synthesis and scan chains, so the
+# four-state run is the base's.
+ECO_OWN_CHECKS  := scan-shift clock-check slvt-share floorplan-final feed-points-check eco-check
+ECO_OWN_ARGS    := OWN_DIR=$(BUILD)/own_rev2 OWN_KEY_SUFFIX=_rev2 CLOCK_FLOW_OUT=$(BUILD)/eco \
+                   SCAN_CHAINS=$(BUILD)/flow/reports/scan_chains.rpt \
+                   FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins" \
+                   FEED_LAYOUT=$(BUILD)/eco/final.def FEED_CONFIG=signoff/$(TOP)_eco.toml
 
 .PHONY: signoff own-checks $(OWN_CHECKS)
 
@@ -82,7 +93,7 @@ four-state: $(OWN_SYNTH)
 clock-check:
 	@mkdir -p $(OWN_DIR)/clocks
 	@start=$$(date +%s); \
-	CLOCK_CHECK_DB=$(CLOCK_DB) CLOCK_CHECK_OUT=$(OWN_DIR)/clocks FLOW_OUT=$(FLOW_OUT) $(OWN_PNR) -log $(OWN_DIR)/clocks/run.log \
+	CLOCK_CHECK_DB=$(CLOCK_DB) CLOCK_CHECK_OUT=$(OWN_DIR)/clocks FLOW_OUT=$(CLOCK_FLOW_OUT) $(OWN_PNR) -log $(OWN_DIR)/clocks/run.log \
 	    flow/check_clocks.tcl > /dev/null 2>&1; \
 	status=$$?; \
 	grep -E '^(pass|FAIL|clock check|.*: wires)' $(OWN_DIR)/clocks/run.log; \
@@ -97,7 +108,7 @@ slvt-share:
 	@python3 flow/check_vt.py $(LAYOUT_NETLIST) $(VT_ARGS)
 
 floorplan-final:
-	@python3 flow/check_floorplan.py $(FINAL_DEF)
+	@python3 flow/check_floorplan.py $(FINAL_DEF) $(FLOOR_ARGS)
 
 # ------------------------------------------------------------------
 # All own checks, then the whole sign-off
@@ -115,7 +126,10 @@ own-checks:
 	        clock-check)     keys="clock_insertion port_skew macro_clock_offset" ;; \
 	        slvt-share)      keys=slvt_share ;; \
 	        floorplan-final) keys=floorplan ;; \
+	        feed-points-check) keys=feed_points ;; \
+	        eco-check)       keys=eco_check ;; \
 	    esac; \
+	    keys=$$(for key in $$keys; do printf '%s$(OWN_KEY_SUFFIX) ' $$key; done); \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check > $(OWN_DIR)/$$check.log 2>&1; \
 	    status=$$?; \
@@ -123,8 +137,8 @@ own-checks:
 	    for key in $$keys; do \
 	        if [ $$status -eq 0 ]; then \
 	            echo "pass  $$key" >> $(OWN_DIR)/summary.txt; \
-	        elif [ $$check = clock-check ] && ! grep -q "^FAIL  $$key " $(OWN_DIR)/$$check.log \
-	                && grep -q "^pass  $$key " $(OWN_DIR)/$$check.log; then \
+	        elif [ $$check = clock-check ] && ! grep -q "^FAIL  $${key%$(OWN_KEY_SUFFIX)} " $(OWN_DIR)/$$check.log \
+	                && grep -q "^pass  $${key%$(OWN_KEY_SUFFIX)} " $(OWN_DIR)/$$check.log; then \
 	            echo "pass  $$key" >> $(OWN_DIR)/summary.txt; \
 	        else \
 	            echo "FAIL  $$key" >> $(OWN_DIR)/summary.txt; \
@@ -135,21 +149,34 @@ own-checks:
 	@cat $(OWN_DIR)/summary.txt
 	@! grep -q '^FAIL' $(OWN_DIR)/summary.txt
 
-# The sign-off run and the own checks are kept on separate recipe
-# lines, so that make -n prints the run and does not start it.
-signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB)
+# Both revisions are rebuilt, then judged: the sign-off command on each
+# configuration, then the own checks of each. The runs and the checks
+# are kept on separate recipe lines, so that make -n prints the runs and
+# does not start them.
+ECO_CFG := signoff/$(TOP)_eco.toml
+
+signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) views
 	@mkdir -p $(BUILD)/signoff $(OWN_DIR)
-	@start=$$(date +%s); \
-	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/$(TOP) > $(BUILD)/signoff/$(TOP).log 2>&1; \
-	status=$$?; \
-	echo $$status > $(OWN_DIR)/signoff.status; \
-	echo "sign-off: exit $$status after $$(( $$(date +%s) - start )) s, log $(BUILD)/signoff/$(TOP).log"
+	@for run in $(TOP):$(SIGNOFF_CFG) $(TOP)_eco:$(ECO_CFG); do \
+	    name=$${run%%:*}; config=$${run#*:}; \
+	    start=$$(date +%s); \
+	    signoff run $$config --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1; \
+	    status=$$?; \
+	    echo $$status > $(BUILD)/signoff/$$name.status; \
+	    echo "sign-off $$name: exit $$status after $$(( $$(date +%s) - start )) s, log $(BUILD)/signoff/$$name.log"; \
+	done
 	@$(MAKE) --no-print-directory own-checks LAYOUT_NETLIST=$(FINAL_NETLIST) CLOCK_DB=$(FINAL_DB); \
 	echo $$? > $(OWN_DIR)/own.status
+	@$(MAKE) --no-print-directory own-checks $(ECO_OWN_ARGS) OWN_CHECKS="$(ECO_OWN_CHECKS)" \
+	    LAYOUT_NETLIST=$(BUILD)/eco/final.v CLOCK_DB=$(BUILD)/eco/final.odb FINAL_DEF=$(BUILD)/eco/final.def; \
+	echo $$? > $(OWN_DIR)/own_rev2.status
 	@echo "== summary"; \
-	sed 's/^/    /' $(OWN_DIR)/summary.txt; \
-	echo "    $$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$(TOP).log | tail -1)"; \
-	signoff_status=$$(cat $(OWN_DIR)/signoff.status); \
-	own_status=$$(cat $(OWN_DIR)/own.status); \
-	if [ "$$signoff_status" != 0 ]; then exit $$signoff_status; fi; \
-	test "$$own_status" = 0
+	sed 's/^/    /' $(OWN_DIR)/summary.txt $(BUILD)/own_rev2/summary.txt; \
+	for name in $(TOP) $(TOP)_eco; do \
+	    echo "    $$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$$name.log | tail -1)"; \
+	done; \
+	for name in $(TOP) $(TOP)_eco; do \
+	    status=$$(cat $(BUILD)/signoff/$$name.status); \
+	    if [ "$$status" != 0 ]; then exit $$status; fi; \
+	done; \
+	test "$$(cat $(OWN_DIR)/own.status)" = 0 && test "$$(cat $(OWN_DIR)/own_rev2.status)" = 0
