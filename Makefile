@@ -100,7 +100,37 @@ clean:
 	rm -rf $(BUILD)/*
 
 # ------------------------------------------------------------------
+# Revision 2 against the base
+# ------------------------------------------------------------------
+
+.PHONY: eco-check eco-check-demo eco-validate
+
+ECO_CHECK = python3 eco/check_eco.py --base $(BUILD)/flow/final.def \
+            --chains $(BUILD)/flow/reports/scan_chains.rpt --lef $(GDS_LEF)
+
+eco-check: $(BUILD)/eco/final.def
+	$(ECO_CHECK) --revision $<
+
+# The check must fail on a copy of the revision in which the register
+# behind out_valid takes its clock from another leaf.
+eco-check-demo: $(BUILD)/eco/final.def
+	@mkdir -p $(BUILD)/eco/demo
+	FLOW_OUT=$(BUILD)/eco/demo MOVE_FROM=$< MOVE_TO=$(BUILD)/eco/demo/final.def \
+	    openroad -threads 4 -no_splash -no_init -exit eco/move_clock_pin.tcl \
+	    > $(BUILD)/eco/demo/move.log 2>&1 || { tail -5 $(BUILD)/eco/demo/move.log; exit 1; }
+	@grep 'moved from' $(BUILD)/eco/demo/move.log
+	@$(ECO_CHECK) --revision $(BUILD)/eco/demo/final.def > $(BUILD)/eco/demo/check.log; \
+	status=$$?; \
+	grep -E '^FAIL|^ECO CHECK' $(BUILD)/eco/demo/check.log; \
+	echo "check exit $$status on the reclocked copy"; \
+	test $$status -ne 0
+
+# ------------------------------------------------------------------
 # Continuous integration: the README's test command
 # ------------------------------------------------------------------
 
-ci: tools-check lint model cases-check unit bench mutants coverage synth equivalence ci-flow
+# Revision 2 needs the routed base, so CI reads its configuration only.
+eco-validate:
+	signoff validate signoff/$(TOP)_eco.toml
+
+ci: tools-check lint model cases-check unit bench mutants coverage synth equivalence ci-flow eco-validate

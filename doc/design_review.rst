@@ -9,7 +9,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. A second review of the plan followed
-with the same method. Each finding below gives its failing case, its
+with the same method, and a third one reviewed the plan of revision 2
+(doc/spec.rst section 15, doc/floorplan.rst section 12) against the
+requirements alone. Each finding below gives its failing case, its
 severity, the fix, and the test or run that covers it. A run named
 ``test=NAME`` is a run of the testbench tb/bhangra_css_tb.sv (doc/spec.rst
 and tb/README.rst). The fixes are in the specification as it stands.
@@ -124,8 +126,8 @@ The findings of the first review are listed below.
      - minor
      - None to the limit: the block is one level with 3% per rail. Sources
        sit only at the modelled crossings of the top's M8 straps.
-     - sign-off ir check: 4.54% on VDD and 4.09% on VSS in run
-       signoff-3, listed in signoff/pending
+     - sign-off ir check: 1.91% on VDD and 1.56% on VSS in run
+       signoff-5, after the grid changes of runs/ir_drop.rst
 
 3. Second review
 ================
@@ -193,3 +195,66 @@ The second review found the cases below.
        (spec 10.2, rtl/css_rst_sync.sv).
      - setup and hold of the reset paths in the sign-off timing (run
        signoff-3); no simulation shows it
+
+4. Review of revision 2
+=======================
+
+The review of revision 2's plan found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - The base's pin check fails on revision 2 (out_valid moves from
+       order 29 at x = 117.372 um to order 1 at x = 2.988 um, and the
+       spine's order is broken), and a check against a pin file written
+       by the same script would compare the layout with itself.
+     - medium
+     - The floorplan check has a profile for revision 2 (outputs first,
+       then inputs, blk_strobe, clk, rst_n; the 25 output pins and no
+       other west of the input bus) and compares the layout with the
+       committed eco/bhangra_css.pins, whose places equal the plan's table
+       (floorplan section 12.1). The base profile fails on the base's
+       layout with the revision's rules, as it must.
+     - own check floorplan_rev2 in ``make signoff``
+   * - E2
+     - Raising the shares in constraints/stream.sdc would raise the shift
+       mode's budgets to 5,000 and 5,500 ps and would change the base's
+       own budgets, which must stay as signed off.
+     - medium
+     - eco/func.sdc sources constraints/func.sdc unchanged and then sets
+       500 and 550 ps on the stream ports from the same reference; the
+       shift mode reads constraints/shift.sdc unchanged; every base file
+       stays as it is.
+     - sign-off of revision 2 (port budget items); the base's record
+       check in ``make signoff``
+   * - E3
+     - One set of hand-off views cannot hold both pin places, and a top
+       timed with the base's Liberty misses the revision's longer output
+       paths; the integration notes give only the base's budgets.
+     - high
+     - ``make views`` builds each revision into its own folder
+       (build/views/base, build/views/rev2) with GDS, LEF, Liberty at SS,
+       TT and FF, netlist, SPEF, SDC and pin order, and the revision's
+       folder carries the ECO script; doc/integration.rst gives both
+       revisions side by side; ``make signoff`` rebuilds and judges both.
+     - ``make signoff``, which builds the views of both revisions
+   * - E4
+     - No script counts the touched cells against a named start, and
+       refilling the whole block after removing its fill would count
+       thousands of fill cells.
+     - medium
+     - The sign-off configuration of revision 2 freezes the clock tree,
+       logic, ports and outline against the base's final DEF and bounds
+       cells_added + cells_removed + cells_resized + cells_moved by
+       1,500; fill is not counted by that check. eco/check_eco.py adds
+       the macros' masters, places and orientations and each port
+       register's clock leaf and scan position.
+     - frozen check and goal of the revision's sign-off; own check
+       eco_check_rev2

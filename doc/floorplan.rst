@@ -202,10 +202,11 @@ edge, its order along the edge, its centre and its layer.
 ===========
 
 The revised top floorplan moves the output bus about half the edge west,
-past the input bus, to about x = 5 um. Its 25 nets then run from the
-output registers along the south edge. A band along the south edge, from
-the core's west edge to one pin pitch short of the input bus and 10.8 um
-(40 rows) high, is kept for them. The band's area is listed below.
+past the input bus, to the west end of the band below (section 12). Its
+25 nets then run from the output registers along the south edge. A band
+along the south edge, from the core's west edge to one pin pitch short of
+the input bus and 10.8 um (40 rows) high, is kept for them. The band's
+area is listed below.
 
 ============================  ================================
 Item                          Value
@@ -236,23 +237,33 @@ M1      rails             0.018                 rows
 M2      rails             0.018                 rows
 M5      vertical straps   0.120     0.072       5.4       0.300
 M6      horizontal        0.288     0.096       5.4       0.513
-M7      vertical, pins    0.544     0.256       10.8      2.000
+M7      vertical, pins    0.544     0.256       5.4       2.000
 ======  ================  ========  ==========  ========  =========
 
-Each macro has a grid of its own, M5 straps of 0.120 um every 2.7 um that
-join its horizontal M4 supply bars and meet the core's M6 straps. The M7
-straps are the block's supply pins. VDD straps are centred at x = 3.08 +
-10.8 k um and VSS straps at x = 3.88 + 10.8 k um (k = 0 to 20). The vias
-between M6 and M7 are spread to a cut pitch of 0.34 by 0.08 um, because
-the default array breaks the kit's V6 spacing rule. The grid's halo above
-and below macros is zero, so that the rails next to a macro keep their
-vias to M5.
+Each macro master has a grid of its own that joins the macro's horizontal
+M4 supply bars and meets the core's M6 straps. A VSS and VDD pair of
+0.312 um M5 straps, 0.072 um apart, sits on the macro's centre line,
+because the drop analysis feeds each bar at its middle. Pairs of 0.120 um
+straps follow every 2.7 um, half a pitch to either side. The slot table,
+6 um high, would meet a single pair of the core's M6 straps, so its grid
+adds M6 pairs of 0.288 um every 1.5 um, each joined to the M7 straps
+above. The reasons and the drop before and after are recorded in
+runs/ir_drop.rst.
+
+The M7 straps are the block's supply pins. VDD straps are centred at
+x = 3.08 + 5.4 k um and VSS straps at x = 3.88 + 5.4 k um (k = 0 to 41).
+The vias between M6 and M7 are spread to a cut pitch of 0.34 by 0.08 um,
+because the default array breaks the kit's V6 spacing rule. The grid's
+halo above and below macros is zero, so that the rails next to a macro
+keep their vias to M5.
 
 The top's grid is assumed to run horizontal M8 straps of 1.6 um, one for
 each net every 21.6 um, with VDD centred at y = 10.8 + 21.6 k um and VSS
 10.8 um above each. The block is fed only where these cross its M7 pins,
-which gives 21 by 7 feed points on VDD and 21 by 6 on VSS. The static
-drop is judged by sign-off with sources at these crossings.
+which gives 42 by 7 feed points on VDD and 42 by 6 on VSS. The static
+drop is judged by sign-off with sources at these crossings, which
+flow/feed_points.py writes into signoff/bhangra_css.toml from the routed
+layout (make feed-points) and checks against it (make feed-points-check).
 
 7. Scan
 =======
@@ -479,3 +490,205 @@ bhangra_css.v              final netlist without fill
 bhangra_css.sdc            func constraints as the views were timed
 bhangra_css.pins           pin order, written from the final layout
 =========================  =====================================================
+
+12. Revision 2
+==============
+
+12.1 Pins
+---------
+
+Revision 2 (doc/spec.rst section 15) is laid out by a script on the
+routed database of the base. It moves the output bus 114.384 um west, so
+that the bus starts one group gap (1.92 um) inside the west end of the
+corridor (section 5), on the nearest M5 track, and stands west of the
+input bus. The shift is about half the south edge, as the top's floorplan
+asks, and a whole number of M5 tracks (2,383), so every pin keeps its
+layer (M5), shape, centre height (y = 0.042 um) and the pitch of 0.96 um.
+The bus keeps the spine's order from out_valid at its west end, and the
+pins of the input bus and the north edge keep their places. Ending the
+bus one group gap short of the corridor's east end (x = 85.680 um) would
+shorten every net by about 60 um, but the pins would then stand 60 um east
+of the top's bus, and the budget does not need the saving (section 12.3).
+
+The planned places are listed below, with the order along the south edge
+from the west. eco/bhangra_css.pins, written by the script from its
+layout, must give the same places.
+
+===========  =====  ==============  ==============
+Pin          Order  Base x (um)     Revision 2 x
+                                    (um)
+===========  =====  ==============  ==============
+out_valid    1      117.372         2.988
+out_i[11]    2      118.332         3.948
+out_q[11]    3      119.292         4.908
+out_i[10]    4      120.252         5.868
+out_q[10]    5      121.212         6.828
+out_i[9]     6      122.172         7.788
+out_q[9]     7      123.132         8.748
+out_i[8]     8      124.092         9.708
+out_q[8]     9      125.052         10.668
+out_i[7]     10     126.012         11.628
+out_q[7]     11     126.972         12.588
+out_i[6]     12     127.932         13.548
+out_q[6]     13     128.892         14.508
+out_i[5]     14     129.852         15.468
+out_q[5]     15     130.812         16.428
+out_i[4]     16     131.772         17.388
+out_q[4]     17     132.732         18.348
+out_i[3]     18     133.692         19.308
+out_q[3]     19     134.652         20.268
+out_i[2]     20     135.612         21.228
+out_q[2]     21     136.572         22.188
+out_i[1]     22     137.532         23.148
+out_q[1]     23     138.492         24.108
+out_i[0]     24     139.452         25.068
+out_q[0]     25     140.412         26.028
+===========  =====  ==============  ==============
+
+The input bus, blk_strobe, clk and rst_n follow as orders 26 to 53. The
+router reaches every pin inside the core margin, below y = 0.1 um, as in
+the base. Two pins (out_q[10] and out_i[1]) lie on the tracks of M5 straps
+of the core grid, as two pins of the base do, and the straps end at the
+core's edge, so they do not block them. The floorplan check of section 8
+takes revision 2's profile for its layout (``--revision 2``): the output
+bus must then stand west of the input bus in the order above, and the
+pins must match eco/bhangra_css.pins.
+
+12.2 Output nets
+----------------
+
+The output registers (u_ola.out_valid, u_ola.out_i and u_ola.out_q,
+SDFHx1) stand east of the centre, with their origins between x = 133.7
+and 151.8 um and y = 4.05 and 9.18 um. Each drives an inverter (INVx1,
+RVT) and the base's port buffer (BUFx4f, LVT), and the port buffers stand
+between x = 125.9 and 146.2 um and y = 1.08 and 5.94 um. From register to
+new pin the nets span 130.9 um (out_i[1]) to 152.2 um (out_i[11]).
+
+Each net keeps its register, inverter and port buffer where they are and
+takes two repeaters in the band, listed below. A net enters the band 1 um
+inside its east end and runs in a row of its own, from y = 1.5 um for
+out_q[0] to y = 8.0 um for out_valid, so that the nets turn down to their
+pins without crossing. Stages along the band stand at most 45 um apart.
+Wire lengths are Manhattan distances.
+
+==================  ===================  ==============================  ==================
+Stage               Cell                 Place                           Wire to the next
+                                                                         stage
+==================  ===================  ==============================  ==================
+port buffer, kept   BUFx4f_ASAP7_75t_L   as in the base                  43.5 to 62.5 um
+entry repeater      BUFx4f_ASAP7_75t_L   x = 86.6 um, in the net's row   30.3 to 41.8 um
+second repeater     BUFx4f_ASAP7_75t_L   halfway from the entry          31.8 to 49.8 um,
+                                         repeater to the pin             to the pin
+==================  ===================  ==============================  ==================
+
+The runs along the band are planned on M6, between the band's M6 straps
+(section 6), with M5 for the turns down to the pins. M4 serves as well,
+and the router may take it. The band offers about 100 free M6 tracks
+after the quarter held back from global routing. East of the band the
+bus passes the input bus, the input registers and the clk root buffer
+(x = 116.4 um). The base has only 7 horizontal M4 wires and no M6 wire
+across x = 100 um below y = 12 um, so this stretch has room, although it
+is not reserved. The entry repeaters stand next to the input registers,
+which reach west to x = 84.8 um, and must leave them and their hold
+buffers in place (section 12.3). Clock nets keep their routes.
+
+A BUFx4f every 40 to 60 um of M6 costs 0.60 to 0.76 ps/um at SS with the
+derate (timed as in section 12.3). The wire of a stage adds only 2 to
+10 ps of its own, so the stages set the delay rather than the wire. The
+kept port buffer alone over the whole distance would be faster (81.4 ps
+at worst from its input to the pin, against 119.1 ps with the repeaters)
+but would leave a slew of 141 ps at the pin, against 30 to 53 ps in the
+base and at most 61 ps with the repeaters. The plan adds 50 cells to the
+band, which raises its density from 0.3% to 0.9%.
+
+12.3 Timing budgets
+-------------------
+
+The budgets count from the clock arrival at the register nearest the
+mean clock arrival of clk (constraints/stream.sdc), which is 239.9 ps at
+SS. Every delay below is a late value at SS with the derate of 5%. The
+clock and the kept cells are timed on signoff-3's layout and extraction
+with the revision's budgets, in a session that gives exactly signoff-3's
+port slacks at the base's budgets. The repeaters are timed in OpenSTA on
+a model of each planned net, with the distributed resistance and
+capacitance of M6 in signoff-3's extraction (15.3 ohm/um and
+0.126 fF/um, the median of the 107 nets routed mostly on M6). These
+figures plan the revision ahead of its layout, and its own sign-off run
+replaces them.
+
+The longest net, out_i[11], is derived below.
+
+==============================================  ===========
+Step                                            Time (ps)
+==============================================  ===========
+clock period                                    1,000.00
+setup uncertainty                               -30.00
+output delay                                    -550.00
+time left for the block                         420.00
+launch clock against the reference              -0.87
+clock to QN (SDFHx1)                            59.59
+inverter and 17 um to the port buffer           40.38
+port buffer and 48 um to the entry repeater     42.46
+entry repeater and 41 um to the second one      31.87
+second repeater, 49 um to the pin and 10 fF     44.40
+arrival after the reference edge                217.83
+slack                                           +202.17
+==============================================  ===========
+
+The worst of the 25 nets is out_i[10] at +195.9 ps, because its register
+and inverter are slower (110.2 ps from its clock pin to the port buffer,
+against 100.0 ps for out_i[11]). With the layer values of the kit, which
+carry more capacitance, the worst slack is +187.2 ps on M6 and +179.0 ps
+on M4. The base had +396.3 ps at 420 ps.
+
+The inputs keep their pins, registers and hold buffers, and their slack
+falls by the 100 ps of the budget. The worst input, in_i[6], is derived
+below.
+
+==============================================  ===========
+Step                                            Time (ps)
+==============================================  ===========
+clock period                                    1,000.00
+setup uncertainty                               -30.00
+input delay                                     -500.00
+capture clock against the reference             -35.70
+setup time (SDFHx1)                             -16.46
+input buffer, three hold buffers and wires      -139.74
+slack                                           +278.10
+==============================================  ===========
+
+The capture clock counts early, with the derate, at the register
+(204.2 ps) and late at the reference (239.9 ps). The other 25 inputs lie
+between +278.4 and +297.6 ps.
+
+Hold is judged at FF against the minimum budgets of 0 ps, with 8 ps of
+uncertainty. The worst ports are listed below.
+
+=========================  ==============  ==============  ==============
+Ports                      Worst port      Base            Revision 2
+=========================  ==============  ==============  ==============
+out_valid, out_i, out_q    out_i[0]        +55.2 ps        +87.9 ps
+in_*, blk_strobe           in_i[2]         +10.7 ps        +10.7 ps
+=========================  ==============  ==============  ==============
+
+The repeaters delay the outputs by at least 32.4 ps at FF. The inputs
+keep only 10.7 ps, which holds as long as the script leaves the input
+nets and their hold buffers as they are.
+
+The shift mode keeps its budgets of 4.0 and 4.2 ns, against which
+signoff-3 had +5.78 ns on the inputs and +5.62 ns on the outputs at SS,
+and its hold checks are those of the func mode.
+
+12.4 Port registers
+-------------------
+
+The port registers stay in place. The frozen tree would keep the output
+registers on their clock leaves, so moving them to the new pins would add
+about 130 um of wire to those leaves. A model of clknet_leaf_262_clk,
+which clocks 20 of the 25, with those 20 moved 130 um west puts them 42
+to 55 ps (M6 to M4) later than now. The limit for port registers is 30 ps
+(section 9.1), and they are now within 1.8 ps. Their D inputs and scan
+neighbours would stretch by the same distance. Left in place, the
+registers keep their tree, and the wire to the new pins costs the output
+paths about 70 ps of slack, of which more than 190 ps remain. The input
+registers stand at their own pins, which do not move.

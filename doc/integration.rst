@@ -12,27 +12,46 @@ on its own reg_clk (100 MHz), asynchronous to clk. The block is one hard
 macro, delivered as GDS, LEF abstract, Liberty for SS, TT and FF, netlist,
 SPEF, SDC and pin-order file (section 5).
 
-2. Pins and budgets
-===================
+2. Revisions, pins and budgets
+==============================
+
+The block comes in two revisions with the same netlist function, clocks,
+register map and latency. The base revision places the output bus east
+of the centre. Revision 2, made by eco/eco.tcl on the base's routed
+layout, moves it west of the input bus for the top's revised floorplan
+and takes wider stream budgets (doc/spec.rst section 15). The top uses
+the views of the revision that matches its floorplan.
 
 The stream ports and the strobe sit on the south edge in the spine's pin
 order, the register port and scan on the north edge (doc/interface.rst
-section 1, doc/floorplan.rst). Every port is registered at the pin. The
-budgets below count from the mean clock arrival at the port registers,
-which the block's clock tree keeps within 350 ps of the clk pin.
+section 1, doc/floorplan.rst sections 4 and 12). Every port is registered
+at the pin. The budgets count from the mean clock arrival of clk, which
+the block's clock tree keeps within 350 ps of the clk pin. They are
+listed below for both revisions.
 
-================================  ============  ===========================
-Ports                             Budget        Clock
-================================  ============  ===========================
-in_valid, in_i, in_q, blk_strobe  input 400 ps  clk
-out_valid, out_i, out_q           output 420 ps clk
-reg_*                             4 ns each way reg_clk
-scan_*                            4 ns each way clk, reg_clk for chain 15
-================================  ============  ===========================
+================================  ================  ================  ==========
+Ports                             Base              Revision 2        Clock
+================================  ================  ================  ==========
+in_valid, in_i, in_q, blk_strobe  input 400 ps      input 500 ps      clk
+out_valid, out_i, out_q           output 420 ps     output 550 ps     clk
+out_* pins, south edge            x 117.4-140.4 um  x 3.0-26.0 um     --
+in_*, blk_strobe, clk, rst_n      x 88.6-115.5 um   x 88.6-115.5 um   --
+reg_*                             4 ns each way     4 ns each way     reg_clk
+scan_*, func mode                 400 and 420 ps    400 and 420 ps    clk
+scan_*, shift mode                4 ns each way     4 ns each way     clk, reg_clk
+================================  ================  ================  ==========
 
-The drivers are taken as BUFx4f_ASAP7_75t_R and the loads as 10 fF. The
-supplies enter on M7 straps; the block draws nothing on M8 or M9, which
-carry the top's power.
+The pin-order files give each pin's edge, order and centre:
+flow/bhangra_css.pins for the base and eco/bhangra_css.pins for revision
+2. The drivers are taken as BUFx4f_ASAP7_75t_R and the loads as 10 fF.
+
+The supplies enter on the block's M7 straps, VDD centred at x = 3.08 +
+5.4 k um and VSS at x = 3.88 + 5.4 k um. The block draws nothing on M8 or
+M9, which carry the top's power. Its static drop (1.91% on VDD and 1.56%
+on VSS in the base's run signoff-5) assumes horizontal M8 straps of
+1.6 um from the top, one for each net every 21.6 um, VDD centred at
+y = 10.8 + 21.6 k um and VSS 10.8 um above each, with vias at every
+crossing with the M7 straps. The top's own drop adds to the block's.
 
 3. Bring-up
 ===========
@@ -70,7 +89,41 @@ every write has the same effect when repeated (doc/spec.rst section 10.2).
 5. Views
 ========
 
-The hand-off views are built by ``make views`` into build/views/. The
-Liberty views are written one corner a session, from an SDC without the
-driving cells, so that the top reads the block's own clock-to-output at
-each corner.
+``make views`` builds the hand-off views of each revision into a folder
+of its own, build/views/base and build/views/rev2. Each folder holds the
+views below, and the revision's folder also holds the ECO script and its
+constraints (eco.tcl, func.sdc).
+
+===================  ==========================  ================================
+View                 File                        Rests on
+===================  ==========================  ================================
+layout               bhangra_css.gds             the kit's cells; the memories are
+                                                 empty cells, judged by their LEF
+abstract             bhangra_css.lef             the routed layout
+timing model         bhangra_css_SS.lib, _TT,    extracted parasitics and the
+                     _FF                         memories' typical-only views
+netlist              bhangra_css.v               the routed layout, without fill
+parasitics           bhangra_css_SS.spef, _TT,   the kit's extraction rules
+                     _FF
+constraints          bhangra_css.sdc             the revision's func constraints
+pin order            bhangra_css.pins            the routed layout
+===================  ==========================  ================================
+
+The Liberty views are written one corner a session, from constraints
+without the driving cells, so that the top reads the block's own
+clock-to-output at each corner. The memories have typical timing views
+only, so every path through a memory in these views is an estimate, and
+the memories' power is the Liberty figure plus the specification's macro
+power. The SDC is written by the layout tool and reads without the
+sign-off command's files.
+
+6. Table switch across the eight instances
+==========================================
+
+All eight instances switch tables on the same output block, so the
+latency of both revisions is exactly L = 4,156 cycles. The combiner sends
+blk_strobe to start the schedules and then only to switch tables, and
+only after software has read COMMIT.ARMED as 1 on all eight instances
+(section 3, doc/spec.rst section 7.4). Every instance then changes on the
+same output sample, 1,597 cycles after the strobe. A top may mix
+revisions only if it keeps this rule, which holds for both.

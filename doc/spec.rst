@@ -204,16 +204,16 @@ The table below gives the signal quality of the arithmetic, as measured
 by the reference model (section 11) with ``python3 model/measure_tone.py``
 and ``python3 model/css_model.py --self-test``.
 
-=========================================  ==========  ====================
-Measure                                    Figure      Requirement
-=========================================  ==========  ====================
-R1 moved tone against the ideal shifted    59.9 dB     at least 55 dB
+=========================================  ===========  ====================
+Measure                                    Figure       Requirement
+=========================================  ===========  ====================
+R1 moved tone against the ideal shifted    59.9 dB      at least 55 dB
 tone (slot 100 to 163, offset 200, tone
 at source bin 331.37)
-the same, floating point, 12-bit input     63.7 dB     none
-broadband sub-band at -10 dBFS against     about 47 dB none
+the same, floating point, 12-bit input     63.7 dB      none
+broadband sub-band at -10 dBFS against     about 47 dB  none
 floating point
-=========================================  ==========  ====================
+=========================================  ===========  ====================
 
 The broadband figure is set by the FFT's scale of 1/512, which leaves the
 bins of a signal at -10 dBFS about 230 LSB rms against about 0.7 LSB of
@@ -578,3 +578,65 @@ south edge / depth  1.600
 core area           31,965 um2
 utilization         51.7% (cells, taps and macros over the core)
 ==================  =====================
+
+15. Revision 2
+==============
+
+15.1 Changes
+------------
+
+Revision 2 adapts the block to the top's revised floorplan, which came
+after netlist freeze. It moves the output pins and raises the functional
+budgets of the stream ports. Function, ports, register map, schedule and
+clocks are those of the base revision, which stays a deliverable of its
+own. The budgets apply in the func mode and count from the mean clock
+arrival of clk, as in the base. The changes are listed below.
+
+=================================  ========================  =========================
+Item                               Base revision             Revision 2
+=================================  ========================  =========================
+out_valid, out_i, out_q pins       south edge, east of the   114.384 um further west,
+                                   centre                    west of the input bus
+input budget, in_* and blk_strobe  400 ps                    500 ps
+output budget, out_*               420 ps                    550 ps
+=================================  ========================  =========================
+
+The output pins keep the spine's order (out_valid, then out_i and out_q
+interleaved from the MSB), their layer and their pitch. Their places are
+listed in doc/floorplan.rst section 12. The register port keeps 4 ns each
+way, the scan ports keep the base's func budgets (400 and 420 ps), and
+every budget of the shift mode is kept.
+
+15.2 Frozen items
+-----------------
+
+Revision 2 is made by a script on the routed database of the base
+revision. The items below must not change, and the last row bounds what
+the script may do.
+
+=====================  =======================================================
+Item                   Revision 2
+=====================  =======================================================
+RTL                    as frozen in section 14
+clock tree             every cell of the base, in place and size
+macros                 places and orientations of the base
+port registers         clock leaves and scan positions of the base, also for
+                       a register that is moved
+latency                L = 4,156 cycles, O = 3,645 cycles (section 5.3)
+throughput             500 MS/s
+standard cells         at most 1,500 added, resized or moved
+=====================  =======================================================
+
+The script adds and removes no register and changes no logic function,
+so the schedule of section 6 holds unchanged. The plan of
+doc/floorplan.rst section 12 leaves every port register in place, adds
+50 buffers and moves or resizes no cell.
+
+15.3 Build and sign-off
+-----------------------
+
+The script is eco/eco.tcl, run by ``make eco``. It writes the pin-order
+file of revision 2, eco/bhangra_css.pins, from its layout. Both revisions
+must pass sign-off, each at its own pins and budgets. The base is judged
+by signoff/bhangra_css.toml and revision 2 by
+signoff/bhangra_css_eco.toml.

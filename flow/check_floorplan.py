@@ -379,7 +379,7 @@ def check_macros(results, design, masters, core, settings, record):
     return boxes
 
 
-def check_keepouts(results, design, masters, core, settings, boxes):
+def check_keepouts(results, design, masters, core, settings, boxes, revision):
     halo_x = float(settings["MACRO_ROWS_HALO_X"])
     halo_y = float(settings["MACRO_ROWS_HALO_Y"])
     intruders = []
@@ -411,12 +411,16 @@ def check_keepouts(results, design, masters, core, settings, boxes):
     area = (corridor[2] - corridor[0]) * (corridor[3] - corridor[1])
     density = 100.0 * used / area
     results.check("corridor", density < CORRIDOR_DENSITY_MAX_PCT, f"density {density:.1f} %")
-    south_west = [name for name, shapes in design["pins"].items() for pin in shapes
-                  if pin["y"] < 1.0 and pin["x"] < first_input - 0.001]
-    results.check("corridor", not south_west, f"pins west of the input bus {south_west}")
+    south_west = sorted(plain(name) for name, shapes in design["pins"].items() for pin in shapes
+                        if pin["y"] < 1.0 and pin["x"] < first_input - 0.001)
+    if revision == 2:
+        results.check("corridor", south_west == sorted(stream_order("out")),
+                      f"{len(south_west)} pins west of the input bus, the 25 of the output bus")
+    else:
+        results.check("corridor", not south_west, f"pins west of the input bus {south_west}")
 
 
-def check_pins(results, design, record):
+def check_pins(results, design, record, revision):
     die = design["die"]
     placed = {}
     for name, shapes in design["pins"].items():
@@ -443,9 +447,11 @@ def check_pins(results, design, record):
 
     south = [name for name, _ in sorted(((name, value) for name, value in placed.items()
                                          if value[0] == "south"), key=lambda item: item[1][1])]
+    # Revision 2 moves the output bus west of the input bus, order kept.
     spine = stream_order("in") + ["blk_strobe", "clk", "rst_n"] + stream_order("out")
-    results.check("pins", south == spine, "south edge in the spine's order: input stream, blk_strobe,"
-                  " clk, rst_n, output stream")
+    if revision == 2:
+        spine = stream_order("out") + stream_order("in") + ["blk_strobe", "clk", "rst_n"]
+    results.check("pins", south == spine, f"south edge in the spine's order of revision {revision}")
     north = [name for name, value in placed.items() if value[0] == "north"]
     results.check("pins", all(name.startswith(NORTH_PREFIXES) for name in north)
                   and all(name in north for name in placed if name.startswith(NORTH_PREFIXES)),
@@ -537,6 +543,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pins", default="flow/bhangra_css.pins")
     parser.add_argument("--macros", default="flow/bhangra_css.macros")
+    parser.add_argument("--revision", type=int, choices=[1, 2], default=1)
     arguments = parser.parse_args()
 
     for path in (arguments.def_file, arguments.settings, arguments.pins, arguments.macros):
@@ -566,8 +573,8 @@ def main():
     check_settings(results, settings)
     check_outline(results, design, masters, core)
     boxes = check_macros(results, design, masters, core, settings, read_records(arguments.macros))
-    check_keepouts(results, design, masters, core, settings, boxes)
-    check_pins(results, design, read_records(arguments.pins))
+    check_keepouts(results, design, masters, core, settings, boxes, arguments.revision)
+    check_pins(results, design, read_records(arguments.pins), arguments.revision)
     check_scan(results, design, masters)
     check_layers(results, design)
 

@@ -17,17 +17,23 @@ file mkdir $views
 
 # The timing model would count the ports' driving cell into every arc,
 # so the views are timed from a copy of the constraints without it.
+# The revision's constraints source the base's from constraints/, so
+# both folders are copied side by side.
 set copy_dir $RESULTS_DIR/view_constraints/$corner
-file mkdir $copy_dir
-foreach file [glob [file dirname $SDC_FILE]/*.sdc] {
-    set source [open $file]
-    set lines [split [read $source] "\n"]
-    close $source
-    set target [open $copy_dir/[file tail $file] w]
-    puts -nonewline $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
-    close $target
+set sdc_dir [file dirname [file normalize $SDC_FILE]]
+set base_dir [file normalize $FLOW_DIR/../constraints]
+foreach folder [lsort -unique [list $base_dir $sdc_dir]] {
+    file mkdir $copy_dir/[file tail $folder]
+    foreach file [glob $folder/*.sdc] {
+        set source [open $file]
+        set lines [split [read $source] "\n"]
+        close $source
+        set target [open $copy_dir/[file tail $folder]/[file tail $file] w]
+        puts -nonewline $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
+        close $target
+    }
 }
-set SDC_FILE $copy_dir/[file tail $SDC_FILE]
+set SDC_FILE $copy_dir/[file tail $sdc_dir]/[file tail $SDC_FILE]
 
 set ::clock_tree_built 1
 load_stage final [list $corner]

@@ -31,6 +31,10 @@ ir-1       grid-1              power, ir     --      --      --     --        --
 grid-2     54,861 cells        final         +29.1   0       +8.6   1         0      16,439    ir_drop.rst
 ir-2       grid-2              power, ir     --      --      --     --        --     --        ir_drop.rst
 signoff-5  grid-2              sign-off      +39.9   0       +5.9   --        0      9,283     signoff_full.rst
+eco-1      route-3 + 50 cells  ECO final     +44.0   0       +8.7   --        0      --        eco_1.rst
+eco-2      grid-1 + 50 cells   ECO final     +28.6   0       +8.7   --        0      --        eco_1.rst
+eco-3      grid-2 + 50 cells   ECO final     +29.1   0       +8.6   --        0      16,445    eco_1.rst
+eco-so-1   eco-3               sign-off      +39.9   0       +5.9   --        0      9,289     eco_1.rst
 =========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The
