@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eqcheck.mk   equivalence of the synthesis netlist with eqcheck
+# eqcheck.mk   equivalence of the synthesis and routed netlists
 # ------------------------------------------------------------------
 
 EQCHECK_DIR  := $(BUILD)/eqcheck
@@ -50,3 +50,55 @@ eqcheck: $(EQCHECK_FROM)/$(TOP).v
 .PHONY: equivalence
 
 equivalence: eqcheck
+
+# ------------------------------------------------------------------
+# Routed netlist against the RTL
+# ------------------------------------------------------------------
+
+# LAYOUT_NETLIST counts only when given on the command line, because
+# signoff.mk already defaults it to the base's netlist.
+EQCHECK_LAYOUT_NETLIST := $(if $(filter command line environment,$(origin LAYOUT_NETLIST)),$(LAYOUT_NETLIST),$(BUILD)/eco/final.v)
+EQCHECK_LAYOUT_DIR     ?= $(BUILD)/eqcheck_layout
+EQCHECK_SCAN_OUT       := scan_out
+
+# The scan outputs leave the reference with --remove-port and the
+# netlist copy as a plain wire, because the RTL ties them to zero and the
+# stitched chains drive them.
+EQCHECK_DROP_PORT := \
+    s{(module\s+$(TOP)\s*\()(.*?)(\)\s*;)}{$$1 . join(",", grep { !/^\s*$(EQCHECK_SCAN_OUT)\s*$$/ } split(/,/, $$2)) . $$3}se; \
+    s{^(\s*)output(\s+(?:\[[^]]*\]\s*)?$(EQCHECK_SCAN_OUT)\s*;)}{$$1wire$$2}m
+
+.PHONY: eqcheck-layout
+
+# The netlist is checked as it stands, so this target never starts the
+# router.
+eqcheck-layout:
+	@test -f $(EQCHECK_LAYOUT_NETLIST) || { echo "no netlist $(EQCHECK_LAYOUT_NETLIST)"; exit 1; }
+	@rm -rf $(EQCHECK_LAYOUT_DIR)
+	@mkdir -p $(EQCHECK_LAYOUT_DIR)/in
+
+	@echo "gatesyn ref --top $(TOP) --remove-port $(EQCHECK_SCAN_OUT) -o $(EQCHECK_LAYOUT_DIR)/in/ref.v (RTL_FILES)"
+	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBERTY)) --threads 8 \
+	    --remove-port $(EQCHECK_SCAN_OUT) \
+	    -o $(EQCHECK_LAYOUT_DIR)/in/ref.v --findings $(EQCHECK_LAYOUT_DIR)/in/ref.findings $(RTL_FILES) \
+	    > $(EQCHECK_LAYOUT_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_LAYOUT_DIR)/ref.log; exit 1; }
+
+	@perl -0pe '$(EQCHECK_DROP_PORT)' $(EQCHECK_LAYOUT_NETLIST) > $(EQCHECK_LAYOUT_DIR)/in/$(TOP).v
+	@! grep -qE '^\s*output\s.*\b$(EQCHECK_SCAN_OUT)\s*;' $(EQCHECK_LAYOUT_DIR)/in/$(TOP).v || \
+	    { echo "$(EQCHECK_SCAN_OUT) is still an output of the netlist copy"; exit 1; }
+	@cp -r $(EQCHECK_FROM)/stages $(EQCHECK_LAYOUT_DIR)/in/stages
+
+	@sed -e 's|@TOP@|$(TOP)|g' -e 's|@WALL@|$(EQCHECK_WALL)|' \
+	    -e "s|@LIBERTY@|$(EQCHECK_QUOTED)|" \
+	    tools/eqcheck/layout.yaml > $(EQCHECK_LAYOUT_DIR)/job.yaml
+	@echo "eqcheck --config job.yaml on $(EQCHECK_LAYOUT_NETLIST), in $$(readlink -f $(EQCHECK_LAYOUT_DIR))"
+	@cd $$(readlink -f $(EQCHECK_LAYOUT_DIR)) && start=$$(date +%s); \
+	    eqcheck --config job.yaml > run.log 2>&1; \
+	    status=$$?; \
+	    grep -E 'Found difference for|suspect:|Verdict' run.log; \
+	    echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; \
+	    test $$status -eq 0
+
+.PHONY: equivalence-layout
+
+equivalence-layout: eqcheck-layout

@@ -32,8 +32,10 @@ FLOOR_ARGS      ?=
 CLOCK_FLOW_OUT  ?= $(FLOW_OUT)
 
 # Revision 2 keeps the base's synthesis and scan chains, so the
-# four-state run is the base's.
-ECO_OWN_CHECKS  := scan-shift clock-check slvt-share floorplan-final feed-points-check eco-check
+# four-state run is the base's. Its routed netlist is also proved equal
+# to the RTL by eqcheck.
+ECO_OWN_CHECKS  := scan-shift clock-check slvt-share floorplan-final feed-points-check eco-check \
+                   equivalence-layout
 ECO_OWN_ARGS    := OWN_DIR=$(BUILD)/own_rev2 OWN_KEY_SUFFIX=_rev2 CLOCK_FLOW_OUT=$(BUILD)/eco \
                    SCAN_CHAINS=$(BUILD)/flow/reports/scan_chains.rpt \
                    FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins" \
@@ -128,6 +130,7 @@ own-checks:
 	        floorplan-final) keys=floorplan ;; \
 	        feed-points-check) keys=feed_points ;; \
 	        eco-check)       keys=eco_check ;; \
+	        equivalence-layout) keys=equivalence ;; \
 	    esac; \
 	    keys=$$(for key in $$keys; do printf '%s$(OWN_KEY_SUFFIX) ' $$key; done); \
 	    echo "== $$check"; \
