@@ -35,6 +35,7 @@ eco-1      route-3 + 50 cells  ECO final     +44.0   0       +8.7   --        0 
 eco-2      grid-1 + 50 cells   ECO final     +28.6   0       +8.7   --        0      --        eco_1.rst
 eco-3      grid-2 + 50 cells   ECO final     +29.1   0       +8.6   --        0      16,445    eco_1.rst
 eco-so-1   eco-3               sign-off      +39.9   0       +5.9   --        0      9,289     eco_1.rst
+release-1  both, clean clone   sign-off      +39.9   0       +5.9   --        0      9,283     signoff_full.rst
 =========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

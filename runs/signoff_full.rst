@@ -152,7 +152,33 @@ The worst hold path at FF is now scan_in[8] into a chain's first flop
 (+5.9 ps), the worst functional one u_remap's start table (+20.8 ps at
 SS). The worst setup path is in the IFFT's last twiddle multiplier.
 
-8. Not checked
+8. release-1, make signoff from a clean checkout
+================================================
+
+``make signoff`` was run once in a fresh clone of the release commit
+40843fd with an empty build folder. In 63 minutes it rebuilt synthesis,
+the base to GDS, revision 2 with ``make eco``, the views of both
+revisions, ran the whole sign-off command on both configurations, and
+then the own checks of each revision. Its summary::
+
+    pass  scan_shift  four_state  clock_insertion  port_skew
+    pass  macro_clock_offset  slvt_share  floorplan  feed_points
+    pass  scan_shift_rev2  clock_insertion_rev2  port_skew_rev2
+    pass  macro_clock_offset_rev2  slvt_share_rev2  floorplan_rev2
+    pass  feed_points_rev2  eco_check_rev2  equivalence_rev2
+    SIGNOFF PASS bhangra_css: 28 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_eco: 29 passed; not applicable: lock,
+    antenna, rebuilt, levels, faults
+
+The record check passed on both (18 and 19 figures within 2% of
+runs/signoff.csv), so both layouts rebuild from the committed files with
+the figures of signoff-5 and eco-so-1. The clone lies outside the
+project's parent folder, where no locked copy of the limits is found, so
+the lock check had nothing to compare (N/A); CI's lock check runs in
+place.
+
+9. Not checked
 ==============
 
 The DRC deck ran on 69 of the die's 345 windows, as the command draws
