@@ -13,7 +13,8 @@ SIM_MODELS   := $(sort $(wildcard tb/models/*.sv))
 
 export TMPDIR ?= /tmp
 
-.PHONY: all lint model cases cases-check bench mutants coverage ci signoff clean feed-points feed-points-check ir-layers
+.PHONY: all lint model cases cases-check bench mutants coverage ci signoff clean feed-points feed-points-check ir-layers \
+        spares-check spares-check-placed spares-check-demo
 
 all: lint model bench
 
@@ -94,6 +95,32 @@ ir-layers: $(IR_PYTHON)
 	        --config $(SIGNOFF_CFG) --map $(RUN)/layers/$$net.png || exit 1; \
 	done
 
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# The final layout's clusters, or placement's (ahead of the clock tree)
+# in CI. The demo frees one input of a cluster in a copy and must fail.
+SPARE_DEF    ?= $(BUILD)/flow/final.def
+SPARE_STAGE  ?= final
+DEMO_PIN     := spare_c07_nand2x1_0 A
+
+spares-check:
+	python3 flow/check_spares.py $(SPARE_DEF) --stage $(SPARE_STAGE)
+
+spares-check-placed: $(BUILD)/flow/placed.def
+	python3 flow/check_spares.py $< --stage placed
+
+spares-check-demo: $(BUILD)/flow/placed.def
+	@mkdir -p $(BUILD)/spares_demo
+	sed 's/( $(DEMO_PIN) )//' $< > $(BUILD)/spares_demo/placed.def
+	@python3 flow/check_spares.py $(BUILD)/spares_demo/placed.def --stage placed \
+	    > $(BUILD)/spares_demo/check.log; \
+	status=$$?; \
+	grep -E '^FAIL|^spare check' $(BUILD)/spares_demo/check.log; \
+	echo "check exit $$status with $(DEMO_PIN) left floating"; \
+	test $$status -ne 0 && grep -q 'inputs .* 1 spare inputs on no net' $(BUILD)/spares_demo/check.log
+
 include $(sort $(wildcard tools/*.mk))
 
 clean:
@@ -133,4 +160,5 @@ eco-check-demo: $(BUILD)/eco/final.def
 eco-validate:
 	signoff validate signoff/$(TOP)_eco.toml
 
-ci: tools-check lint model cases-check unit bench mutants coverage synth equivalence ci-flow eco-validate
+ci: tools-check lint model cases-check unit bench mutants coverage synth equivalence ci-flow spares-check-placed \
+    spares-check-demo eco-validate

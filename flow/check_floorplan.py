@@ -27,6 +27,10 @@ TOP_LAYER = "M7"
 FORBIDDEN_LAYERS = ("M8", "M9", "Pad")
 NORTH_PREFIXES = ("reg_", "scan_")
 
+# Spare flip-flops stay off the chains with SE tied low, and
+# flow/check_spares.py holds them to their own plan.
+SPARE_PREFIX = "spare_"
+
 # scan_en reaching more SE pins than this directly has no buffer tree
 SCAN_ENABLE_DIRECT_MAX = 64
 
@@ -467,7 +471,8 @@ def check_scan(results, design, masters):
     plain_flops = [name for name, component in design["components"].items()
                    if component["master"].startswith("DFFHQN")]
     scan_flops = {name for name, component in design["components"].items()
-                  if "SI" in masters[component["master"]]["pins"] and "SE" in masters[component["master"]]["pins"]}
+                  if "SI" in masters[component["master"]]["pins"] and "SE" in masters[component["master"]]["pins"]
+                  and not name.startswith(SPARE_PREFIX)}
     results.check("scan", not plain_flops and scan_flops,
                   f"{len(scan_flops)} scan flip-flops, {len(plain_flops)} plain ones left")
     off_enable = []

@@ -32,6 +32,13 @@ dict for {master port} $tie_ports {
 }
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# after the tie repair, which would otherwise split each cluster's tie
+source $FLOW_DIR/spares.tcl
+
+# ------------------------------------------------------------------
 # Repair and legal placement
 # ------------------------------------------------------------------
 

@@ -106,6 +106,41 @@ set PORT_BUFFER_CELL       BUFx4f_ASAP7_75t_L
 set TIMING_PATH_COUNT      10
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# one cluster, by master and count; every input goes to the cluster's
+# own tie cell, every output stays open
+set SPARE_CELLS {
+    NAND2x1_ASAP7_75t_L    2
+    NOR2x1_ASAP7_75t_L     2
+    AOI21x1_ASAP7_75t_L    1
+    OAI21x1_ASAP7_75t_L    1
+    AOI22x1_ASAP7_75t_L    1
+    OAI22x1_ASAP7_75t_L    1
+    AO22x1_ASAP7_75t_L     1
+    XOR2x2_ASAP7_75t_L     1
+    XNOR2x2_ASAP7_75t_L    1
+    INVx1_ASAP7_75t_L      2
+    INVx4_ASAP7_75t_L      1
+    BUFx2_ASAP7_75t_L      1
+    BUFx4f_ASAP7_75t_L     1
+    SDFHx1_ASAP7_75t_L     2
+    TIEHIx1_ASAP7_75t_L    1
+}
+set SPARE_TIE_CELL         TIELOx1_ASAP7_75t_L
+set SPARE_TIE_PORT         L
+set SPARE_CLOCK_PORT       clk
+set SPARE_CLOCK_PIN        CLK
+set SPARE_ROWS             2
+
+# a grid of columns by rows over the core, and clusters added at the
+# registers of the units named
+set SPARE_GRID             {6 5}
+set SPARE_UNITS            {u_regs u_remap u_ola}
+set SPARE_UNIT_CLUSTERS    2
+
+# ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
 
