@@ -99,6 +99,7 @@ views-rev2: $(foreach corner,SS TT FF,$(ECO_VIEWS)/$(TOP)_$(corner).lib) $(ECO_O
 	cp $(ECO_OUT)/final.gds $(ECO_VIEWS)/$(TOP).gds
 	cp $(ECO_OUT)/final.v $(ECO_VIEWS)/$(TOP).v
 	cp eco/eco.tcl eco/func.sdc $(ECO_VIEWS)/
+	python3 flow/check_spares.py $(ECO_OUT)/final.def --list $(ECO_VIEWS)/$(TOP).spares
 	@ls $(ECO_VIEWS)
 
 # ------------------------------------------------------------------

@@ -51,7 +51,7 @@ $(FLOW_OUT)/3_power.odb: $(FLOW_OUT)/2_scan.odb flow/power.tcl $(FLOW_COMMON)
 $(FLOW_OUT)/4_global.odb: $(FLOW_OUT)/3_power.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call flow_stage,4_global,global_place.tcl)
 
-$(FLOW_OUT)/placed.odb: $(FLOW_OUT)/4_global.odb flow/detail_place.tcl flow/records.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/placed.odb: $(FLOW_OUT)/4_global.odb flow/detail_place.tcl flow/spares.tcl flow/records.tcl $(FLOW_COMMON)
 	$(call flow_stage,5_placed,detail_place.tcl)
 
 $(FLOW_OUT)/placed.def: $(FLOW_OUT)/placed.odb ;
@@ -128,6 +128,7 @@ $(VIEWS_OUT)/$(TOP)_%.lib: $(FLOW_OUT)/final.odb flow/views.tcl $(FLOW_COMMON)
 views-base: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib) $(FLOW_OUT)/final.gds
 	cp $(FLOW_OUT)/final.gds $(VIEWS_OUT)/$(TOP).gds
 	cp $(FLOW_OUT)/final.v $(VIEWS_OUT)/$(TOP).v
+	python3 flow/check_spares.py $(FLOW_OUT)/final.def --list $(VIEWS_OUT)/$(TOP).spares
 	@ls $(VIEWS_OUT)
 
 # both revisions, each in its own folder (views-rev2 in eco.mk)

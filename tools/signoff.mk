@@ -26,7 +26,7 @@ OWN_CELLS       := tb/scan/kit_cells.py --models $(KIT_MODELS) \
 OWN_SIM         := poppy sim --threads $(OWN_THREADS)
 OWN_PNR         := laypnr -threads $(OWN_THREADS) -no_splash -exit
 
-OWN_CHECKS      ?= scan-shift four-state clock-check slvt-share floorplan-final feed-points-check
+OWN_CHECKS      ?= scan-shift four-state clock-check slvt-share floorplan-final feed-points-check spares-check
 OWN_KEY_SUFFIX  ?=
 FLOOR_ARGS      ?=
 CLOCK_FLOW_OUT  ?= $(FLOW_OUT)
@@ -34,12 +34,13 @@ CLOCK_FLOW_OUT  ?= $(FLOW_OUT)
 # Revision 2 keeps the base's synthesis and scan chains, so the
 # four-state run is the base's. Its routed netlist is also proved equal
 # to the RTL by eqcheck.
-ECO_OWN_CHECKS  := scan-shift clock-check slvt-share floorplan-final feed-points-check eco-check \
-                   equivalence-layout
+ECO_OWN_CHECKS  := scan-shift clock-check slvt-share floorplan-final feed-points-check spares-check \
+                   eco-check equivalence-layout
 ECO_OWN_ARGS    := OWN_DIR=$(BUILD)/own_rev2 OWN_KEY_SUFFIX=_rev2 CLOCK_FLOW_OUT=$(BUILD)/eco \
                    SCAN_CHAINS=$(BUILD)/flow/reports/scan_chains.rpt \
                    FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins" \
-                   FEED_LAYOUT=$(BUILD)/eco/final.def FEED_CONFIG=signoff/$(TOP)_eco.toml
+                   FEED_LAYOUT=$(BUILD)/eco/final.def FEED_CONFIG=signoff/$(TOP)_eco.toml \
+                   SPARE_DEF=$(BUILD)/eco/final.def
 
 .PHONY: signoff own-checks $(OWN_CHECKS)
 
@@ -129,6 +130,7 @@ own-checks:
 	        slvt-share)      keys=slvt_share ;; \
 	        floorplan-final) keys=floorplan ;; \
 	        feed-points-check) keys=feed_points ;; \
+	        spares-check)    keys=spares ;; \
 	        eco-check)       keys=eco_check ;; \
 	        equivalence-layout) keys=equivalence ;; \
 	    esac; \
