@@ -154,7 +154,7 @@ and routed the changes clean, and the extracted result met setup by
 failing endpoint, and the router then padded 249 endpoints that met hold
 with 173 buffers. Each repair now runs only where its own check fails.
 
-8. eco-3, the final base
+7. eco-3, the final base
 ========================
 
 eco-3 is ``make eco`` on the base of grid-2 (runs/ir_drop.rst), built in
@@ -205,7 +205,7 @@ their mean), SLVT 11.0%, the floorplan check with revision 2's profile
 and eco/bhangra_css.pins, the feed points, and the ECO check (80 items);
 make eco-check-demo failed as before on the reclocked copy.
 
-9. Failed and not checked
+8. Failed and not checked
 =========================
 
 A first make eco-from-routed remade synthesis and the whole base in the
@@ -220,4 +220,4 @@ utilization, macro, corridor density, scan and layer items pass.
 
 eco-1 and eco-2 were judged by groups of the sign-off command only; the
 whole run, the views and the project's own checks of revision 2 were
-made on eco-3 (section 8).
+made on eco-3 (section 7).
