@@ -14,7 +14,7 @@ SIM_MODELS   := $(sort $(wildcard tb/models/*.sv))
 export TMPDIR ?= /tmp
 
 .PHONY: all lint model cases cases-check bench mutants coverage ci signoff clean feed-points feed-points-check ir-layers \
-        spares-check spares-check-placed spares-check-demo
+        spares-check spares-check-placed spares-check-demo spares-picture
 
 all: lint model bench
 
@@ -120,6 +120,11 @@ spares-check-demo: $(BUILD)/flow/placed.def
 	grep -E '^FAIL|^spare check' $(BUILD)/spares_demo/check.log; \
 	echo "check exit $$status with $(DEMO_PIN) left floating"; \
 	test $$status -ne 0 && grep -q 'inputs .* 1 spare inputs on no net' $(BUILD)/spares_demo/check.log
+
+# clusters in red, drawn larger than they are, and the register boxes of
+# the units with extra clusters in green
+spares-picture: $(BUILD)/flow/final.def
+	python3 flow/spare_map.py $< doc/$(TOP)_spares.png
 
 include $(sort $(wildcard tools/*.mk))
 
