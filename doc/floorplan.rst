@@ -311,7 +311,10 @@ pins          recorded edge, order and place, the spine's order on the south
 scan          no plain flip-flop left, every SE fed from scan_en through
               buffers, 16 chains from scan_in to scan_out, clk chains
               balanced within 10%, chain 15 holding every reg_clk register,
-              no chain ending on a synchronizer's first stage
+              no chain ending on a synchronizer's first stage, the spare
+              flip-flops of section 13 aside
+spares        clusters, masters, ties, open outputs, clocks, area and
+              distance of section 13, by flow/check_spares.py
 layers        routing on M2 to M7, supply pins on M7, nothing on M8 or M9
 ============  ===============================================================
 
@@ -489,6 +492,7 @@ bhangra_css_SS.spef        parasitics, one file for each corner
 bhangra_css.v              final netlist without fill
 bhangra_css.sdc            func constraints as the views were timed
 bhangra_css.pins           pin order, written from the final layout
+bhangra_css.spares         spare cells of section 13, from the checked layout
 =========================  =====================================================
 
 12. Revision 2
@@ -692,3 +696,158 @@ neighbours would stretch by the same distance. Left in place, the
 registers keep their tree, and the wire to the new pins costs the output
 paths about 70 ps of slack, of which more than 190 ps remain. The input
 registers stand at their own pins, which do not move.
+
+13. Spare cells
+===============
+
+13.1 Contents
+-------------
+
+The base carries clusters of unused cells, so that a change of function
+after the masks can be made in the metal layers alone. Each cluster
+holds the 20 cells listed below, all of the LVT flavour, which the
+flip-flops and port buffers of the design also use. A late fix is more
+often about timing than about leakage, and a metal-only change cannot
+change the threshold of a cell afterwards.
+
+==========================  =====  =========  ======================================
+Master                      Count  Area       Use in a late change
+                                   (um2)
+==========================  =====  =========  ======================================
+NAND2x1_ASAP7_75t_L         2      0.175      gate or qualify a signal (an enable,
+                                              a valid, a clear)
+NOR2x1_ASAP7_75t_L          2      0.175      the same in the other polarity
+AOI21x1_ASAP7_75t_L         1      0.117      qualify and merge in one stage, as in
+OAI21x1_ASAP7_75t_L         1      0.117      the AO and OA cells that make up over
+AOI22x1_ASAP7_75t_L         1      0.146      a quarter of the netlist
+OAI22x1_ASAP7_75t_L         1      0.146
+AO22x1_ASAP7_75t_L          1      0.131      two-to-one mux with an inverter, since
+                                              the library has no mux cell
+XOR2x2_ASAP7_75t_L          1      0.160      compare, sign or parity of a data bit
+XNOR2x2_ASAP7_75t_L         1      0.160
+INVx1_ASAP7_75t_L           2      0.087      polarity, the mux's select
+INVx4_ASAP7_75t_L           1      0.087      polarity on a longer or loaded net
+BUFx2_ASAP7_75t_L           1      0.073      delay or isolation of a load
+BUFx4f_ASAP7_75t_L          1      0.117      drive of a long net, as the port
+                                              buffers
+SDFHx1_ASAP7_75t_L          2      0.729      a pipeline stage or a state bit, the
+                                              scan flip-flop of every register
+TIEHIx1_ASAP7_75t_L         1      0.044      a constant 1
+TIELOx1_ASAP7_75t_L         1      0.044      ties every input of the cluster, and
+                                              gives a constant 0
+total                       20     2.508
+==========================  =====  =========  ======================================
+
+The two flip-flops give a change a register without a new cell, and the
+gates cover the usual repair of a decode or an enable (two-input gates,
+complex gates and a mux). Full adders are left out, because an
+arithmetic change would need more of them than a cluster can hold.
+
+13.2 Connections
+----------------
+
+Every input of a cluster, the flip-flops' D, SE and SI included, is tied
+to the cluster's TIELOx1 (net spare_cNN_lo), and every other output is
+left open. The flip-flops take their clock from clk, so that the clock
+tree is built with them as sinks and a later change never has to touch
+the tree. They do not join a scan chain. With SE tied low they cannot
+shift, and the 16 chains keep the lengths and order of release 1.0, so
+the scan-shift check and the tester's patterns stay as they are. A change
+that takes a spare flip-flop into use and wants it tested reconnects its
+SE to the nearest scan_en buffer and splices SI and QN into the nearest
+chain, in metal like the rest of the change.
+
+Each spare instance is named spare_cNN_KIND_I, where NN is the cluster,
+KIND the master's function and size in lower case (nand2x1, sdfhx1) and I
+the index within the cluster. The tie cell is spare_cNN_tie. A later
+sign-off configuration can name them all by spare_*.
+
+13.3 Grid
+---------
+
+The clusters stand at 36 places. 30 lie on a grid of 6 columns by 5
+rows, at the centres of equal tiles of the core (37.80 x 28.19 um). Six
+more stand where the registers that a late change is most likely to
+touch sit: two at the register port (u_regs), two at the remap (u_remap)
+and two at the output path (u_ola). The registers of each unit are split
+into two halves along their longer spread, and each half's median place
+is the target. The register port, the remap and the output path hold the
+programmable and the last-stage logic of the block, where a change of
+the register map, the slot rules or the output format would land. The
+place of each cluster is the free site nearest its target, counted along
+x plus y from the cluster's centre, so that clusters whose target lies
+on a macro stand at the macro's edge.
+
+The figures are listed below, as measured by the spare check on the
+final layout of run spares-1 (runs/spares_1.rst).
+
+==============================================  ====================
+Item                                            Value
+==============================================  ====================
+clusters                                        36 (30 grid, 6 at units)
+cells                                           720
+cluster size                                    2 rows x 86 sites
+                                                (4.644 x 0.540 um)
+greatest distance from a site to a cluster      34.3 um (x plus y),
+                                                at the east edge
+limit of the check                              36.0 um
+clusters in u_regs' register box                4, 6.7 per 1,000 um2
+clusters in u_remap's register box              4, 4.3 per 1,000 um2
+clusters in u_ola's register box                3, 5.6 per 1,000 um2
+clusters over the whole core                    1.5 per 1,000 um2
+==============================================  ====================
+
+A register box spans the 10th to the 90th percentile of the unit's
+register places in x and in y.
+
+doc/bhangra_css_spares.png shows the clusters in red, each drawn 1.5 um
+larger on every side than it is, over the rows, the cells and the macros
+of the final layout, with the register boxes of the three units in green
+(make spares-picture).
+
+.. image:: bhangra_css_spares.png
+
+13.4 Area and utilization
+-------------------------
+
+The clusters take 36 x 2.508 = 90.3 um2. Against the other standard
+cells of the final layout (9,280 um2, without taps, fill and decap)
+that is 0.97%, close to the usual 1%. The utilization of the core by
+cells, taps and macros rises from 51.43% to 51.70%, within the 52% plus
+or minus 2 points of section 8, so the die of section 2 stands.
+
+13.5 Placement and fixing
+-------------------------
+
+flow/spares.tcl places the clusters in the placement stage, after the
+first global placement, the scan stitching, the port buffers and the tie
+repair, and ahead of repair and legal placement. The registers of the
+units then have their places, and the tie repair, which gives every load
+a tie cell of its own, has already run and cannot split a cluster's tie.
+The script finds the core, the rows, the fixed cells (macros, taps and
+end caps) and the units' registers by query, fills two adjacent rows
+with each cluster's cells (widest first into the shorter row) in the
+rows' orientation, and marks every spare cell fixed, so that legal
+placement, repair and the router do not move it. Every spare cell but
+the flip-flops and every tie net is also marked dont_touch, so that
+repair does not remove, resize or buffer them. The flip-flops are left
+without that mark, because the clock tree builder stops on a clock sink
+that it may not touch, and they stay in place as fixed cells.
+
+13.6 Check
+----------
+
+flow/check_spares.py (make spares-check) holds the final layout to this
+plan: 36 clusters of exactly the masters and counts of section 13.1,
+every spare cell fixed, every input on its own cluster's tie, no output
+but the tie driving a net and the tie reaching only its own cluster,
+every spare flip-flop clocked from a buffer of the clock tree through
+buffers and inverters only, the area share within 0.8% to 1.2%, the
+greatest distance within 36 um, and each of the three units' register
+boxes holding clusters at least twice as densely as the core. On the
+placed layout (``--stage placed``, in CI) the flip-flops must sit on the
+clk port's net ahead of the tree. make spares-check-demo frees one input
+of cluster 7 in a copy of the placed layout, and the check must fail
+there. make signoff runs the check on both revisions, and make views
+writes each revision's spare list (instance, master, place, orientation
+and cluster) from its checked layout.

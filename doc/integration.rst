@@ -107,6 +107,8 @@ parasitics           bhangra_css_SS.spef, _TT,   the kit's extraction rules
                      _FF
 constraints          bhangra_css.sdc             the revision's func constraints
 pin order            bhangra_css.pins            the routed layout
+spare cells          bhangra_css.spares          the routed layout, after the
+                                                 spare check passed
 ===================  ==========================  ================================
 
 The Liberty views are written one corner a session, from constraints
@@ -116,6 +118,14 @@ only, so every path through a memory in these views is an estimate, and
 the memories' power is the Liberty figure plus the specification's macro
 power. The SDC is written by the layout tool and reads without the
 sign-off command's files.
+
+From release 1.1 both revisions carry 36 clusters of 20 spare cells
+(doc/floorplan.rst section 13). bhangra_css.spares lists every spare
+instance with its master, place, orientation and cluster, and a
+metal-only change starts from it. Every spare input is tied to its
+cluster's TIELOx1 and every other output is open. The spare flip-flops
+are clocked from clk at leaves of the tree, and they are on no scan
+chain.
 
 6. Table switch across the eight instances
 ==========================================

@@ -554,6 +554,25 @@ length, and it would move the slots off the 488 kHz grid that the
 requirements set. N_LOG2 therefore stays at 10. The IFFT is written for
 N_LOG2 = 10 only; the FFT also elaborates at 9.
 
+From release 1.1 the final netlist also holds 720 spare cells in 36
+clusters (doc/floorplan.rst section 13), so that a later change of
+function can be made in metal only. They are added in the layout, after
+the first global placement, so the synthesized netlist and its count
+stay as they are. Every spare input is tied low and every output but
+the ties' is left open, so the spare cells add no function. Their share of the final
+netlist is listed below, from the final layouts of runs grid-2
+(release 1.0) and spares-1 (release 1.1).
+
+==========================================  ===============  ===============
+Item                                        Release 1.0      Release 1.1
+==========================================  ===============  ===============
+standard cells of the final netlist         59,663           60,290
+of which spare cells                        0                720
+standard-cell area without taps, fill and   9,282.7 um2      9,370.0 um2
+decap
+of which spare cells                        0                90.3 um2
+==========================================  ===============  ===============
+
 13. Levels
 ==========
 

@@ -10,33 +10,37 @@ reached. Slack is setup slack at SS in the func mode, in ps. A dash marks
 a figure that the stage does not give. The records beside this file give
 the details.
 
-=========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
-Run        Netlist             Stage         WNS     TNS     Hold   Overflow  DRC    Area um2  Record
-=========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
-synth-1    55,519 cells        synthesis     +2      --      --     --        --     14,920    synth_counts.rst
-place-0    55,709 cells        placement     -29.7   -929    --     --        --     --        placement.rst
-place-1    55,519 cells        placement     0       0       --     --        --     16,218    placement.rst
-cts-1      55,513 cells        clock tree    +27.6   0       +10.0  --        --     --        cts_1.rst
-cts-2      55,513 cells        clock tree    +23.1   0       +10.0  --        --     --        cts_1.rst
-route-1    55,513 cells        detail route  --      --      --     0         1,307  --        route_1.rst
-route-2    55,513 cells        final         +32.6   0       +8.9   0         0      16,516    route_1.rst
-route-3    54,861 cells        final         +44.0   0       +8.7   0         0      16,442    signoff_full.rst
-trial-1    56,000 cells        placement     -20.1   --      --     --        --     15,039    cmul_trial.rst
-signoff-1  route-2             sign-off      --      --      --     --        0      --        signoff_full.rst
-signoff-2  route-2             sign-off      +32.6   0       +8.9   --        0      9,360     signoff_full.rst
-signoff-3  route-3             sign-off      +44.0   0       +8.7   --        0      9,286     signoff_full.rst
-signoff-4  route-3, rebuilt    sign-off      +44.0   0       +8.7   --        0      9,286     signoff_full.rst
-grid-1     54,861 cells        final         +24.2   0       +8.9   12        0      16,438    ir_drop.rst
-ir-1       grid-1              power, ir     --      --      --     --        --     --        ir_drop.rst
-grid-2     54,861 cells        final         +29.1   0       +8.6   1         0      16,439    ir_drop.rst
-ir-2       grid-2              power, ir     --      --      --     --        --     --        ir_drop.rst
-signoff-5  grid-2              sign-off      +39.9   0       +5.9   --        0      9,283     signoff_full.rst
-eco-1      route-3 + 50 cells  ECO final     +44.0   0       +8.7   --        0      --        eco_1.rst
-eco-2      grid-1 + 50 cells   ECO final     +28.6   0       +8.7   --        0      --        eco_1.rst
-eco-3      grid-2 + 50 cells   ECO final     +29.1   0       +8.6   --        0      16,445    eco_1.rst
-eco-so-1   eco-3               sign-off      +39.9   0       +5.9   --        0      9,289     eco_1.rst
-release-1  both, clean clone   sign-off      +39.9   0       +5.9   --        0      9,283     signoff_full.rst
-=========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
+===========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
+Run          Netlist             Stage         WNS     TNS     Hold   Overflow  DRC    Area um2  Record
+===========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
+synth-1      55,519 cells        synthesis     +2      --      --     --        --     14,920    synth_counts.rst
+place-0      55,709 cells        placement     -29.7   -929    --     --        --     --        placement.rst
+place-1      55,519 cells        placement     0       0       --     --        --     16,218    placement.rst
+cts-1        55,513 cells        clock tree    +27.6   0       +10.0  --        --     --        cts_1.rst
+cts-2        55,513 cells        clock tree    +23.1   0       +10.0  --        --     --        cts_1.rst
+route-1      55,513 cells        detail route  --      --      --     0         1,307  --        route_1.rst
+route-2      55,513 cells        final         +32.6   0       +8.9   0         0      16,516    route_1.rst
+route-3      54,861 cells        final         +44.0   0       +8.7   0         0      16,442    signoff_full.rst
+trial-1      56,000 cells        placement     -20.1   --      --     --        --     15,039    cmul_trial.rst
+signoff-1    route-2             sign-off      --      --      --     --        0      --        signoff_full.rst
+signoff-2    route-2             sign-off      +32.6   0       +8.9   --        0      9,360     signoff_full.rst
+signoff-3    route-3             sign-off      +44.0   0       +8.7   --        0      9,286     signoff_full.rst
+signoff-4    route-3, rebuilt    sign-off      +44.0   0       +8.7   --        0      9,286     signoff_full.rst
+grid-1       54,861 cells        final         +24.2   0       +8.9   12        0      16,438    ir_drop.rst
+ir-1         grid-1              power, ir     --      --      --     --        --     --        ir_drop.rst
+grid-2       54,861 cells        final         +29.1   0       +8.6   1         0      16,439    ir_drop.rst
+ir-2         grid-2              power, ir     --      --      --     --        --     --        ir_drop.rst
+signoff-5    grid-2              sign-off      +39.9   0       +5.9   --        0      9,283     signoff_full.rst
+eco-1        route-3 + 50 cells  ECO final     +44.0   0       +8.7   --        0      --        eco_1.rst
+eco-2        grid-1 + 50 cells   ECO final     +28.6   0       +8.7   --        0      --        eco_1.rst
+eco-3        grid-2 + 50 cells   ECO final     +29.1   0       +8.6   --        0      16,445    eco_1.rst
+eco-so-1     eco-3               sign-off      +39.9   0       +5.9   --        0      9,289     eco_1.rst
+release-1    both, clean clone   sign-off      +39.9   0       +5.9   --        0      9,283     signoff_full.rst
+spares-1     54,861 + 720 spare  final         +32.7   0       +8.9   5         0      16,526    spares_1.rst
+spares-so-1  spares-1            sign-off      +42.2   0       +8.8   --        0      9,370     spares_1.rst
+eco-4        spares-1 + 50       ECO final     +32.7   0       +8.9   --        0      16,532    spares_1.rst
+eco-so-2     eco-4               sign-off      +42.2   0       +8.7   --        0      9,376     spares_1.rst
+===========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The
 placed slack comes from the placed database with placement parasitics

@@ -1,34 +1,34 @@
 name,figure,value
 bhangra_css,bench_latency_cycles,4156
 bhangra_css,bench_msps,500
-bhangra_css,cell_area_um2,9282.68
+bhangra_css,cell_area_um2,9370.04
 bhangra_css,core_area_um2,31965.2
 bhangra_css,die_area_um2,32764.2
 bhangra_css,die_aspect,1.6
 bhangra_css,excepted_endpoints,1392
 bhangra_css,exceptions,16
-bhangra_css,hold_slack_ns,0.005904
+bhangra_css,hold_slack_ns,0.008797
 bhangra_css,max_delays_ns,11
 bhangra_css,period_ns,1
-bhangra_css,power_mw,108.623
-bhangra_css,setup_slack_ns,0.039853
+bhangra_css,power_mw,108.722
+bhangra_css,setup_slack_ns,0.042225
 bhangra_css,synth_cells,54861
 bhangra_css,timed_endpoints,45857
-bhangra_css,wire_length_um,274124
+bhangra_css,wire_length_um,273562
 bhangra_css_eco,bench_latency_cycles,4156
 bhangra_css_eco,bench_msps,500
-bhangra_css_eco,cell_area_um2,9288.51
+bhangra_css_eco,cell_area_um2,9375.87
 bhangra_css_eco,cells_touched,50
 bhangra_css_eco,core_area_um2,31965.2
 bhangra_css_eco,die_area_um2,32764.2
 bhangra_css_eco,die_aspect,1.6
 bhangra_css_eco,excepted_endpoints,1392
 bhangra_css_eco,exceptions,16
-bhangra_css_eco,hold_slack_ns,0.005912
+bhangra_css_eco,hold_slack_ns,0.008748
 bhangra_css_eco,max_delays_ns,11
 bhangra_css_eco,period_ns,1
-bhangra_css_eco,power_mw,108.644
-bhangra_css_eco,setup_slack_ns,0.039853
+bhangra_css_eco,power_mw,108.743
+bhangra_css_eco,setup_slack_ns,0.042225
 bhangra_css_eco,synth_cells,54861
 bhangra_css_eco,timed_endpoints,45857
-bhangra_css_eco,wire_length_um,277173
+bhangra_css_eco,wire_length_um,276601
