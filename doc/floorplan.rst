@@ -825,10 +825,11 @@ repair, and ahead of repair and legal placement. The registers of the
 units then have their places, and the tie repair, which gives every load
 a tie cell of its own, has already run and cannot split a cluster's tie.
 The script finds the core, the rows, the fixed cells (macros, taps and
-end caps) and the units' registers by query, fills two adjacent rows
-with each cluster's cells (widest first into the shorter row) in the
-rows' orientation, and marks every spare cell fixed, so that legal
-placement, repair and the router do not move it. Every spare cell but
+end caps), the hard placement blockages and the units' registers by
+query. It fills two adjacent rows with each cluster's cells (widest
+first into the shorter row) in the rows' orientation, and marks every
+spare cell fixed, so that legal placement, repair and the router do not
+move it. The corridor's blockage only caps density and takes clusters. Every spare cell but
 the flip-flops and every tie net is also marked dont_touch, so that
 repair does not remove, resize or buffer them. The flip-flops are left
 without that mark, because the clock tree builder stops on a clock sink

@@ -104,9 +104,10 @@ set cluster_width [expr {$cluster_sites * $SITE_WIDTH}]
 # Free spans of the rows
 # ------------------------------------------------------------------
 
-# Rows are keyed by their bottom in database units. Taps, end caps and
-# clusters already placed block their sites, while movable cells are
-# left to the legalizer.
+# Rows are keyed by their bottom in database units. Taps, end caps,
+# macros, hard placement blockages and clusters already placed block
+# their sites, while movable cells are left to the legalizer. A
+# blockage that only caps density, as over the corridor, takes spares.
 set row_spans {}
 set row_orient {}
 foreach row [$block getRows] {
@@ -115,13 +116,24 @@ foreach row [$block getRows] {
     dict set row_orient [$box yMin] [$row getOrient]
 }
 
-proc fixed_in_row {y height} {
-    set blocked {}
+proc blocking_boxes {} {
+    set boxes {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-            continue
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            lappend boxes [$inst getBBox]
         }
-        set box [$inst getBBox]
+    }
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+            lappend boxes [$blockage getBBox]
+        }
+    }
+    return $boxes
+}
+
+proc blocked_in_row {boxes y height} {
+    set blocked {}
+    foreach box $boxes {
         if {[$box yMin] < $y + $height && [$box yMax] > $y} {
             lappend blocked [list [$box xMin] [$box xMax]]
         }
@@ -169,9 +181,10 @@ set site   [dbu $SITE_WIDTH]
 set height [dbu $ROW_HEIGHT]
 set width  [dbu $cluster_width]
 set row_ys [lsort -integer [dict keys $row_spans]]
+set boxes [blocking_boxes]
 set blocked_rows {}
 foreach y $row_ys {
-    dict set blocked_rows $y [fixed_in_row $y $height]
+    dict set blocked_rows $y [blocked_in_row $boxes $y $height]
 }
 
 # The cluster's lower left corner on the sites nearest the target,
