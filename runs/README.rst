@@ -40,6 +40,7 @@ spares-1     54,861 + 720 spare  final         +32.7   0       +8.9   5         
 spares-so-1  spares-1            sign-off      +42.2   0       +8.8   --        0      9,370     spares_1.rst
 eco-4        spares-1 + 50       ECO final     +32.7   0       +8.9   --        0      16,532    spares_1.rst
 eco-so-2     eco-4               sign-off      +42.2   0       +8.7   --        0      9,376     spares_1.rst
+release-2    both, clean clone   sign-off      +42.2   0       +8.8   --        0      9,370     spares_1.rst
 ===========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

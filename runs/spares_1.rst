@@ -19,6 +19,7 @@ spares-so-1    whole sign-off run of the base with --record
 eco-4          revision 2 by make eco on the spares-1 base, unchanged script
 eco-so-2       whole sign-off run of revision 2 with --record
 release-2      make signoff from a clean checkout of the release commit
+               83ef5e8
 =============  ==============================================================
 
 The stages of spares-1 gave the same final DEF, byte for byte, in a
@@ -41,11 +42,11 @@ The function checks on both revisions' layouts are listed below.
 ======================================  ======================================
 Check                                   Result
 ======================================  ======================================
-sign-off equiv, base (spares-so-1)      pass, final netlist equal to the
-                                        synthesis netlist
-sign-off rtl, base (spares-so-1)        pass; 1,770 of 34,150 compare points
+sign-off equiv, both revisions          pass, final netlist equal to the
+(spares-so-1, eco-so-2)                 synthesis netlist
+sign-off rtl, both revisions            pass; 1,770 of 34,150 compare points
                                         rest on 20,000 random cycles
-sign-off structure, base                pass, 6 of 6 items, with no entry for
+sign-off structure, both revisions      pass, 6 of 6 items, with no entry for
                                         the spare cells
 routed netlist against the RTL, base    EQUIVALENT in 49 s (make
                                         equivalence-layout on spares-1)
@@ -54,25 +55,26 @@ scan shift, base and revision 2         SCAN PASS 16 chains, 816 shift
                                         cycles, lengths 719 to 720 and 122
 four-state simulation                   FOURSTATE PASS on the RTL and the
                                         synthesis netlist
-bench, base (spares-so-1)               500 MS/s, 4,156 cycles
-gate-level bench, base                  pass on the synthesis and the final
+bench, both revisions                   500 MS/s, 4,156 cycles
+gate-level bench, both revisions        pass on the synthesis and the final
                                         netlist
 ======================================  ======================================
 
 The structure check reports no constant output, unread input or
 undriven net for the spare cells. Their outputs drive no net, and every
 input is driven by its cluster's tie, so the check needs no entry, as
-the command's notes on spares say.
+the sign-off command's own help on spare cells says.
 
 3. Before and after
 ===================
 
 The figures of release 1.0 (signoff-5 on grid-2, and eco-so-1 on eco-3)
 are listed below beside those of release 1.1 (spares-so-1 on spares-1,
-and eco-so-2 on eco-4). Timing is the sign-off command's in the func
-mode. Insertion delay and port skew are the own clock check's
-(make own-checks), utilization the own floorplan check's on the final
-DEF, and overflow that of the flow's global routing at its end.
+and eco-so-2 on eco-4). Timing, power, drop, utilization, cells and wire
+length are the sign-off command's, in the func mode for timing. The port
+registers' spread from their mean and the insertion delay are the own
+clock check's (make own-checks), and the overflow is that of the flow's
+global routing at its end.
 
 ==============================  ===========  ===========  ===========  ===========
 Figure                          Base 1.0     Base 1.1     Rev. 2 1.0   Rev. 2 1.1
@@ -150,7 +152,43 @@ repeaters' places meets a cluster, since the band of section 12.2 of
 doc/floorplan.rst runs below y = 8.0 um and the lowest cluster stands at
 y = 11.88 um.
 
-5. Failed and not checked
+5. release-2, make signoff from a clean checkout
+================================================
+
+``make signoff`` was run once in a fresh clone of the release commit
+83ef5e8 (tag v1.1), beside the project's folder, with an empty build
+folder. In 3,453 s (58 minutes) it rebuilt synthesis, the base to GDS,
+revision 2 with ``make eco``, the views of both revisions with their
+spare lists (720 cells each), ran the whole sign-off command on both
+configurations, and then the own checks of each revision. Its summary::
+
+    pass  scan_shift  four_state  clock_insertion  port_skew
+    pass  macro_clock_offset  slvt_share  floorplan  feed_points  spares
+    pass  scan_shift_rev2  clock_insertion_rev2  port_skew_rev2
+    pass  macro_clock_offset_rev2  slvt_share_rev2  floorplan_rev2
+    pass  feed_points_rev2  spares_rev2  eco_check_rev2  equivalence_rev2
+    SIGNOFF PASS bhangra_css: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_eco: 30 passed; not applicable: antenna,
+    rebuilt, levels, faults
+
+The lock check passed in the clone, and the record check passed on both
+(18 and 19 figures within 2% of runs/signoff.csv). The final DEFs of
+both revisions equal those of spares-1 and eco-4 byte for byte, so the
+layouts rebuild exactly from the committed files. The own checks gave
+the figures of section 3 again (insertion 214.7 to 230.7 ps, port
+registers within 2.0 ps of their mean, greatest distance 34.3 um,
+spare area 0.97%).
+
+CI (.ci/run on a clean clone of 83ef5e8, empty HOME) passed in 795 s,
+with the spare check on the placed layout and its demonstration, which
+failed as it must::
+
+    FAIL  inputs       1 spare inputs on no net ['spare_c07_nand2x1_0/A']
+    spare check: 1 failed
+    check exit 1 with spare_c07_nand2x1_0 A left floating
+
+6. Failed and not checked
 =========================
 
 A first build in a scratch folder failed in the placement stage:
