@@ -27,12 +27,11 @@ scratch build and in build/. The placement stage reports the clusters as
 follows::
 
     spares: 36 clusters, 720 cells, 90.3 um2, cluster 4.644 um wide
-    [WARNING RSZ-9918] 36 constant output(s), such as spare_c00_tie/L,
-    hold too many pins or too much wire and were left so. ...
 
-The warning names the 36 cluster ties, which dont_touch keeps whole, as
-planned. The placement repair added the same 21 buffers and removed the
-same 4 tie cells as in grid-2.
+Its repair then warns that the 36 cluster ties keep all their loads,
+because dont_touch holds them, as planned (tools/README.rst section 5
+quotes the line). The placement repair added the same 21 buffers and
+removed the same 4 tie cells as in grid-2.
 
 2. Function
 ===========
@@ -191,10 +190,11 @@ failed as it must::
 6. Failed and not checked
 =========================
 
-A first build in a scratch folder failed in the placement stage:
-OpenDB has no placement status FIXED (the DEF's FIXED is FIRM there),
-and a tie net that is marked dont_touch can take no further connection
-(ODB-0373), so the nets are now marked after the cluster is built.
+A first build in a scratch folder failed twice in the placement stage
+(tools/README.rst section 5). The database names the status of a fixed
+cell FIRM, not FIXED, and a tie net that is already marked dont_touch
+takes no further connection, so the nets are now marked after their
+cluster is built.
 A picture of the clusters with OpenROAD's selection could not be drawn
 without a display (its select command needs the GUI, and the GUI's
 save_image failed offscreen), so doc/bhangra_css_spares.png is drawn by
