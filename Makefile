@@ -158,6 +158,39 @@ eco-check-demo: $(BUILD)/eco/final.def
 	test $$status -ne 0
 
 # ------------------------------------------------------------------
+# Revision 3: patched copies of the RTL and the bench
+# ------------------------------------------------------------------
+
+.PHONY: rev3-src rev3-bench rev3-mutants rev3-coverage rev3-validate
+
+REV3_CFG     := signoff/$(TOP)_rev3.toml
+REV3_SRC     := $(BUILD)/rev3/src
+REV3_PATCHES := $(wildcard eco/rev3/*.patch)
+
+# The copy is made again whenever rtl/, the bench or a patch changes.
+$(REV3_SRC)/stamp: $(RTL_FILES) tb/$(TOP)_tb.sv $(REV3_PATCHES)
+	rm -rf $(REV3_SRC)
+	mkdir -p $(REV3_SRC)/tb
+	cp -r rtl $(REV3_SRC)/
+	cp tb/$(TOP)_tb.sv $(REV3_SRC)/tb/
+	for patch in $(REV3_PATCHES); do patch -p1 -s -d $(REV3_SRC) < $$patch || exit 1; done
+	touch $@
+
+rev3-src: $(REV3_SRC)/stamp
+
+rev3-bench: rev3-src
+	signoff run $(REV3_CFG) --only lock,design,bench --out $(BUILD)/signoff/rev3_bench
+
+rev3-mutants: rev3-src
+	signoff run $(REV3_CFG) --only mutants --out $(BUILD)/signoff/rev3_mutants
+
+rev3-coverage: rev3-src
+	signoff run $(REV3_CFG) --only coverage --out $(BUILD)/signoff/rev3_coverage
+
+rev3-validate: rev3-src
+	signoff validate $(REV3_CFG)
+
+# ------------------------------------------------------------------
 # Continuous integration: the README's test command
 # ------------------------------------------------------------------
 

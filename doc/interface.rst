@@ -173,7 +173,7 @@ ID (0x00), read only.
 Bits     Field     Reset    Meaning
 =======  ========  =======  =============================================
 31:16    CODE      0x4353   block code
-15:8     VERSION   0x01     register map version
+15:8     VERSION   0x01     register map version; 0x02 in revision 3
 7:0      NLOG2     N_LOG2   transform length, log2 (10)
 =======  ========  =======  =============================================
 
@@ -202,6 +202,10 @@ Bits     Field     Access  Reset    Meaning
 1        SHORT     RW1C    0        a pair had no sample
 2        EXTRA     RW1C    0        a second sample in one pair was dropped
 3        SLIP      RW1C    0        a sample came in the other phase
+4        CLIP      RW1C    0        revision 3 only: an output sample was
+                                    saturated in I or Q (doc/spec.rst
+                                    section 16.2); reads 0 and ignores
+                                    writes in the base and revision 2
 8        STARTED   R       0        the schedule has started
 9        MUTED     R       1        no entry of the active half is enabled
 =======  ========  ======  =======  ================================================
@@ -266,8 +270,8 @@ in one cycle                                   for the next free cycle
 request during rst_n or reg_rst_n              held with reg_ack low, carried out once both
                                                domains are out of reset
 request in the first cycle after a reset ends  taken and carried out normally
-STATUS write of 1 in the cycle that sets the   the bit stays set (set wins)
-same bit
+STATUS write of 1 in the cycle that sets the   the bit stays set (set wins); for CLIP in
+same bit                                       revision 3 as well
 non-ascending starts                           the search rule decides: bin k belongs to the
                                                highest enabled j with START <= k, else to the
                                                highest enabled j

@@ -659,3 +659,118 @@ file of revision 2, eco/bhangra_css.pins, from its layout. Both revisions
 must pass sign-off, each at its own pins and budgets. The base is judged
 by signoff/bhangra_css.toml and revision 2 by
 signoff/bhangra_css_eco.toml.
+
+16. Revision 3
+==============
+
+16.1 Change
+-----------
+
+Revision 3 is a change of function made in metal only, with the spare
+cells of section 12, on the routed layout of revision 2. The output is
+saturated to 12 bits by sat12 (section 3.5) without any sign to
+software, so that with TRIM up to 255 and overlapping slots software
+cannot tell that its levels clip. Revision 3 adds a sticky flag for it
+and a new map version. Everything else is that of revision 2: ports,
+pins, budgets, schedule, latency, throughput, clocks, resets, modes and
+every other field of the map. The base and revision 2 stay as released.
+
+=====================  ===========================  ===========================
+Item                   Base and revision 2          Revision 3
+=====================  ===========================  ===========================
+STATUS bit 4           reads 0, ignores writes      CLIP, RW1C, reset 0
+ID.VERSION (15:8)      0x01                         0x02
+=====================  ===========================  ===========================
+
+16.2 CLIP
+---------
+
+Output sample n of block m is saturated in I when o (section 3.5) lies
+outside the 12-bit range after rounding, that is when (o + 4) >> 3 is
+greater than 2,047 or less than -2,048, and likewise in Q. Let C be the
+cycle in which such a sample is presented, with out_valid high
+(section 5.2): the clk edge that begins cycle C loads the sample into
+out_i and out_q. CLIP is set on the clk edge that ends cycle C. The flag
+passes one register stage beside the output registers (u_ola.out_clip,
+loaded on the edge that begins cycle C) before the sticky bit, because
+the saturation logic and the register port lie about 160 um apart in
+the layout; without that stage the bit would be set one edge earlier.
+
+==========================================  ==================================
+Case                                        CLIP
+==========================================  ==================================
+sample with (o + 4) >> 3 = 2,047 or -2,048  not set (the largest and smallest
+                                            values that need no saturation)
+sample with (o + 4) >> 3 = 2,048 or more,   set, in I and in Q alike
+or -2,049 or less
+saturated sample with out_valid low         cannot occur: out_i and out_q
+                                            change only in valid cycles
+read of STATUS requested after the clk      returns CLIP = 1, unless a clear
+edge that ends cycle C                      came between
+read requested earlier                      returns the value at its clk-side
+                                            decode cycle, 0 or 1
+write of STATUS with bit 4 = 1              clears CLIP on the clk edge that
+                                            ends the write's decode cycle
+such a clear on the edge that sets CLIP     CLIP stays set (a set wins, as for
+                                            the other sticky bits)
+write of STATUS with bit 4 = 0              no effect on CLIP
+rst_n                                       clears CLIP, and u_ola.out_clip
+reg_rst_n alone                             no effect on CLIP (the clk domain
+                                            runs on; a write cut off by it is
+                                            carried out after it, section
+                                            10.2)
+scan shift                                  CLIP and u_ola.out_clip are on no
+                                            scan chain and take functional
+                                            values while shifting; rst_n
+                                            after a test clears them
+==========================================  ==================================
+
+A read of STATUS is captured on the clk side in the decode cycle of its
+access (section 10.2 and doc/interface.rst section 3.1), so a read that
+the master requests after the clk edge above returns the flag; the
+register port adds its usual handshake time of about six reg_clk cycles.
+
+16.3 RTL and build
+------------------
+
+rtl/ stays the RTL of the base and revision 2, so that both released
+layouts rebuild unchanged. Revision 3's RTL is rtl/ with the patch
+eco/rev3/rtl.patch applied to a copy in the build folder
+(build/rev3/src/rtl). The patch changes four files:
+
+==================  =====================================================
+File                Change
+==================  =====================================================
+css_ola.sv          output out_clip, a register loaded with out_i and
+                    out_q: sum_valid and the saturation condition of
+                    round_sat12 for I or Q, cleared by srst_n
+bhangra_css.sv      the flag from u_ola to u_regs (status_clip)
+css_regs.sv         the flag passed to u_core
+css_regs_core.sv    sticky widened to five bits (bit 4 set by
+                    status_clip, cleared by a STATUS write with bit 4);
+                    STATUS bit 4 reads it; ID_VALUE version 0x02
+==================  =====================================================
+
+The two new registers are u_ola.out_clip and u_regs.u_core.sticky[4].
+In the layout they are two of the spare flip-flops, and the logic in
+front of them and the changed read data are spare gates, wired by the
+ECO table eco/rev3/table.csv (doc/floorplan.rst section 14).
+
+16.4 Frozen items
+-----------------
+
+=====================  =======================================================
+Item                   Revision 3
+=====================  =======================================================
+base layers            every cell of revision 2, spares and fill included, in
+                       place, orientation and size: no cell is added,
+                       removed, moved or resized
+wiring                 only nets whose pins change are rerouted, on the
+                       fewest metal and via layers that the routes allow
+clock tree, ports,     as in revision 2
+pins, pin order,
+outline
+latency                L = 4,156 cycles, O = 3,645 cycles
+throughput             500 MS/s
+scan                   the 16 chains of revision 2, in order
+=====================  =======================================================
