@@ -126,42 +126,11 @@ spares-check-demo: $(BUILD)/flow/placed.def
 spares-picture: $(BUILD)/flow/final.def
 	python3 flow/spare_map.py $< doc/$(TOP)_spares.png
 
-include $(sort $(wildcard tools/*.mk))
-
-clean:
-	rm -rf $(BUILD)/*
-
-# ------------------------------------------------------------------
-# Revision 2 against the base
-# ------------------------------------------------------------------
-
-.PHONY: eco-check eco-check-demo eco-validate
-
-ECO_CHECK = python3 eco/check_eco.py --base $(BUILD)/flow/final.def \
-            --chains $(BUILD)/flow/reports/scan_chains.rpt --lef $(GDS_LEF)
-
-eco-check: $(BUILD)/eco/final.def
-	$(ECO_CHECK) --revision $<
-
-# The check must fail on a copy of the revision in which the register
-# behind out_valid takes its clock from another leaf.
-eco-check-demo: $(BUILD)/eco/final.def
-	@mkdir -p $(BUILD)/eco/demo
-	FLOW_OUT=$(BUILD)/eco/demo MOVE_FROM=$< MOVE_TO=$(BUILD)/eco/demo/final.def \
-	    openroad -threads 4 -no_splash -no_init -exit eco/move_clock_pin.tcl \
-	    > $(BUILD)/eco/demo/move.log 2>&1 || { tail -5 $(BUILD)/eco/demo/move.log; exit 1; }
-	@grep 'moved from' $(BUILD)/eco/demo/move.log
-	@$(ECO_CHECK) --revision $(BUILD)/eco/demo/final.def > $(BUILD)/eco/demo/check.log; \
-	status=$$?; \
-	grep -E '^FAIL|^ECO CHECK' $(BUILD)/eco/demo/check.log; \
-	echo "check exit $$status on the reclocked copy"; \
-	test $$status -ne 0
-
 # ------------------------------------------------------------------
 # Revision 3: patched copies of the RTL and the bench
 # ------------------------------------------------------------------
 
-.PHONY: rev3-src rev3-bench rev3-mutants rev3-coverage rev3-validate
+.PHONY: rev3-src rev3-bench rev3-mutants rev3-coverage rev3-validate spares-check-rev3 spares-check-rev3-demo masks-rev3 check-nets check-nets-demo
 
 REV3_CFG     := signoff/$(TOP)_rev3.toml
 REV3_SRC     := $(BUILD)/rev3/src
@@ -189,6 +158,84 @@ rev3-coverage: rev3-src
 
 rev3-validate: rev3-src
 	signoff validate $(REV3_CFG)
+
+# ------------------------------------------------------------------
+# Mask list of revision 3
+# ------------------------------------------------------------------
+
+# The GDS layers whose shapes differ from revision 2's; the check fails
+# on any layer that is not a metal or via layer from M1 up.
+masks-rev3: $(BUILD)/rev3/final.gds $(BUILD)/eco/final.gds
+	@mkdir -p $(BUILD)/rev3/masks
+	python3 eco/rev3/mask_list.py --old $(BUILD)/eco/final.gds --new $(BUILD)/rev3/final.gds \
+	    --top $(TOP) --out $(BUILD)/rev3/masks/mask_list.txt
+
+# Every net that the table taps must do what the table relies on, in
+# revision 2's netlist. The demo taps the net that a first version of
+# the table misread, and the check must fail.
+check-nets: $(BUILD)/eco/final.v
+	python3 eco/rev3/check_nets.py --table eco/rev3/table.csv --netlist $<
+
+check-nets-demo: $(BUILD)/eco/final.v
+	@mkdir -p $(BUILD)/rev3/demo
+	sed 's/A=u_ola._0238_ /A=u_ola._0772_ /' eco/rev3/table.csv > $(BUILD)/rev3/demo/nets_table.csv
+	@python3 eco/rev3/check_nets.py --table $(BUILD)/rev3/demo/nets_table.csv --netlist $< \
+	    > $(BUILD)/rev3/demo/nets.log; \
+	status=$$?; \
+	grep -E '^FAIL|^net check' $(BUILD)/rev3/demo/nets.log; \
+	echo "check exit $$status with u_ola._0772_ tapped"; \
+	test $$status -ne 0 && grep -q '^FAIL  u_ola._0772_ ' $(BUILD)/rev3/demo/nets.log
+
+# Used spares must be wired as the ECO table lists them, every other
+# spare as in revision 2. The demo drops one used spare from a copy of
+# the table, and the check must fail.
+REV3_DEMO_ROW := spare_c30_invx1_1
+
+spares-check-rev3: $(BUILD)/rev3/final.def
+	python3 flow/check_spares.py $< --table eco/rev3/table.csv
+
+spares-check-rev3-demo: $(BUILD)/rev3/final.def
+	@mkdir -p $(BUILD)/rev3/demo
+	grep -v '^spare,$(REV3_DEMO_ROW),' eco/rev3/table.csv > $(BUILD)/rev3/demo/table.csv
+	@python3 flow/check_spares.py $< --table $(BUILD)/rev3/demo/table.csv > $(BUILD)/rev3/demo/check.log; \
+	status=$$?; \
+	grep -E '^FAIL|^spare check' $(BUILD)/rev3/demo/check.log; \
+	echo "check exit $$status with $(REV3_DEMO_ROW) left out of the table"; \
+	test $$status -ne 0 && grep -q "not on their cluster's tie .*$(REV3_DEMO_ROW)" $(BUILD)/rev3/demo/check.log
+
+include $(sort $(wildcard tools/*.mk))
+
+clean:
+	rm -rf $(BUILD)/*
+
+# ------------------------------------------------------------------
+# Revision 2 against the base
+# ------------------------------------------------------------------
+
+.PHONY: eco-check eco-check-demo eco-validate
+
+ECO_CHECK_BASE     ?= $(BUILD)/flow/final.def
+ECO_CHECK_REVISION ?= $(BUILD)/eco/final.def
+
+ECO_CHECK = python3 eco/check_eco.py --base $(ECO_CHECK_BASE) \
+            --chains $(BUILD)/flow/reports/scan_chains.rpt --lef $(GDS_LEF)
+
+eco-check: $(ECO_CHECK_REVISION)
+	$(ECO_CHECK) --revision $<
+
+# The check must fail on a copy of the revision in which the register
+# behind out_valid takes its clock from another leaf.
+eco-check-demo: $(BUILD)/eco/final.def
+	@mkdir -p $(BUILD)/eco/demo
+	FLOW_OUT=$(BUILD)/eco/demo MOVE_FROM=$< MOVE_TO=$(BUILD)/eco/demo/final.def \
+	    openroad -threads 4 -no_splash -no_init -exit eco/move_clock_pin.tcl \
+	    > $(BUILD)/eco/demo/move.log 2>&1 || { tail -5 $(BUILD)/eco/demo/move.log; exit 1; }
+	@grep 'moved from' $(BUILD)/eco/demo/move.log
+	@$(ECO_CHECK) --revision $(BUILD)/eco/demo/final.def > $(BUILD)/eco/demo/check.log; \
+	status=$$?; \
+	grep -E '^FAIL|^ECO CHECK' $(BUILD)/eco/demo/check.log; \
+	echo "check exit $$status on the reclocked copy"; \
+	test $$status -ne 0
 
 # ------------------------------------------------------------------
 # Continuous integration: the README's test command

@@ -852,3 +852,133 @@ of cluster 7 in a copy of the placed layout, and the check must fail
 there. make signoff runs the check on both revisions, and make views
 writes each revision's spare list (instance, master, place, orientation
 and cluster) from its checked layout.
+
+14. Revision 3
+==============
+
+14.1 Change in spare cells
+--------------------------
+
+Revision 3 adds STATUS.CLIP and map version 0x02 (doc/spec.rst section
+16) on revision 2's routed layout, with spare cells of section 13 wired
+in metal only. The change is written as a table, eco/rev3/table.csv,
+which the scripts apply, check and route from. Each row of kind spare
+names a spare cell, its nets and its function, and each row of kind
+moved names a pin of an existing cell that is put on a new net. The
+cells come from the clusters nearest the nets that they join: cluster 34
+beside the output logic of u_ola, cluster 30 at the registers of u_regs
+and cluster 20 of the grid just south of it. The table uses the 20 spare
+cells listed below.
+
+===============  ======  ======  ======  ===================================================
+Master           c34     c30     c20     Function
+===============  ======  ======  ======  ===================================================
+SDFHx1           1       1       -       u_ola.out_clip, u_regs.u_core.sticky[4]
+AO22x1           1       1       1       AND of two nets (B pins on the tie); read data
+                                         bit 4 with CLIP; read data bit 8 without the ID term
+AOI21x1          1       1       -       set condition; next value of CLIP
+OAI21x1          -       1       -       CLIP kept unless cleared
+OAI22x1          1       -       -       I or Q below -2,048
+NOR2x1           2       -       1       I, Q not below -2,048 when negative; no SCRATCH or
+                                         table read
+NAND2x1          -       -       2       ID read (inverted); read data bit 9 with the ID term
+INVx1            2       2       1       sum_valid low; neither below -2,048; CLIP; reset;
+                                         read data bit 9 inverted
+BUFx4f           1       -       -       drives the 160 um run to the register port
+total            9       6       5
+===============  ======  ======  ======  ===================================================
+
+The top limit comes from two nets of the existing sat12 logic of u_ola,
+sum_valid with neither I nor Q above 2,047 (u_ola._0759_, u_ola._0687_).
+No net of the layout carries the bottom limit, so the spares build it
+for each of I and Q from bits 12 to 14 of sum_i and sum_q and the
+rounding carry that the incrementer already forms. The clear reuses the
+decode of a STATUS write that the other sticky bits use (_1210_) with
+access_wdata[4], and the read reuses the STATUS read select (_0863_).
+The ID term of read-data bit 8 (net _0866_, whose wires reach M5) is not
+tapped. It is recovered from net _0870_, the OR of the SCRATCH, table
+and ID terms of bit 8, by masking the SCRATCH and table read selects,
+which never coincide with an ID read. Three pins of existing cells move
+to new nets: the D pins of u_regs.u_core.cross_rdata[4] and [9], and the
+C pin of _1825_ (bit 8's read-data gate).
+
+Every tapped net is held to the function that the table relies on by
+eco/rev3/check_nets.py (make check-nets), which evaluates the net's cone
+in revision 2's netlist for every value of its leaves and compares it
+with the function written from the RTL. A first version of the table
+took u_ola._0772_ for the bottom limit of I. The check shows that it is
+the sign of the rounded sum instead (4,096 of 65,536 patterns differ),
+and make check-nets-demo keeps that failure in view.
+
+14.2 Routing and layers
+-----------------------
+
+Only nets whose pins change are routed, in one of two ways. The 15
+existing nets that only gain a spare input keep every wire, and a branch
+joins the new pin to the net's nearest old pin (the anchor). The nets
+that lose a pin are routed again whole: the ties of the three clusters,
+which lose the inputs taken into use, and the three nets cut from a
+moved pin (_1252_, _0870_, _1257_). The 20 new nets (eco3_*) are routed
+from scratch. Taps were chosen on nets whose wires stay on M1 to M4, so
+that a net routed again whole cannot disturb a higher layer.
+
+The router cannot be held to some nets of a routed database, so the
+routes are made in a scratch copy (eco/rev3/freeze.py, route.tcl). In it
+the patched DEF keeps the pins of the nets to route, and the wiring of
+every other signal net, the 15 nets that get a branch included, is
+turned into special wiring of that net. The router treats special wiring
+as fixed, so it routes the new nets, the branches and the nets routed
+again on M2 to M4 among unchanged wires. The new wiring is then spliced
+into the patched DEF (eco/rev3/splice.py): a branch's wires are added to
+its net's old ones, and every other line of revision 2's DEF stays as it
+is. The nearest pin of u_ola._0758_ (u_ola._1504_/B3) left no legal via
+beside another net's wire, so that branch joins at the net's driver
+instead (eco/rev3/anchors.txt). The router's checks and sign-off run on
+the spliced layout.
+
+Every cell, fill and tap keeps its place, orientation and master, so the
+front-end layers do not change. The layers whose shapes change are read
+from the GDS files by the mask list of section 14.4, and the record of
+the run (runs/rev3_1.rst) gives them.
+
+14.3 Scan
+---------
+
+The two flip-flops taken into use stay off the scan chains. A metal-only
+splice into a chain would change the lengths and order of the 16 chains
+that revision 2's test program and the scan-shift check use, for two
+flip-flops of a status flag. As a result the set logic, the clear and the
+read of CLIP and the two flip-flops are not tested by scan. They are
+covered by the functional bench only. A production test would have to
+reach them through the register port (a saturating tone, a read, a
+clear and a read again). Their SE and SI
+stay on the cluster's tie, so in shift mode they take their functional
+input and hold no scan state; rst_n after a test clears them
+(doc/spec.rst section 16.2).
+
+14.4 Checks
+-----------
+
+The checks below hold the change to this plan. make rev3 runs the net
+check before it applies the table, and make signoff runs the others.
+
+=========================  ==================================================
+Check                      What it holds
+=========================  ==================================================
+make check-nets            every tapped net does what the table relies on,
+                           for every value of its cone's leaves
+make check-nets-demo       a copy of the table that taps u_ola._0772_ for
+                           the bottom limit must fail the check
+make spares-check-rev3     used spares and moved pins exactly as the table
+                           lists them, every other spare as in section 13.6
+make spares-check-rev3-    a copy of the table without one used spare must
+demo                       fail the check
+make masks-rev3            the GDS layers whose shapes differ from revision
+                           2's, read layer by layer, are metal or via layers
+                           from M1 up
+make eco-check (revision   macros, the 16 chains in order and the port
+3 arguments)               registers' clock leaves, as in revision 2
+sign-off frozen            base layers, clock tree, ports, pins, pin order
+                           and outline as in revision 2, and no change on V4
+                           and above; cells touched 0
+=========================  ==================================================

@@ -15,12 +15,16 @@ SPEF, SDC and pin-order file (section 5).
 2. Revisions, pins and budgets
 ==============================
 
-The block comes in two revisions with the same netlist function, clocks,
-register map and latency. The base revision places the output bus east
-of the centre. Revision 2, made by eco/eco.tcl on the base's routed
-layout, moves it west of the input bus for the top's revised floorplan
-and takes wider stream budgets (doc/spec.rst section 15). The top uses
-the views of the revision that matches its floorplan.
+The block comes in three revisions with the same clocks, ports and
+latency. The base revision places the output bus east of the centre.
+Revision 2, made by eco/eco.tcl on the base's routed layout, moves it
+west of the input bus for the top's revised floorplan and takes wider
+stream budgets (doc/spec.rst section 15). Revision 3 is revision 2 with a
+metal-only change of function: STATUS.CLIP and ID.VERSION 0x02
+(doc/spec.rst section 16). It has revision 2's pins, budgets, outline,
+cell placement and front-end layers, and differs in M1 to M4 and V1 to
+V3 only. The top uses the views of the revision that matches its
+floorplan and its masks.
 
 The stream ports and the strobe sit on the south edge in the spine's pin
 order, the register port and scan on the north edge (doc/interface.rst
@@ -89,10 +93,13 @@ every write has the same effect when repeated (doc/spec.rst section 10.2).
 5. Views
 ========
 
-``make views`` builds the hand-off views of each revision into a folder
-of its own, build/views/base and build/views/rev2. Each folder holds the
-views below, and the revision's folder also holds the ECO script and its
-constraints (eco.tcl, func.sdc).
+``make views`` builds the hand-off views of the base and revision 2 into
+folders of their own, build/views/base and build/views/rev2, and
+``make views-rev3`` those of revision 3 into build/views/rev3. Each
+folder holds the views below. Revision 2's folder also holds the ECO
+script and its constraints (eco.tcl, func.sdc), and revision 3's the
+constraints, the ECO table and the RTL patch (func.sdc, table.csv,
+rtl.patch).
 
 ===================  ==========================  ================================
 View                 File                        Rests on
@@ -127,7 +134,38 @@ cluster's TIELOx1 and every other output is open. The spare flip-flops
 are clocked from clk at leaves of the tree, and they are on no scan
 chain.
 
-6. Table switch across the eight instances
+From revision 3 on, bhangra_css.spares also marks each spare as used or
+free. The 17 cells that revision 3 uses are listed in its ECO table with
+their nets, and a later change starts from the free ones.
+
+6. Revision 3 for integration
+=============================
+
+Revision 3 needs nothing new from the top. Its ports, pin places, pin
+order, budgets, clocks, supplies, feed points and outline are those of
+revision 2, so the top's floorplan, routing and constraints stay as they
+are for revision 2. Its views replace revision 2's one for one. The
+changes seen from outside are listed below.
+
+=======================  ===================================================
+Item                     Change from revision 2
+=======================  ===================================================
+register map             STATUS bit 4 CLIP, ID.VERSION 0x02 (doc/interface.rst
+                         section 3.4)
+masks                    M1 to M4 and V1 to V3; every other layer as in
+                         revision 2
+timing views             new Liberty, SPEF and netlist; the stream ports'
+                         timing is that of revision 2 within the figures of
+                         runs/rev3_1.rst
+scan                     the same 16 chains; the two new flip-flops are on
+                         no chain (doc/floorplan.rst section 14.3)
+=======================  ===================================================
+
+Software that runs on several revisions reads ID.VERSION first and uses
+CLIP only where it reads 0x02. Where the eight instances of a chip mix
+revisions, CLIP reads 0 on the instances of the base and revision 2.
+
+7. Table switch across the eight instances
 ==========================================
 
 All eight instances switch tables on the same output block, so the

@@ -242,6 +242,26 @@ A read of SLOT_WORD or ACTIVE_WORD returns the END, OFFSET and TRIM last
 written to that entry, whatever ENABLE is. START, END, OFFSET and TRIM are
 undefined after power-up until written.
 
+3.4 Map of revision 3
+---------------------
+
+Revision 3 (doc/spec.rst section 16) changes two fields of the map and
+nothing else. Software tells the revisions apart by ID.VERSION. The
+fields that differ are listed below beside the released map of the base
+and revision 2.
+
+==============  =========================  =======================================
+Field           Base and revision 2        Revision 3
+==============  =========================  =======================================
+ID.VERSION      0x01                       0x02
+STATUS bit 4    reads 0, writes ignored    CLIP, RW1C, reset 0: an output sample
+                                           was saturated in I or Q. Set one clk
+                                           cycle after the sample leaves on out_i
+                                           and out_q; a set wins over a clear in
+                                           the same cycle; cleared by rst_n, not
+                                           by reg_rst_n
+==============  =========================  =======================================
+
 4. Outcomes where requests meet
 ===============================
 

@@ -714,7 +714,15 @@ write of STATUS with bit 4 = 1              clears CLIP on the clk edge that
 such a clear on the edge that sets CLIP     CLIP stays set (a set wins, as for
                                             the other sticky bits)
 write of STATUS with bit 4 = 0              no effect on CLIP
-rst_n                                       clears CLIP, and u_ola.out_clip
+rst_n                                       clears CLIP on every clk edge of the
+                                            reset. u_ola.out_clip has no reset
+                                            of its own and is 0 from the second
+                                            edge, because srst_n clears
+                                            sum_valid. srst_n passes two plain
+                                            flip-flops after the synchronizer
+                                            (section 10.2) and is low for at
+                                            least two edges, so CLIP is 0 when
+                                            the reset ends
 reg_rst_n alone                             no effect on CLIP (the clk domain
                                             runs on; a write cut off by it is
                                             carried out after it, section
@@ -743,7 +751,7 @@ File                Change
 ==================  =====================================================
 css_ola.sv          output out_clip, a register loaded with out_i and
                     out_q: sum_valid and the saturation condition of
-                    round_sat12 for I or Q, cleared by srst_n
+                    round_sat12 for I or Q, with no reset of its own
 bhangra_css.sv      the flag from u_ola to u_regs (status_clip)
 css_regs.sv         the flag passed to u_core
 css_regs_core.sv    sticky widened to five bits (bit 4 set by

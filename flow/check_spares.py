@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import csv
 import os
 import re
 import sys
@@ -49,6 +50,23 @@ DENSE_FACTOR = 2.0
 
 CLUSTER_NAME = re.compile(r"^spare_c(\d+)_")
 EPSILON = 1e-6
+
+
+# ------------------------------------------------------------------
+# ECO table of a metal-only change
+# ------------------------------------------------------------------
+
+# Rows of kind 'spare' give a used spare's pins and nets, rows of kind
+# 'moved' a pin of another cell that the change put on a new net.
+def read_table(path):
+    used = {}
+    moved = {}
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            pins = dict(item.split("=", 1) for item in row["connections"].split())
+            target = used if row["kind"] == "spare" else moved
+            target[row["instance"]] = {"master": row["cell"], "pins": pins, "function": row["function"]}
+    return used, moved
 
 
 # ------------------------------------------------------------------
@@ -114,7 +132,9 @@ def clock_path(netlist, net):
 # Checks
 # ------------------------------------------------------------------
 
-def check(design, masters, stage, results):
+def check(design, masters, stage, results, used=None, moved=None):
+    used = used or {}
+    moved = moved or {}
     components = design["components"]
     netlist = Netlist(design, masters)
     spares = {name: component for name, component in components.items() if name.startswith("spare_")}
@@ -152,6 +172,8 @@ def check(design, masters, stage, results):
             if pin in ("VDD", "VSS"):
                 continue
             net = netlist.net_of.get((name, pin))
+            if pin in used.get(name, {}).get("pins", {}):
+                continue
             if direction == "OUTPUT":
                 if master == TIE_MASTER and pin == TIE_PIN:
                     strangers = [load for load, _ in netlist.loads.get(net, []) if not load.startswith(prefix)]
@@ -172,6 +194,24 @@ def check(design, masters, stage, results):
     results.check("inputs", not untied, f"{len(untied)} spare inputs not on their cluster's tie {untied[:4]}")
     results.check("outputs", not driving, f"{len(driving)} spare outputs drive a net, or a tie reaches"
                   f" another cluster {driving[:4]}")
+
+    # used spares and moved pins exactly as the table lists them
+    if used or moved:
+        mismatch = []
+        escaped = {key.replace("\\", ""): key for key in components}
+        for plain, row in sorted(used.items()) + sorted(moved.items()):
+            name = escaped.get(plain, plain)
+            component = components.get(name)
+            if component is None or component["master"] != row["master"]:
+                mismatch.append(f"{name} ({component['master'] if component else 'missing'})")
+                continue
+            for pin, net in row["pins"].items():
+                if netlist.net_of.get((name, pin)) != net:
+                    mismatch.append(f"{name}/{pin} on {netlist.net_of.get((name, pin))}, table {net}")
+        strangers = [name for name in used if not name.startswith("spare_")]
+        results.check("table", not mismatch and not strangers,
+                      f"{len(used)} used spares and {len(moved)} moved pins as the table lists them,"
+                      f" {len(mismatch) + len(strangers)} differ {(mismatch + strangers)[:4]}")
 
     # spare flip-flops on clk, at a leaf of the tree once it is built
     flops = [name for name, component in spares.items() if component["master"].startswith("SDF")]
@@ -246,16 +286,20 @@ def check(design, masters, stage, results):
 # Spare list for metal-only changes
 # ------------------------------------------------------------------
 
-def write_list(path, source, design, clusters):
+def write_list(path, source, design, clusters, used=None, table=None):
+    used = used or {}
     with open(path, "w") as output:
         output.write("# spare cells of bhangra_css, written by flow/check_spares.py from\n")
-        output.write(f"# {source}; a metal-only change starts from these\n")
-        output.write(f"# {'instance':<26} {'master':<22} {'x_um':>9} {'y_um':>9} orient cluster\n")
+        output.write(f"# {source}; a metal-only change starts from the free ones\n")
+        if table:
+            output.write(f"# used: as the ECO table {table} lists them\n")
+        output.write(f"# {'instance':<26} {'master':<22} {'x_um':>9} {'y_um':>9} orient cluster use\n")
         for cluster, names in sorted(clusters.items()):
             for name in sorted(names):
                 x, y, orient, _ = design["components"][name]["place"]
+                use = "used" if name in used else "free"
                 output.write(f"  {name:<26} {design['components'][name]['master']:<22}"
-                             f" {x:9.3f} {y:9.3f} {orient:<6} c{cluster:02d}\n")
+                             f" {x:9.3f} {y:9.3f} {orient:<6} c{cluster:02d}     {use}\n")
 
 
 # ------------------------------------------------------------------
@@ -268,9 +312,10 @@ def main():
     parser.add_argument("--stage", choices=["placed", "final"], default="final")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--list", help="spare list to write when every item passes")
+    parser.add_argument("--table", help="ECO table of a metal-only change that uses spares")
     arguments = parser.parse_args()
 
-    for path in (arguments.def_file, arguments.settings):
+    for path in [arguments.def_file, arguments.settings] + ([arguments.table] if arguments.table else []):
         if not os.path.isfile(path):
             print(f"FAIL  input        {path} is missing")
             return 1
@@ -287,13 +332,17 @@ def main():
         print(f"FAIL  input        masters without a view {unknown[:4]}")
         return 1
 
+    used, moved = read_table(arguments.table) if arguments.table else ({}, {})
+    if arguments.table and not used:
+        print(f"FAIL  input        no used spare in {arguments.table}")
+        return 1
     results = Results()
-    clusters = check(design, masters, arguments.stage, results)
+    clusters = check(design, masters, arguments.stage, results, used, moved)
     print(f"spare check: {results.failures} failed")
     if results.failures:
         return 1
     if arguments.list:
-        write_list(arguments.list, arguments.def_file, design, clusters)
+        write_list(arguments.list, arguments.def_file, design, clusters, used, arguments.table)
         print(f"spare list: {arguments.list}")
     return 0
 

@@ -1,6 +1,6 @@
 diff -ru a/rtl/bhangra_css.sv b/rtl/bhangra_css.sv
---- a/rtl/bhangra_css.sv	2026-12-21 06:29:40.868644038 +0000
-+++ b/rtl/bhangra_css.sv	2026-12-21 06:29:41.104962699 +0000
+--- a/rtl/bhangra_css.sv	2026-12-21 07:03:30.561745901 +0000
++++ b/rtl/bhangra_css.sv	2026-12-21 07:03:30.570186665 +0000
 @@ -52,6 +52,7 @@
      logic         status_short;
      logic         status_extra;
@@ -26,8 +26,8 @@ diff -ru a/rtl/bhangra_css.sv b/rtl/bhangra_css.sv
          .muted          (muted),
          .tbl_req        (tbl_req),
 diff -ru a/rtl/css_ola.sv b/rtl/css_ola.sv
---- a/rtl/css_ola.sv	2026-12-21 06:29:40.869340454 +0000
-+++ b/rtl/css_ola.sv	2026-12-21 06:29:41.103895640 +0000
+--- a/rtl/css_ola.sv	2026-12-21 07:03:30.562597601 +0000
++++ b/rtl/css_ola.sv	2026-12-21 07:03:30.770619772 +0000
 @@ -11,7 +11,8 @@
      input  logic        in_first,
      output logic        out_valid,
@@ -52,24 +52,21 @@ diff -ru a/rtl/css_ola.sv b/rtl/css_ola.sv
      // sample index within the block
      assign index = in_first ? 9'd0 : next_index;
  
-@@ -164,4 +172,14 @@
+@@ -164,4 +172,11 @@
          end
      end
  
 +    // Revision 3: high for one cycle when the sample loaded into out_i
-+    // and out_q was saturated in either, for STATUS.CLIP.
++    // and out_q was saturated in either, for STATUS.CLIP. It has no reset
++    // of its own, because sum_valid is cleared by srst_n a cycle earlier.
 +    always_ff @(posedge clk) begin
-+        if (!srst_n) begin
-+            out_clip <= 1'b0;
-+        end else begin
-+            out_clip <= sum_valid & (clips12(sum_i) | clips12(sum_q));
-+        end
++        out_clip <= sum_valid & (clips12(sum_i) | clips12(sum_q));
 +    end
 +
  endmodule
 diff -ru a/rtl/css_regs.sv b/rtl/css_regs.sv
---- a/rtl/css_regs.sv	2026-12-21 06:29:40.869651817 +0000
-+++ b/rtl/css_regs.sv	2026-12-21 06:29:41.105850708 +0000
+--- a/rtl/css_regs.sv	2026-12-21 07:03:30.563199525 +0000
++++ b/rtl/css_regs.sv	2026-12-21 07:03:30.571487997 +0000
 @@ -20,6 +20,7 @@
      input  logic        status_short,
      input  logic        status_extra,
@@ -87,8 +84,8 @@ diff -ru a/rtl/css_regs.sv b/rtl/css_regs.sv
          .muted          (muted),
          .tbl_req        (tbl_req),
 diff -ru a/rtl/css_regs_core.sv b/rtl/css_regs_core.sv
---- a/rtl/css_regs_core.sv	2026-12-21 06:29:40.869713281 +0000
-+++ b/rtl/css_regs_core.sv	2026-12-21 06:29:41.107776818 +0000
+--- a/rtl/css_regs_core.sv	2026-12-21 07:03:30.563373728 +0000
++++ b/rtl/css_regs_core.sv	2026-12-21 07:03:30.571547837 +0000
 @@ -18,6 +18,7 @@
      input  logic        status_short,
      input  logic        status_extra,
