@@ -42,6 +42,20 @@ ECO_OWN_ARGS    := OWN_DIR=$(BUILD)/own_rev2 OWN_KEY_SUFFIX=_rev2 CLOCK_FLOW_OUT
                    FEED_LAYOUT=$(BUILD)/eco/final.def FEED_CONFIG=signoff/$(TOP)_eco.toml \
                    SPARE_DEF=$(BUILD)/eco/final.def
 
+# Revision 3 has its own synthesis, from the patched RTL, for the
+# four-state run and the equivalence proof, and keeps revision 2's scan
+# chains. Its spare check reads the ECO table, and the mask list compares
+# its GDS with revision 2's.
+REV3_OWN_CHECKS := scan-shift four-state clock-check slvt-share floorplan-final feed-points-check \
+                   spares-check-rev3 eco-check equivalence-layout masks-rev3
+REV3_OWN_ARGS   = OWN_DIR=$(BUILD)/own_rev3 OWN_KEY_SUFFIX=_rev3 CLOCK_FLOW_OUT=$(BUILD)/rev3 \
+                   SCAN_CHAINS=$(BUILD)/flow/reports/scan_chains.rpt \
+                   OWN_SYNTH=$(BUILD)/rev3/synth/$(TOP).v FOURSTATE_RTL="$(REV3_RTL)" \
+                   FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins" \
+                   FEED_LAYOUT=$(BUILD)/rev3/final.def FEED_CONFIG=signoff/$(TOP)_rev3.toml \
+                   ECO_CHECK_BASE=$(BUILD)/eco/final.def ECO_CHECK_REVISION=$(BUILD)/rev3/final.def \
+                   RTL_FILES="$(REV3_RTL)" EQCHECK_FROM=$(BUILD)/synth EQCHECK_LAYOUT_DIR=$(BUILD)/rev3/eqcheck_layout
+
 .PHONY: signoff own-checks $(OWN_CHECKS)
 
 # ------------------------------------------------------------------
@@ -131,6 +145,8 @@ own-checks:
 	        floorplan-final) keys=floorplan ;; \
 	        feed-points-check) keys=feed_points ;; \
 	        spares-check)    keys=spares ;; \
+	        spares-check-rev3) keys=spares ;; \
+	        masks-rev3)      keys=masks ;; \
 	        eco-check)       keys=eco_check ;; \
 	        equivalence-layout) keys=equivalence ;; \
 	    esac; \
@@ -160,9 +176,9 @@ own-checks:
 # does not start them.
 ECO_CFG := signoff/$(TOP)_eco.toml
 
-signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) views
+signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) views rev3 views-rev3
 	@mkdir -p $(BUILD)/signoff $(OWN_DIR)
-	@for run in $(TOP):$(SIGNOFF_CFG) $(TOP)_eco:$(ECO_CFG); do \
+	@for run in $(TOP):$(SIGNOFF_CFG) $(TOP)_eco:$(ECO_CFG) $(TOP)_rev3:$(REV3_CFG); do \
 	    name=$${run%%:*}; config=$${run#*:}; \
 	    start=$$(date +%s); \
 	    signoff run $$config --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1; \
@@ -175,13 +191,17 @@ signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) vie
 	@$(MAKE) --no-print-directory own-checks $(ECO_OWN_ARGS) OWN_CHECKS="$(ECO_OWN_CHECKS)" \
 	    LAYOUT_NETLIST=$(BUILD)/eco/final.v CLOCK_DB=$(BUILD)/eco/final.odb FINAL_DEF=$(BUILD)/eco/final.def; \
 	echo $$? > $(OWN_DIR)/own_rev2.status
+	@$(MAKE) --no-print-directory own-checks $(REV3_OWN_ARGS) OWN_CHECKS="$(REV3_OWN_CHECKS)" \
+	    LAYOUT_NETLIST=$(BUILD)/rev3/final.v CLOCK_DB=$(BUILD)/rev3/final.odb FINAL_DEF=$(BUILD)/rev3/final.def; \
+	echo $$? > $(OWN_DIR)/own_rev3.status
 	@echo "== summary"; \
-	sed 's/^/    /' $(OWN_DIR)/summary.txt $(BUILD)/own_rev2/summary.txt; \
-	for name in $(TOP) $(TOP)_eco; do \
+	sed 's/^/    /' $(OWN_DIR)/summary.txt $(BUILD)/own_rev2/summary.txt $(BUILD)/own_rev3/summary.txt; \
+	for name in $(TOP) $(TOP)_eco $(TOP)_rev3; do \
 	    echo "    $$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$$name.log | tail -1)"; \
 	done; \
-	for name in $(TOP) $(TOP)_eco; do \
+	for name in $(TOP) $(TOP)_eco $(TOP)_rev3; do \
 	    status=$$(cat $(BUILD)/signoff/$$name.status); \
 	    if [ "$$status" != 0 ]; then exit $$status; fi; \
 	done; \
-	test "$$(cat $(OWN_DIR)/own.status)" = 0 && test "$$(cat $(OWN_DIR)/own_rev2.status)" = 0
+	test "$$(cat $(OWN_DIR)/own.status)" = 0 && test "$$(cat $(OWN_DIR)/own_rev2.status)" = 0 && \
+	    test "$$(cat $(OWN_DIR)/own_rev3.status)" = 0
