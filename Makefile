@@ -137,11 +137,11 @@ REV3_SRC     := $(BUILD)/rev3/src
 REV3_PATCHES := $(wildcard eco/rev3/*.patch)
 
 # The copy is made again whenever rtl/, the bench or a patch changes.
-$(REV3_SRC)/stamp: $(RTL_FILES) tb/$(TOP)_tb.sv $(REV3_PATCHES)
+$(REV3_SRC)/stamp: $(RTL_FILES) tb/$(TOP)_tb.sv tb/fourstate/$(TOP)_fourstate_tb.sv $(REV3_PATCHES)
 	rm -rf $(REV3_SRC)
 	mkdir -p $(REV3_SRC)/tb
 	cp -r rtl $(REV3_SRC)/
-	cp tb/$(TOP)_tb.sv $(REV3_SRC)/tb/
+	cp -r tb/$(TOP)_tb.sv tb/fourstate $(REV3_SRC)/tb/
 	for patch in $(REV3_PATCHES); do patch -p1 -s -d $(REV3_SRC) < $$patch || exit 1; done
 	touch $@
 

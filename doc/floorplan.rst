@@ -913,33 +913,40 @@ and make check-nets-demo keeps that failure in view.
 14.2 Routing and layers
 -----------------------
 
-Only nets whose pins change are routed, in one of two ways. The 15
-existing nets that only gain a spare input keep every wire, and a branch
-joins the new pin to the net's nearest old pin (the anchor). The nets
-that lose a pin are routed again whole: the ties of the three clusters,
-which lose the inputs taken into use, and the three nets cut from a
-moved pin (_1252_, _0870_, _1257_). The 20 new nets (eco3_*) are routed
-from scratch. Taps were chosen on nets whose wires stay on M1 to M4, so
-that a net routed again whole cannot disturb a higher layer.
+Only nets whose pins change are touched, 41 in all, in three ways.
+
+* The 15 existing nets that only gain a spare input keep every wire. A
+  branch joins the new pin to the net's nearest old pin (the anchor).
+* The ties of the three clusters only lose inputs. They keep every wire
+  but the vias onto the inputs taken into use (39 vias, on M1 or, for the
+  flip-flops' D pins, on M2), and the wire pieces that then lead nowhere
+  (11) are removed with them.
+* The 20 new nets (eco3_*) and the three nets cut from a moved pin
+  (_1252_, _0870_, _1257_) are routed whole.
 
 The router cannot be held to some nets of a routed database, so the
 routes are made in a scratch copy (eco/rev3/freeze.py, route.tcl). In it
-the patched DEF keeps the pins of the nets to route, and the wiring of
-every other signal net, the 15 nets that get a branch included, is
-turned into special wiring of that net. The router treats special wiring
-as fixed, so it routes the new nets, the branches and the nets routed
-again on M2 to M4 among unchanged wires. The new wiring is then spliced
+the wiring of every signal net that keeps its wires, the branches' nets
+and the ties included, is turned into special wiring of that net, which
+the router treats as fixed. It routes the 38 new nets, branches and cut
+nets on M2 and M3 among unchanged wires. The new wiring is then spliced
 into the patched DEF (eco/rev3/splice.py): a branch's wires are added to
-its net's old ones, and every other line of revision 2's DEF stays as it
-is. The nearest pin of u_ola._0758_ (u_ola._1504_/B3) left no legal via
-beside another net's wire, so that branch joins at the net's driver
-instead (eco/rev3/anchors.txt). The router's checks and sign-off run on
-the spliced layout.
+its net's old ones, the ties lose their cut vias and stubs, and every
+other line of revision 2's DEF stays as it is. The nearest pin of
+u_ola._0758_ (u_ola._1504_/B3) left no legal via beside another net's
+wire, so that branch joins at the net's driver instead
+(eco/rev3/anchors.txt). The router's checks and sign-off run on the
+spliced layout.
 
-Every cell, fill and tap keeps its place, orientation and master, so the
-front-end layers do not change. The layers whose shapes change are read
-from the GDS files by the mask list of section 14.4, and the record of
-the run (runs/rev3_1.rst) gives them.
+The nets were chosen so that this works on the lowest layers. The nets
+routed whole had their old wires on M1 to M3 only, and nets with wires
+higher up are avoided where another net serves: the ID term _0866_
+(M5), the reset buffers net1875 and net2185 (M7). One tapped net,
+u_ola._0238_ (bit 13 of sum_i, on M5), has no other source, and keeps
+its wires with a branch. Every cell, fill and tap keeps its place,
+orientation and master, so the front-end layers do not change. The
+layers whose shapes change are read from the GDS files by the mask list
+of section 14.4, and the record of the run (runs/rev3_1.rst) gives them.
 
 14.3 Scan
 ---------
@@ -979,6 +986,6 @@ make masks-rev3            the GDS layers whose shapes differ from revision
 make eco-check (revision   macros, the 16 chains in order and the port
 3 arguments)               registers' clock leaves, as in revision 2
 sign-off frozen            base layers, clock tree, ports, pins, pin order
-                           and outline as in revision 2, and no change on V4
+                           and outline as in revision 2, and no change on V3
                            and above; cells touched 0
 =========================  ==================================================

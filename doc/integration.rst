@@ -22,9 +22,9 @@ west of the input bus for the top's revised floorplan and takes wider
 stream budgets (doc/spec.rst section 15). Revision 3 is revision 2 with a
 metal-only change of function: STATUS.CLIP and ID.VERSION 0x02
 (doc/spec.rst section 16). It has revision 2's pins, budgets, outline,
-cell placement and front-end layers, and differs in M1 to M4 and V1 to
-V3 only. The top uses the views of the revision that matches its
-floorplan and its masks.
+cell placement and front-end layers, and its GDS differs from revision
+2's on V1, M2, V2 and M3 only (runs/rev3_1.rst). The top uses the views
+of the revision that matches its floorplan and its masks.
 
 The stream ports and the strobe sit on the south edge in the spine's pin
 order, the register port and scan on the north edge (doc/interface.rst
@@ -152,13 +152,18 @@ Item                     Change from revision 2
 =======================  ===================================================
 register map             STATUS bit 4 CLIP, ID.VERSION 0x02 (doc/interface.rst
                          section 3.4)
-masks                    M1 to M4 and V1 to V3; every other layer as in
+masks                    V1, M2, V2 and M3; every other layer as in
                          revision 2
 timing views             new Liberty, SPEF and netlist; the stream ports'
                          timing is that of revision 2 within the figures of
                          runs/rev3_1.rst
-scan                     the same 16 chains; the two new flip-flops are on
-                         no chain (doc/floorplan.rst section 14.3)
+scan                     the same 16 chains; the two new flip-flops
+                         (u_ola.out_clip in spare_c34_sdfhx1_0,
+                         u_regs.u_core.sticky[4] in spare_c30_sdfhx1_0) are
+                         on no chain (doc/floorplan.rst section 14.3), so a
+                         test program must take them as uncontrolled (X)
+                         sources; sticky[4] reaches the scanned
+                         cross_rdata[4]
 =======================  ===================================================
 
 Software that runs on several revisions reads ID.VERSION first and uses

@@ -531,7 +531,8 @@ scan_out[15:0]). Chains 0 to 14 hold the clk registers, stitched by location
 after the first global placement and balanced within 10%. Chain 15 holds
 the reg_clk registers alone, and its ports are timed against reg_clk in
 shift. No chain mixes clocks or ends on a synchronizer's first stage. In the
-RTL scan_out is tied low; the chains are stitched in the layout.
+RTL scan_out is tied low; the chains are stitched in the layout. Revision 3
+keeps these chains; its two new flip-flops stay off them (section 16.2).
 
 11. Reference model
 ===================
@@ -714,15 +715,7 @@ write of STATUS with bit 4 = 1              clears CLIP on the clk edge that
 such a clear on the edge that sets CLIP     CLIP stays set (a set wins, as for
                                             the other sticky bits)
 write of STATUS with bit 4 = 0              no effect on CLIP
-rst_n                                       clears CLIP on every clk edge of the
-                                            reset. u_ola.out_clip has no reset
-                                            of its own and is 0 from the second
-                                            edge, because srst_n clears
-                                            sum_valid. srst_n passes two plain
-                                            flip-flops after the synchronizer
-                                            (section 10.2) and is low for at
-                                            least two edges, so CLIP is 0 when
-                                            the reset ends
+rst_n                                       clears CLIP and u_ola.out_clip
 reg_rst_n alone                             no effect on CLIP (the clk domain
                                             runs on; a write cut off by it is
                                             carried out after it, section
@@ -734,9 +727,12 @@ scan shift                                  CLIP and u_ola.out_clip are on no
 ==========================================  ==================================
 
 A read of STATUS is captured on the clk side in the decode cycle of its
-access (section 10.2 and doc/interface.rst section 3.1), so a read that
-the master requests after the clk edge above returns the flag; the
-register port adds its usual handshake time of about six reg_clk cycles.
+access: the clk cycle in which the clk side of the register port takes
+the access, about two clk cycles after the request has crossed from
+reg_clk. A read that the master requests after the clk edge above
+therefore returns the flag, and the register port adds its usual
+handshake time of about six reg_clk cycles (doc/interface.rst section
+3.1).
 
 16.3 RTL and build
 ------------------
@@ -751,7 +747,7 @@ File                Change
 ==================  =====================================================
 css_ola.sv          output out_clip, a register loaded with out_i and
                     out_q: sum_valid and the saturation condition of
-                    round_sat12 for I or Q, with no reset of its own
+                    round_sat12 for I or Q, cleared by srst_n
 bhangra_css.sv      the flag from u_ola to u_regs (status_clip)
 css_regs.sv         the flag passed to u_core
 css_regs_core.sv    sticky widened to five bits (bit 4 set by

@@ -5,12 +5,14 @@
 """Rewire revision 2's layout or netlist as eco/rev3/table.csv says.
 
     apply_table.py --table T --def IN.def --out OUT.def --touched NETS.txt
-                   --branches BRANCHES.txt
+                   --branches BRANCHES.txt --cuts CUTS.txt
     apply_table.py --table T --verilog IN.v --out OUT.v
 
-In the DEF, a net that loses a pin loses its routing and is routed again
-whole. A net that only gains pins keeps its wires, and BRANCHES.txt
-lists it with the new pins, which the router joins to it. Every touched
+In the DEF, a net that only gains pins keeps its wires, and BRANCHES.txt
+lists it with the new pins, which the router joins to it. A net that only
+loses pins keeps its wires too, and CUTS.txt lists the lost pins, whose
+vias the freeze step cuts. A net that both loses and gains pins loses
+its routing and is routed again whole. Every touched
 net is listed in NETS.txt. Nothing else of the DEF changes: components,
 special nets and every other net are copied byte for byte.
 """
@@ -89,8 +91,21 @@ def apply_def(rows, text):
 
     touched = sorted(set(removed) | set(added))
     branches = {}
+    cuts = {}
     for name in touched:
-        if name in nets and name not in removed:
+        if name in nets and name not in added:
+            # only loses pins: the wires stay, but for the vias onto the
+            # lost pins, which the freeze step finds and cuts
+            statement = nets[name]
+            connections, _, options = statement.partition("+")
+            for inst, pin in removed[name]:
+                pattern = r"\(\s*%s\s+%s\s*\)\s*" % (re.escape(escaped(inst)), re.escape(pin))
+                connections, count = re.subn(pattern, "", connections)
+                if count != 1:
+                    raise SystemExit("pin %s/%s not found once on %s" % (inst, pin, name))
+            nets[name] = connections.rstrip() + " +" + options
+            cuts[name] = removed[name]
+        elif name in nets and name not in removed:
             # only gains pins: the wires stay, and a branch will join them
             statement = nets[name]
             connections, _, options = statement.partition("+")
@@ -123,7 +138,7 @@ def apply_def(rows, text):
     first_line = re.sub(r"NETS\s+\d+", "NETS %d" % count, first_line)
     new_body = "\n" + first_line + "\n" + preamble + "".join(nets[name].rstrip("\n") + "\n" for name in order)
     new_body = new_body.rstrip("\n")
-    return head + new_body + tail, touched, branches
+    return head + new_body + tail, touched, branches, cuts
 
 
 # ------------------------------------------------------------------
@@ -165,11 +180,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--touched")
     parser.add_argument("--branches")
+    parser.add_argument("--cuts")
     args = parser.parse_args()
 
     rows = read_table(args.table)
     if args.def_file:
-        text, touched, branches = apply_def(rows, open(args.def_file).read())
+        text, touched, branches, cuts = apply_def(rows, open(args.def_file).read())
         open(args.out, "w").write(text)
         if args.touched:
             open(args.touched, "w").write("".join(name + "\n" for name in touched))
@@ -177,8 +193,12 @@ def main():
             open(args.branches, "w").write("".join(
                 name + " " + " ".join("%s/%s" % key for key in keys) + "\n"
                 for name, keys in sorted(branches.items())))
-        print("table %d rows, %d nets touched, %d of them keep their wires and get a branch"
-              % (len(rows), len(touched), len(branches)))
+        if args.cuts:
+            open(args.cuts, "w").write("".join(
+                name + " " + " ".join("%s/%s" % key for key in keys) + "\n"
+                for name, keys in sorted(cuts.items())))
+        print("table %d rows, %d nets touched: %d keep their wires and get a branch,"
+              " %d keep them but for the vias onto lost pins" % (len(rows), len(touched), len(branches), len(cuts)))
     elif args.verilog:
         open(args.out, "w").write(apply_verilog(rows, open(args.verilog).read()))
         print("table %d rows applied to the netlist" % len(rows))

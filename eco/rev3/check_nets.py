@@ -133,6 +133,7 @@ REFERENCE = {
                                & address(v, ADDR_STATUS) & handshake_released(v))),
     "_0105_": ("access_wdata bit 4 low", lambda v: v.inv(v.reg("u_regs.u_core.access_wdata[4]"))),
     "net2174": ("clk-side reset released", clk_reset_released),
+    "net2231": ("clk-side reset released", clk_reset_released),
     "_0863_": ("STATUS read captured", lambda v: local_read(v, ADDR_STATUS)),
     "net1775": ("SCRATCH read captured", lambda v: local_read(v, ADDR_SCRATCH)),
     "_0864_": ("table read captured", table_read),

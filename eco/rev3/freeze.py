@@ -8,8 +8,10 @@ wires, and turns the wiring of every other signal net into special
 wiring of that net. The router skips special nets and treats their
 wires as fixed shapes, so that it routes the touched nets alone and
 moves nothing else. Environment: FREEZE_DEF, FREEZE_TOUCHED,
-FREEZE_BRANCHES, FREEZE_ANCHORS (pins chosen by hand), FREEZE_OUT,
-FREEZE_BRANCH_MAP (branch, net, anchor pin) and PLATFORM_LEF (folder).
+FREEZE_BRANCHES, FREEZE_ANCHORS (pins chosen by hand), FREEZE_CUTS,
+FREEZE_OUT, FREEZE_BRANCH_MAP (branch, net, anchor pin), FREEZE_CUT_MAP
+(net, x, y, layer, via and pin of each via cut) and PLATFORM_LEF
+(folder).
 """
 
 import os
@@ -26,6 +28,8 @@ branches_file = os.environ["FREEZE_BRANCHES"]
 output = os.environ["FREEZE_OUT"]
 branch_map = os.environ["FREEZE_BRANCH_MAP"]
 anchors_file = os.environ["FREEZE_ANCHORS"]
+cuts_file = os.environ["FREEZE_CUTS"]
+cut_map = os.environ["FREEZE_CUT_MAP"]
 
 # ------------------------------------------------------------------
 # Design
@@ -48,6 +52,12 @@ for line in open(anchors_file):
     if line.strip() and not line.startswith("#"):
         name, pin = line.split()[:2]
         fixed_anchors[name] = tuple(pin.rsplit("/", 1))
+
+cuts = {}
+for line in open(cuts_file):
+    if line.strip():
+        name, *pins = line.split()
+        cuts[name] = [tuple(pin.rsplit("/", 1)) for pin in pins]
 
 branches = {}
 for line in open(branches_file):
@@ -117,6 +127,46 @@ for index, (name, pins) in enumerate(sorted(branches.items())):
     touched.discard(name)
     touched.add(branch.getName())
 
+# A net that only loses pins keeps its wires but for the vias that land
+# on the lost pins' shapes (on M1, or on M2 where a flip-flop's pin has
+# one), which are cut. Any other wire of it on a lost pin stops the step.
+def overlaps(box, other):
+    return (box.xMin() < other.xMax() and other.xMin() < box.xMax()
+            and box.yMin() < other.yMax() and other.yMin() < box.yMax())
+
+
+def inside(x, y, box):
+    return box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax()
+
+
+def pin_shapes(iterm):
+    shapes = []
+    transform = iterm.getInst().getTransform()
+    for mpin in iterm.getMTerm().getMPins():
+        for geometry in mpin.getGeometry():
+            layer = geometry.getTechLayer()
+            if layer is None or layer.getType() != "ROUTING":
+                continue
+            corners = [odb.Point(geometry.xMin(), geometry.yMin()), odb.Point(geometry.xMax(), geometry.yMax())]
+            for corner in corners:
+                transform.apply(corner)
+            xs = [corner.x() for corner in corners]
+            ys = [corner.y() for corner in corners]
+            shapes.append((layer.getName(), odb.Rect(min(xs), min(ys), max(xs), max(ys))))
+    return shapes
+
+
+lost = {}
+for name, pins in cuts.items():
+    touched.discard(name)
+    shapes_of = []
+    for inst, pin in pins:
+        iterm = block.findInst(inst).findITerm(pin)
+        for layer, box in pin_shapes(iterm):
+            shapes_of.append(("%s/%s" % (inst, pin), layer, box))
+    lost[name] = shapes_of
+cut_points = []
+
 frozen = 0
 boxes = 0
 for net in block.getNets():
@@ -132,9 +182,26 @@ for net in block.getNets():
     iterator.begin(wire)
     path = odb.dbWirePath()
     shape = odb.dbWirePathShape()
+    cut_pins = set()
     while iterator.getNextPath(path):
         while iterator.getNextShape(shape):
             item = shape.shape
+            if name in lost and item.isVia():
+                via = item.getTechVia() or item.getVia()
+                bottom = via.getBottomLayer().getName()
+                x, y = shape.point.x(), shape.point.y()
+                on_pin = [pin for pin, layer, box in lost[name] if layer == bottom and inside(x, y, box)]
+                if on_pin:
+                    cut_points.append((name, x, y, bottom, via.getName(), on_pin[0]))
+                    cut_pins.update(on_pin)
+                    continue
+            elif name in lost:
+                layer_name = item.getTechLayer().getName()
+                on_pin = [pin for pin, layer, box in lost[name]
+                          if layer == layer_name and overlaps(item.getBox(), box)]
+                if on_pin:
+                    print("FREEZE FAIL: net %s has a %s wire on lost pin %s" % (name, layer_name, on_pin[0]))
+                    sys.exit(1)
             if item.isVia():
                 via = item.getTechVia() or item.getVia()
                 odb.dbSBox.create(swire, via, shape.point.x(), shape.point.y(), "NONE")
@@ -148,6 +215,10 @@ for net in block.getNets():
         boxes += 1
     odb.dbWire.destroy(wire)
     frozen += 1
+    if name in lost and cut_pins != {pin for pin, _, _ in lost[name]}:
+        missing = sorted({pin for pin, _, _ in lost[name]} - cut_pins)
+        print("FREEZE FAIL: net %s reaches lost pins %s by no via of its own" % (name, " ".join(missing)))
+        sys.exit(1)
 
 left = [net.getName() for net in block.getNets() if not net.isSpecial()]
 missing = sorted(touched - set(left))
@@ -158,4 +229,8 @@ odb.write_def(block, output)
 with open(branch_map, "w") as handle:
     for branch, name, anchor in pairs:
         handle.write("%s %s %s\n" % (branch, name, anchor))
+with open(cut_map, "w") as handle:
+    for name, x, y, layer, via, pin in cut_points:
+        handle.write("%s %d %d %s %s %s\n" % (name, x, y, layer, via, pin))
+print("cut %d vias onto lost pins of %d nets" % (len(cut_points), len(cuts)))
 print("froze %d nets as %d special shapes; %d nets left to route" % (frozen, boxes, len(left)))

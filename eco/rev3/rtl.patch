@@ -27,7 +27,7 @@ diff -ru a/rtl/bhangra_css.sv b/rtl/bhangra_css.sv
          .tbl_req        (tbl_req),
 diff -ru a/rtl/css_ola.sv b/rtl/css_ola.sv
 --- a/rtl/css_ola.sv	2026-12-21 07:03:30.562597601 +0000
-+++ b/rtl/css_ola.sv	2026-12-21 07:03:30.770619772 +0000
++++ b/rtl/css_ola.sv	2026-12-21 07:53:26.519502867 +0000
 @@ -11,7 +11,8 @@
      input  logic        in_first,
      output logic        out_valid,
@@ -52,15 +52,18 @@ diff -ru a/rtl/css_ola.sv b/rtl/css_ola.sv
      // sample index within the block
      assign index = in_first ? 9'd0 : next_index;
  
-@@ -164,4 +172,11 @@
+@@ -164,4 +172,14 @@
          end
      end
  
 +    // Revision 3: high for one cycle when the sample loaded into out_i
-+    // and out_q was saturated in either, for STATUS.CLIP. It has no reset
-+    // of its own, because sum_valid is cleared by srst_n a cycle earlier.
++    // and out_q was saturated in either, for STATUS.CLIP.
 +    always_ff @(posedge clk) begin
-+        out_clip <= sum_valid & (clips12(sum_i) | clips12(sum_q));
++        if (!srst_n) begin
++            out_clip <= 1'b0;
++        end else begin
++            out_clip <= sum_valid & (clips12(sum_i) | clips12(sum_q));
++        end
 +    end
 +
  endmodule

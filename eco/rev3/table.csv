@@ -4,7 +4,7 @@ spare,spare_c34_nor2x1_1,NOR2x1_ASAP7_75t_L,A=u_ola._0211_ B=u_ola._0686_ Y=eco3
 spare,spare_c34_oai22x1_0,OAI22x1_ASAP7_75t_L,A1=u_ola._0239_ A2=eco3_low_ok_i B1=u_ola._0212_ B2=eco3_low_ok_q Y=eco3_clip_low,I or Q below -2048
 spare,spare_c34_invx1_1,INVx1_ASAP7_75t_L,A=eco3_clip_low Y=eco3_clip_low_n,neither I nor Q below -2048
 spare,spare_c34_ao22x1_0,AO22x1_ASAP7_75t_L,A1=u_ola._0759_ A2=u_ola._0687_ B1=spare_c34_lo B2=spare_c34_lo Y=eco3_clip_high_n,sum_valid and neither I nor Q above 2047 (AND of two nets)
-spare,spare_c34_invx1_0,INVx1_ASAP7_75t_L,A=net2154 Y=eco3_idle,sum_valid low
+spare,spare_c34_nand2x1_0,NAND2x1_ASAP7_75t_L,A=net2154 B=net2231 Y=eco3_idle,sum_valid low or the clk-side reset asserted
 spare,spare_c34_aoi21x1_0,AOI21x1_ASAP7_75t_L,A1=eco3_clip_low_n A2=eco3_clip_high_n B=eco3_idle Y=eco3_clip_set,sum_valid and a saturated sample in I or Q
 spare,spare_c34_sdfhx1_0,SDFHx1_ASAP7_75t_L,D=eco3_clip_set QN=eco3_clip_stage_n,u_ola.out_clip (output QN inverted)
 spare,spare_c34_bufx4f_0,BUFx4f_ASAP7_75t_L,A=eco3_clip_stage_n Y=eco3_clip_stage_far_n,drives the 160 um run to the register port
