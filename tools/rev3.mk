@@ -10,9 +10,9 @@ REV3_PNR      := laypnr -threads $(REV3_THREADS) -no_splash -exit
 REV3_LEF_DIR  := $(FLOW_HOME)/platforms/asap7/lef
 REV3_RTL      = $(sort $(wildcard $(REV3_SRC)/rtl/*.sv))
 
-# The router's top layer for the new routes. The nets that lose a pin
-# are routed again whole, and their old wiring reaches M4.
-REV3_TOP_LAYER ?= M4
+# The router's top layer. The routes fit on M2 and M3, and every net
+# routed again whole had its old wires there too, so M4 stays as it is.
+REV3_TOP_LAYER ?= M3
 
 .PHONY: rev3 rev3-synth rev3-clean views-rev3
 
@@ -35,27 +35,30 @@ rev3-synth: $(REV3_OUT)/synth/$(TOP).v
 # Table applied, touched nets routed alone, layout finished
 # ------------------------------------------------------------------
 
-$(REV3_OUT)/patched.def $(REV3_OUT)/touched.txt $(REV3_OUT)/branches.txt &: $(REV3_START) $(REV3_TABLE) \
+$(REV3_OUT)/patched.def $(REV3_OUT)/touched.txt $(REV3_OUT)/branches.txt $(REV3_OUT)/cuts.txt &: \
+        $(REV3_START) $(REV3_TABLE) \
         $(BUILD)/eco/final.v eco/rev3/apply_table.py eco/rev3/check_nets.py eco/rev3/netcone.py
 	@mkdir -p $(REV3_OUT)/logs $(REV3_OUT)/reports
 	python3 eco/rev3/check_nets.py --table $(REV3_TABLE) --netlist $(BUILD)/eco/final.v \
 	    > $(REV3_OUT)/logs/check_nets.log || { cat $(REV3_OUT)/logs/check_nets.log; exit 1; }
 	@tail -1 $(REV3_OUT)/logs/check_nets.log
 	python3 eco/rev3/apply_table.py --table $(REV3_TABLE) --def $(REV3_START) \
-	    --out $(REV3_OUT)/patched.def --touched $(REV3_OUT)/touched.txt --branches $(REV3_OUT)/branches.txt
+	    --out $(REV3_OUT)/patched.def --touched $(REV3_OUT)/touched.txt --branches $(REV3_OUT)/branches.txt \
+	    --cuts $(REV3_OUT)/cuts.txt
 
 # The other nets' wires become special wiring in a scratch DEF. laypnr's
 # Tcl has no iterator over a wire's shapes, so openroad's Python reads
 # them.
-$(REV3_OUT)/frozen.def $(REV3_OUT)/branch_map.txt &: $(REV3_OUT)/patched.def $(REV3_OUT)/touched.txt \
-        $(REV3_OUT)/branches.txt eco/rev3/anchors.txt eco/rev3/freeze.py
+$(REV3_OUT)/frozen.def $(REV3_OUT)/branch_map.txt $(REV3_OUT)/cut_map.txt &: $(REV3_OUT)/patched.def \
+        $(REV3_OUT)/touched.txt $(REV3_OUT)/branches.txt $(REV3_OUT)/cuts.txt eco/rev3/anchors.txt eco/rev3/freeze.py
 	@start=$$(date +%s); \
 	PLATFORM_LEF=$(REV3_LEF_DIR) FREEZE_DEF=$(REV3_OUT)/patched.def FREEZE_TOUCHED=$(REV3_OUT)/touched.txt \
 	    FREEZE_BRANCHES=$(REV3_OUT)/branches.txt FREEZE_ANCHORS=eco/rev3/anchors.txt \
 	    FREEZE_BRANCH_MAP=$(REV3_OUT)/branch_map.txt FREEZE_OUT=$(REV3_OUT)/frozen.def \
+	    FREEZE_CUTS=$(REV3_OUT)/cuts.txt FREEZE_CUT_MAP=$(REV3_OUT)/cut_map.txt \
 	    openroad -python -no_init -no_splash eco/rev3/freeze.py > $(REV3_OUT)/logs/freeze.log 2>&1; \
 	status=$$?; \
-	grep -E '^froze|FAIL' $(REV3_OUT)/logs/freeze.log; \
+	grep -E '^froze|^cut|FAIL' $(REV3_OUT)/logs/freeze.log; \
 	echo "rev3 freeze $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(REV3_OUT)/logs/times.txt; \
 	test $$status -eq 0 && test -s $(REV3_OUT)/frozen.def
 
@@ -71,9 +74,9 @@ $(REV3_OUT)/routed.def: $(REV3_OUT)/frozen.def $(REV3_OUT)/branch_map.txt eco/re
 	test $$status -eq 0
 
 $(REV3_OUT)/final.def: $(REV3_OUT)/patched.def $(REV3_OUT)/routed.def $(REV3_OUT)/touched.txt \
-        $(REV3_OUT)/branch_map.txt eco/rev3/splice.py
+        $(REV3_OUT)/branch_map.txt $(REV3_OUT)/cut_map.txt eco/rev3/splice.py
 	python3 eco/rev3/splice.py $(REV3_OUT)/patched.def $(REV3_OUT)/routed.def $(REV3_OUT)/touched.txt \
-	    $(REV3_OUT)/branch_map.txt $@
+	    $(REV3_OUT)/branch_map.txt $(REV3_OUT)/cut_map.txt $@
 
 $(REV3_OUT)/final.odb $(REV3_OUT)/final.v &: $(REV3_OUT)/final.def eco/rev3/finish.tcl eco/func.sdc flow/common.tcl flow/settings.tcl
 	@start=$$(date +%s); \

@@ -18,6 +18,7 @@ CLOCK_DB        ?= $(firstword $(wildcard $(FINAL_DB) $(FLOW_OUT)/cts.odb) $(FLO
 SCAN_CHAINS     ?= $(FLOW_OUT)/reports/scan_chains.rpt
 FOURSTATE_RTL   ?= $(RTL_FILES)
 FOURSTATE_ARGS  ?=
+FOURSTATE_TB    ?= tb/fourstate/bhangra_css_fourstate_tb.sv
 VT_ARGS         ?=
 
 KIT_MODELS      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -51,6 +52,7 @@ REV3_OWN_CHECKS := scan-shift four-state clock-check slvt-share floorplan-final 
 REV3_OWN_ARGS   = OWN_DIR=$(BUILD)/own_rev3 OWN_KEY_SUFFIX=_rev3 CLOCK_FLOW_OUT=$(BUILD)/rev3 \
                    SCAN_CHAINS=$(BUILD)/flow/reports/scan_chains.rpt \
                    OWN_SYNTH=$(BUILD)/rev3/synth/$(TOP).v FOURSTATE_RTL="$(REV3_RTL)" \
+                   FOURSTATE_TB=$(REV3_SRC)/tb/fourstate/$(TOP)_fourstate_tb.sv \
                    FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins" \
                    FEED_LAYOUT=$(BUILD)/rev3/final.def FEED_CONFIG=signoff/$(TOP)_rev3.toml \
                    ECO_CHECK_BASE=$(BUILD)/eco/final.def ECO_CHECK_REVISION=$(BUILD)/rev3/final.def \
@@ -90,11 +92,11 @@ four-state: $(OWN_SYNTH)
 	    start=$$(date +%s); \
 	    if [ $$view = rtl ]; then \
 	        $(OWN_SIM) --top bhangra_css_fourstate_tb $(FOURSTATE_RTL) $(MACRO_MODELS) $(SIM_MODELS) \
-	            tb/fourstate/bhangra_css_fourstate_tb.sv $(FOURSTATE_ARGS) > $(OWN_DIR)/four_state/$$view.log 2>&1; \
+	            $(FOURSTATE_TB) $(FOURSTATE_ARGS) > $(OWN_DIR)/four_state/$$view.log 2>&1; \
 	    else \
 	        $(OWN_SIM) -nospecify --top bhangra_css_fourstate_tb $(OWN_DIR)/four_state/cells.v \
 	            $(SIM_MODELS) $(MACRO_MODELS) $(OWN_SYNTH) \
-	            tb/fourstate/bhangra_css_fourstate_tb.sv $(FOURSTATE_ARGS) > $(OWN_DIR)/four_state/$$view.log 2>&1; \
+	            $(FOURSTATE_TB) $(FOURSTATE_ARGS) > $(OWN_DIR)/four_state/$$view.log 2>&1; \
 	    fi; \
 	    status=$$?; \
 	    grep -E '^(FAIL|S0|FOURSTATE)' $(OWN_DIR)/four_state/$$view.log | sed "s/^/$$view: /"; \
