@@ -241,9 +241,10 @@ eco-check-demo: $(BUILD)/eco/final.def
 # Continuous integration: the README's test command
 # ------------------------------------------------------------------
 
-# Revision 2 needs the routed base, so CI reads its configuration only.
+# Revisions 2 and 3 need the routed base, so CI reads their
+# configurations, and runs revision 3's bench on its patched RTL.
 eco-validate:
 	signoff validate signoff/$(TOP)_eco.toml
 
-ci: tools-check lint model cases-check unit bench mutants coverage synth equivalence ci-flow spares-check-placed \
-    spares-check-demo eco-validate
+ci: tools-check lint model cases-check unit bench rev3-bench mutants coverage synth equivalence ci-flow \
+    spares-check-placed spares-check-demo eco-validate rev3-validate

@@ -11,7 +11,10 @@ floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. A second review of the plan followed
 with the same method, and a third one reviewed the plan of revision 2
 (doc/spec.rst section 15, doc/floorplan.rst section 12) against the
-requirements alone. Each finding below gives its failing case, its
+requirements alone. A fourth, independent reading of revision 3's change
+(doc/spec.rst section 16, the RTL patch and the ECO table) covered
+ordinary operation, limits, resets and modes, and the timing of the new
+paths (section 5). Each finding below gives its failing case, its
 severity, the fix, and the test or run that covers it. A run named
 ``test=NAME`` is a run of the testbench tb/bhangra_css_tb.sv (doc/spec.rst
 and tb/README.rst). The fixes are in the specification as it stands.
@@ -258,3 +261,138 @@ The review of revision 2's plan found the cases below.
        register's clock leaf and scan position.
      - frozen check and goal of the revision's sign-off; own check
        eco_check_rev2
+
+5. Revision 3
+=============
+
+5.1 Change and coverage
+-----------------------
+
+The items of revision 3's change are listed below with the test or run
+that covers each. A run named ``test=registers (rev. 3)`` is the
+registers run of the patched bench with REVISION 3 (tb/README.rst
+section 8), which runs the clip case from two schedules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - ID
+     - Item
+     - Test or run
+   * - C1
+     - CLIP set by a saturated sample in I, at +2,048 and at -2,049
+     - test=registers (rev. 3), peaks of blocks 2 and 3 of case clip
+   * - C2
+     - CLIP set by a saturated sample in Q, at both limits
+     - test=registers (rev. 3), peaks of blocks 4 and 5
+   * - C3
+     - no set at the largest unsaturated values, +2,047 and -2,048, in I
+       and in Q
+     - test=registers (rev. 3), peaks of blocks 0 and 1, CLIP reads 0
+   * - C4
+     - a write of 1 to bit 4 clears CLIP alone; a write of 0 clears
+       nothing; bits 0 to 3 leave it set
+     - test=registers (rev. 3), STATUS reads 0x11F, then the single clears
+   * - C5
+     - a set wins over a clear in the same cycle
+     - test=registers (rev. 3), reads and clears raised 15 to 24 cycles
+       ahead of each plateau's first and last saturated sample
+   * - C6
+     - rst_n clears CLIP, reg_rst_n does not
+     - test=registers (rev. 3); four-state bench of revision 3 (CLIP 0
+       after reset)
+   * - C7
+     - ID.VERSION 0x02 in revision 3, 0x01 in the base and revision 2
+     - test=registers (rev. 3) and the base's test=registers; four-state
+       benches of both
+   * - C8
+     - nothing else of the function changes: outputs bit-exact, 500 MS/s,
+       4,156 cycles
+     - the 12 runs of the patched bench on the RTL, the synthesis and the
+       final netlist (sign-off bench and gatesim of revision 3)
+   * - C9
+     - the gate-level change equals the patched RTL
+     - make check-nets; sign-off equiv and rtl of revision 3; the
+       equivalence proof of the patched RTL's synthesis
+   * - C10
+     - metal only: no cell added, moved, removed or resized; layers above
+       M3 unchanged
+     - sign-off frozen of revision 3 (cells touched 0, V3 to M9 held);
+       make masks-rev3; make spares-check-rev3
+   * - C11
+     - timing of the new paths at SS and FF
+     - sign-off slack of revision 3 (runs/rev3_1.rst section 4)
+
+5.2 Review of the change
+------------------------
+
+The reading review of revision 3 found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - F1
+     - The first table took u_ola._0772_ and u_ola._0700_ for the bottom
+       limit. They are the sign of the rounded sum, so CLIP was set by
+       every sum from -4,097 to -2, output -2,048 included.
+     - fault
+     - The bottom limit is built from bits 12 to 14 and the rounding
+       carry (doc/floorplan.rst section 14.1). Every tapped net is held
+       to its function by the net check, which fails on the first table.
+     - make check-nets and check-nets-demo; sign-off equiv and rtl of
+       revision 3
+   * - F2
+     - The timing, routing and equivalence evidence covered the first
+       table only.
+     - fault
+     - The layout was rebuilt from the final table and judged again.
+     - rev3-1, rev3-so-0, rev3-so-1 (runs/rev3_1.rst)
+   * - F3
+     - The bench of revision 3 was the base's bench, which expects ID
+       0x4353010A and never reads CLIP.
+     - fault
+     - eco/rev3/tb.patch, applied to a copy, adds REVISION and the CLIP
+       tests of section 5.1.
+     - test=registers (rev. 3); make rev3-bench in CI
+   * - F4
+     - Without a reset on u_ola.out_clip, a one-edge reset (scan_mode
+       bypass, or a runt pulse that resets one synchronizer stage) can
+       leave CLIP set after the reset.
+     - risk
+     - out_clip is reset by srst_n in the RTL, and the table gates the
+       set with net2231 (clk-side reset) in a NAND2.
+     - sign-off equiv of revision 3; make check-nets (net2231)
+   * - F5
+     - The shortest new paths have about 25 ps of hold at FF.
+     - risk
+     - None needed: hold at FF is +24.8 ps into sticky[4] and +38.2 ps
+       into out_clip, against +8.7 ps for the whole block.
+     - sign-off slack of revision 3
+   * - F6
+     - The specification said that chains 0 to 14 hold the clk
+       registers, and a test program must know that the two new
+       flip-flops are not scanned.
+     - documentation
+     - doc/spec.rst section 10.3 names the exception; doc/integration.rst
+       section 6 names both flip-flops as uncontrolled sources.
+     - --
+   * - F7
+     - "Decode cycle" was not defined where section 16.2 pointed.
+     - documentation
+     - Section 16.2 defines it.
+     - --
+
+
+The review also evaluated the next value of CLIP, read-data bits 4, 8
+and 9 and the ID-read term for every value of their cones in the final
+table's netlist, found clips12 equal to the saturation condition of
+round_sat12, the QN polarities and the tie-held AND right, and every new
+net with one driver and at least one load. It did not read the layout's
+geometry or run a simulation.

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import pathlib
 import sys
 from types import SimpleNamespace
 
@@ -15,6 +16,12 @@ UNITY_TRIM = 128
 TAPER = np.array([32, 96, 160, 224], dtype=np.int64)
 TAPER_FULL = 256
 BR2 = np.array([0, 2, 1, 3], dtype=np.int64)
+
+# Revisions 1 (the base) and 2 share one function. Revision 3 adds
+# STATUS.CLIP, so the model then also flags every saturated output sample.
+REVISIONS = (1, 2, 3)
+BASE_REVISION = 1
+CLIP_REVISION = 3
 
 # Saturation events per operator tag, summed over every call since the last
 # clear. The case generator reads them to prove that a case stays in range.
@@ -397,16 +404,26 @@ def ifft_time(bin_re, bin_im, n_log2=N_LOG2):
 # Overlap-add
 # ------------------------------------------------------------------
 
-def overlap_add(y_re, y_im):
-    """Output samples of every block; the first block takes a zero tail."""
+def rounded_outputs(y_re, y_im):
+    """(o + 4) >> 3 of every output sample, before the 12-bit limit."""
     points = y_re.shape[1] // 2
     tail_re = np.zeros_like(y_re[:, :points])
     tail_im = np.zeros_like(tail_re)
     tail_re[1:] = y_re[:-1, points:]
     tail_im[1:] = y_im[:-1, points:]
-    out_re = sat12((y_re[:, :points] + tail_re + 4) >> 3, "output")
-    out_im = sat12((y_im[:, :points] + tail_im + 4) >> 3, "output")
-    return out_re, out_im
+    return (y_re[:, :points] + tail_re + 4) >> 3, (y_im[:, :points] + tail_im + 4) >> 3
+
+
+def overlap_add(y_re, y_im):
+    """Output samples of every block; the first block takes a zero tail."""
+    sum_re, sum_im = rounded_outputs(y_re, y_im)
+    return sat12(sum_re, "output"), sat12(sum_im, "output")
+
+
+def output_clips(y_re, y_im):
+    """Whether sat12 limits I and Q of each output sample (STATUS.CLIP)."""
+    sum_re, sum_im = rounded_outputs(y_re, y_im)
+    return (sum_re > 2047) | (sum_re < -2048), (sum_im > 2047) | (sum_im < -2048)
 
 
 # ------------------------------------------------------------------
@@ -436,14 +453,18 @@ def tables_per_block(tables, blocks):
     return tables
 
 
-def simulate(samples, tables, n_log2=N_LOG2):
+def simulate(samples, tables, n_log2=N_LOG2, revision=BASE_REVISION):
     """Run input blocks 0, 1, ... through the chain.
 
     samples holds one row of N/2 complex integer samples per input block, or
     is a dict {block: row} with zero rows for the blocks left out. tables is
     anything that tables_per_block takes. Every intermediate is returned,
     arrays shaped blocks x points (store: blocks x N/4 addresses x 4 lanes).
+    From revision 3 on, clip_i and clip_q flag the output samples that sat12
+    limited in I and in Q, and are None for earlier revisions.
     """
+    if revision not in REVISIONS:
+        raise ValueError("unknown revision %s" % revision)
     if isinstance(samples, dict):
         rows = np.zeros((max(samples) + 1, (1 << n_log2) // 2), dtype=complex)
         for block, values in samples.items():
@@ -470,6 +491,7 @@ def simulate(samples, tables, n_log2=N_LOG2):
     ifft_re, ifft_im = bins_to_ifft_stream(out_bin_re, out_bin_im, n_log2)
     y_re, y_im = ifft_stream_to_time(ifft_re, ifft_im, n_log2)
     out_re, out_im = overlap_add(y_re, y_im)
+    clip_i, clip_q = output_clips(y_re, y_im) if revision >= CLIP_REVISION else (None, None)
 
     saturation = {tag: count - counts_before.get(tag, 0)
                   for tag, count in saturation_counts.items()
@@ -477,7 +499,8 @@ def simulate(samples, tables, n_log2=N_LOG2):
     return SimpleNamespace(x=x_re + 1j * x_im, fft_stream=fft_re + 1j * fft_im, store=store,
                            bins=bin_re + 1j * bin_im, weighted=out_bin_re + 1j * out_bin_im,
                            ifft_stream=ifft_re + 1j * ifft_im, y=y_re + 1j * y_im,
-                           out=out_re + 1j * out_im, tables=schedule, saturation=saturation)
+                           out=out_re + 1j * out_im, clip_i=clip_i, clip_q=clip_q,
+                           tables=schedule, saturation=saturation)
 
 
 # ------------------------------------------------------------------
@@ -519,6 +542,16 @@ def sample_words(values):
     re = np.rint(values.real).astype(np.int64) & 0xFFF
     im = np.rint(values.imag).astype(np.int64) & 0xFFF
     return ["%06x" % ((i << 12) | q) for i, q in zip(re, im)]
+
+
+def clip_words(clip_i, clip_q):
+    """One hex digit per output sample: bit 1 saturated in I, bit 0 in Q."""
+    flags = 2 * np.asarray(clip_i, dtype=np.int64).reshape(-1) + np.asarray(clip_q, dtype=np.int64).reshape(-1)
+    return ["%x" % flag for flag in flags]
+
+
+def read_words(lines):
+    return [int(line.split("//")[0], 16) for line in lines if line.split("//")[0].strip()]
 
 
 def read_sample_words(lines):
@@ -699,23 +732,85 @@ def _self_test_chain(test):
     test.check("moved tone with odd offset", ratio >= 55.0, "%.1f dB" % ratio)
 
 
-def self_test():
+def _self_test_clip(test):
+    # 16379 and 16380 are the last sum that needs no limit and the first that
+    # does; block 1 takes the tail of block 0
+    y_re = np.array([[16379, 16380, -16388, -16389, 16376, 0, 0, 0],
+                     [4, 0, 0, 0, 0, 0, 0, 0]])
+    y_im = np.array([[0, 0, 0, 0, 0, 16379, -16388, -16389],
+                     [0, 0, 0, 0, 0, 0, 0, 0]])
+    clip_i, clip_q = output_clips(y_re, y_im)
+    test.check("CLIP from (o + 4) >> 3 = 2048 and -2049 on",
+               clip_i.tolist() == [[False, True, False, True], [True, False, False, False]]
+               and clip_q.tolist() == [[False, False, False, False], [False, False, False, True]])
+
+    samples = np.zeros((3, 512), dtype=complex)
+    samples[1, 100] = 2047 - 2048j
+    table = SlotTable([(512, 511, 0, 255)])
+    result = simulate(samples, table, revision=CLIP_REVISION)
+    flagged = result.clip_i | result.clip_q
+    at_limit = np.isin(result.out.real, [2047, -2048]) | np.isin(result.out.imag, [2047, -2048])
+    test.check("CLIP flags only at the output limits", not np.any(flagged & ~at_limit),
+               "%d samples saturated" % np.count_nonzero(flagged))
+    test.check("no CLIP flags before revision 3", simulate(samples, table).clip_i is None)
+
+
+def self_test(revision=BASE_REVISION):
     test = SelfTest()
     _self_test_operators(test)
     for n_log2 in (10, 9):
         _self_test_transforms(test, n_log2)
     _self_test_remap(test)
     _self_test_chain(test)
+    if revision >= CLIP_REVISION:
+        _self_test_clip(test)
     print("self-test: %d failure(s)" % test.failures)
+    return 1 if test.failures else 0
+
+
+# ------------------------------------------------------------------
+# Case replay
+# ------------------------------------------------------------------
+
+def replay_case(folder, revision):
+    """Run a case folder's input and tables again and compare its vectors."""
+    folder = pathlib.Path(folder)
+    meta = {}
+    for line in (folder / "meta.txt").read_text().splitlines():
+        key, _, value = line.partition("=")
+        meta[key.strip()] = value.strip()
+    blocks = int(meta["blocks"])
+    samples = read_sample_words((folder / "input.hex").read_text().splitlines()).reshape(blocks, -1)
+    tables = {}
+    for name in meta["tables"].split():
+        words = read_words((folder / name).read_text().splitlines())
+        tables[int(meta[name.replace(".hex", "_from_output_block")])] = SlotTable.from_registers(words)
+    result = simulate(samples, tables, revision=revision)
+
+    test = SelfTest()
+    expected = read_sample_words((folder / "expect.hex").read_text().splitlines())
+    test.check("%s expect.hex" % folder.name, np.array_equal(expected, result.out.reshape(-1)),
+               "%d samples" % expected.size)
+    clips = folder / "clip.hex"
+    if revision >= CLIP_REVISION and clips.exists():
+        flags = read_words(clips.read_text().splitlines())
+        words = [int(word, 16) for word in clip_words(result.clip_i, result.clip_q)]
+        test.check("%s clip.hex" % folder.name, flags == words,
+                   "%d of %d samples saturated" % (np.count_nonzero(words), len(words)))
     return 1 if test.failures else 0
 
 
 def main():
     parser = argparse.ArgumentParser(description="bhangra-css reference model")
     parser.add_argument("--self-test", action="store_true", help="run the model's own checks")
+    parser.add_argument("--revision", type=int, choices=REVISIONS, default=BASE_REVISION,
+                        help="1 for the base (default), 3 adds the saturation flags of STATUS.CLIP")
+    parser.add_argument("--case", help="case folder whose vectors are computed again and compared")
     options = parser.parse_args()
     if options.self_test:
-        return self_test()
+        return self_test(options.revision)
+    if options.case:
+        return replay_case(options.case, options.revision)
     parser.print_usage()
     return 2
 

@@ -297,8 +297,74 @@ def case_short():
                "input_hex": "holds 000000 for the missing pairs; the testbench drives no in_valid there"})
 
 
+# Revision 3. One slot passes every bin at trim 129 (gain 1.0078), its
+# taper at bins 508 to 515, so that a slow envelope comes out 256 samples
+# later at 129/128 of its level. Output blocks 0 to 5 hold a raised-cosine
+# peak at samples 300 to 340, and blocks 1 to 6 a plateau at samples 30 to
+# 89. The peak levels were searched with the model, block by block,
+# so that each peak reaches exactly the value that its row names.
+CLIP_BLOCKS = 7
+CLIP_TRIM = 129
+CLIP_DELAY = 256
+CLIP_PEAK_START = 300
+CLIP_PEAK_WIDTH = 40
+CLIP_PLATEAU_START = 30
+CLIP_PLATEAU_LENGTH = 60
+CLIP_RAMP = 16
+
+# Peak level, wanted (o + 4) >> 3 at the extreme of I and of Q, or None
+# where that part stays far from the limits
+CLIP_PEAKS = (
+    (2031 - 2032.75j, 2047, -2048),
+    (-2032 + 2029.25j, -2048, 2047),
+    (2033.25 + 1000j, 2048, None),
+    (-2035.25 - 1000j, -2049, None),
+    (-1000 + 2030.5j, None, 2048),
+    (1000 - 2034.5j, None, -2049),
+)
+CLIP_PLATEAUS = (2047, -2048j, -2048, 2047j, 2047 + 2047j, -2048 + 2047j)
+
+
+def clip_envelope():
+    """Peaks and plateaus in output time, 256 samples ahead of the input."""
+    length = (CLIP_BLOCKS + 1) * POINTS
+    wave = np.zeros(length, dtype=complex)
+    ramp = 0.5 - 0.5 * np.cos(np.pi * (np.arange(CLIP_RAMP) + 0.5) / CLIP_RAMP)
+    for block, level in enumerate(CLIP_PLATEAUS, start=1):
+        first = block * POINTS + CLIP_PLATEAU_START
+        last = first + CLIP_PLATEAU_LENGTH
+        wave[first - CLIP_RAMP:first] += level * ramp
+        wave[first:last] += level
+        wave[last:last + CLIP_RAMP] += level * ramp[::-1]
+    shape = np.sin(np.pi * np.arange(CLIP_PEAK_WIDTH + 1) / CLIP_PEAK_WIDTH) ** 2
+    for block, (level, _, _) in enumerate(CLIP_PEAKS):
+        first = block * POINTS + CLIP_PEAK_START
+        wave[first:first + CLIP_PEAK_WIDTH + 1] += level * shape
+    return wave
+
+
+def case_clip():
+    wave = clip_envelope()[CLIP_DELAY:CLIP_DELAY + CLIP_BLOCKS * POINTS]
+    samples = np.clip(np.rint(wave.real), -2048, 2047) + 1j * np.clip(np.rint(wave.imag), -2048, 2047)
+    return SimpleNamespace(
+        name="clip",
+        description="plateaus and peaks at the 12-bit output limits through one slot over every bin at trim %d"
+                    % CLIP_TRIM,
+        samples=samples.reshape(CLIP_BLOCKS, POINTS),
+        tables={0: (0, model.SlotTable([(512, 511, 0, CLIP_TRIM)]))},
+        saturates=True,
+        revision=3,
+        notes={"revision": "3",
+               "clip_hex": "one line per output sample, bit 1 saturated in I, bit 0 saturated in Q",
+               "peaks": "output samples %d to %d of blocks 0 to %d"
+                        % (CLIP_PEAK_START, CLIP_PEAK_START + CLIP_PEAK_WIDTH, len(CLIP_PEAKS) - 1),
+               "plateaus": "output samples %d to %d of blocks 1 to %d, with ramps of %d samples"
+                           % (CLIP_PLATEAU_START, CLIP_PLATEAU_START + CLIP_PLATEAU_LENGTH - 1,
+                              len(CLIP_PLATEAUS), CLIP_RAMP)})
+
+
 CASE_BUILDERS = (case_workload, case_r1_tone, case_r2_gaps, case_r2_wrap, case_r8_oddslots,
-                 case_zero, case_impulse, case_switch, case_short, case_saturate)
+                 case_zero, case_impulse, case_switch, case_short, case_saturate, case_clip)
 
 
 # ------------------------------------------------------------------
@@ -356,6 +422,9 @@ def check_case(case, result):
         ratio = model.moved_tone_db(result.out, 131.37)[0]
         findings["moved_tone"] = "%.1f dB against the ideal shifted tone (blocks 2 to 9)" % ratio
 
+    if case.name == "clip":
+        findings.update(check_clip(result))
+
     if case.name == "switch":
         alone = model.simulate(case.samples, case.tables[0][1])
         changed = [block for block in range(len(case.samples))
@@ -363,6 +432,50 @@ def check_case(case, result):
         if not changed or changed[0] != model.switch_block(SWITCH_STROBE_BLOCK):
             raise CaseError("output departs from table0 at block %s" % changed[:1])
 
+    return findings
+
+
+def _extreme(values, wanted):
+    return values.max() if wanted > 0 else values.min()
+
+
+def check_clip(result):
+    """Exact limits of the peaks, and clip runs only on the plateaus."""
+    if set(result.saturation) != {"output"}:
+        raise CaseError("saturates ahead of the output: %s" % result.saturation)
+    sum_i, sum_q = model.rounded_outputs(result.y.real.astype(np.int64), result.y.imag.astype(np.int64))
+    clip = result.clip_i | result.clip_q
+    findings = {}
+
+    for block, (_, wanted_i, wanted_q) in enumerate(CLIP_PEAKS):
+        half = slice(POINTS // 2, POINTS)
+        for part, values, wanted in (("I", sum_i[block, half], wanted_i), ("Q", sum_q[block, half], wanted_q)):
+            if wanted is None:
+                if values.max() > 2047 or values.min() < -2048:
+                    raise CaseError("block %d saturates in %s" % (block, part))
+                continue
+            if _extreme(values, wanted) != wanted or values.max() > max(wanted, 2047) \
+                    or values.min() < min(wanted, -2048):
+                raise CaseError("block %d reaches %d in %s, wanted %d"
+                                % (block, _extreme(values, wanted), part, wanted))
+        text = ", ".join("%s %d" % (part, wanted) for part, wanted in (("I", wanted_i), ("Q", wanted_q))
+                         if wanted is not None)
+        count = int(np.count_nonzero(clip[block, half]))
+        findings["peak_block%d" % block] = "%s, %d samples saturated" % (text, count)
+
+    # the testbench needs five different phases of the first and of the last
+    # saturated sample against reg_clk, whose period holds five output samples
+    firsts = []
+    lasts = []
+    for block in range(1, len(CLIP_PLATEAUS) + 1):
+        run = np.flatnonzero(clip[block, :POINTS // 2])
+        if run.size == 0:
+            raise CaseError("plateau of block %d does not saturate" % block)
+        firsts.append(block * POINTS + int(run[0]))
+        lasts.append(block * POINTS + int(run[-1]))
+        findings["plateau_block%d" % block] = "saturated from sample %d to %d" % (run[0], run[-1])
+    if len({first % 5 for first in firsts[:5]}) != 5 or len({last % 5 for last in lasts[:5]}) != 5:
+        raise CaseError("first or last saturated samples of blocks 1 to 5 share a phase")
     return findings
 
 
@@ -374,7 +487,8 @@ def case_files(case):
     """File name to text, for one case."""
     first_blocks = sorted(case.tables)
     schedule = {block: table for block, (_, table) in case.tables.items()}
-    result = model.simulate(case.samples, schedule)
+    revision = getattr(case, "revision", model.BASE_REVISION)
+    result = model.simulate(case.samples, schedule, revision=revision)
     findings = check_case(case, result)
     blocks = len(case.samples)
     mark = "// generated by %s\n" % GENERATOR
@@ -382,6 +496,8 @@ def case_files(case):
     files = {}
     files["input.hex"] = "\n".join(model.sample_words(case.samples)) + "\n" + mark
     files["expect.hex"] = "\n".join(model.sample_words(result.out)) + "\n" + mark
+    if revision >= model.CLIP_REVISION:
+        files["clip.hex"] = "\n".join(model.clip_words(result.clip_i, result.clip_q)) + "\n" + mark
     for block in first_blocks:
         number, table = case.tables[block]
         files["table%d.hex" % number] = "\n".join("%08x" % word for word in table.registers()) + "\n" + mark

@@ -1,0 +1,179 @@
+==========================================
+bhangra-css revision 3 runs
+==========================================
+
+1. Runs
+=======
+
+Revision 3 adds STATUS.CLIP and map version 0x02 (doc/spec.rst section
+16) by rewiring spare cells on revision 2's routed layout
+(doc/floorplan.rst section 14). Base and revision 2 are those of release
+1.1 and rebuild to the same DEFs. The runs are listed below.
+
+=============  ==============================================================
+Run            What was run
+=============  ==============================================================
+rev3-t1        first table: 17 spares, the bottom limit taken from
+               u_ola._0772_ and u_ola._0700_, touched nets routed again
+               whole on M2 to M4
+rev3-t2        bottom limit built from bits 12 to 14 and the rounding carry,
+               touched nets routed again whole on M2 to M4
+rev3-1         the final table (20 spares, make rev3): branches onto the 16
+               nets that only gain a pin, the three ties cut at 40 vias, the
+               23 new and cut nets routed on M2 and M3
+rev3-so-0      sign-off of rev3-1 with --only equiv, rtl, frozen, structure,
+               routing, drc, lvs, slack, electrical
+rev3-so-1      whole sign-off run of revision 3 with --record
+release-3      make signoff from a clean checkout of the release commit
+=============  ==============================================================
+
+make rev3 takes about a minute and a half after synthesis: the net check
+13 s, the freeze 20 s, the routes 9 s and the final session 13 s, with
+8 threads, and the GDS merge.
+
+2. Cause and fix
+================
+
+The first table (rev3-t1) read u_ola._0772_ as "sum_valid low, or I
+below -2,048". Its cone is in fact the sign of the rounded sum, which the
+sat12 logic uses for bit 11, so CLIP would have been set by every
+negative sample from -1 to -2,048. The routed netlist's proof against
+the RTL ended with no answer (exit 2), and the independent review of the
+change found the fault by evaluating the set logic for every value of
+sum_i. No net of the layout carries the bottom limit, so the final table
+builds it from bits 12 to 14 of sum_i and sum_q and the rounding carry
+(u_ola._0758_, u_ola._0686_), in two NOR2, an OAI22 and an INV. The net
+check (make check-nets) now evaluates every tapped net's cone for every
+value of its leaves against a function written from the RTL. On the
+first table it fails::
+
+    FAIL  u_ola._0772_   sum_valid low, or I below -2048: 16 leaves, 65536 patterns, 4096 differ
+
+and make check-nets-demo keeps that failure in view.
+
+rev3-t2 routed the 41 touched nets again whole. Their old wires reached
+M4, so the GDS differed from revision 2 on six layers (V1, M2, V2, M3,
+V3, M4). A trial with the router held to M3 showed that the new routes
+fit on M2 and M3 (0 markers). In rev3-1 the nets that only gain a pin
+keep their wires and get a branch, and the ties, which only lose pins,
+keep theirs too and lose the vias onto the inputs taken into use. The
+first version of that cut left 11 dead ends on the ties, which the
+finish step's wiring trace reported; the splice now removes the wire
+pieces that lead only to a cut via. The mask list then fell to four
+layers. One branch (u_ola._0758_) left 3 end-of-line markers against
+u_ola._0238_'s wire at its nearest pin, u_ola._1504_/B3, and joins at the
+net's driver instead.
+
+The first RTL patch reset u_ola.out_clip, and an intermediate table did
+not, which the sign-off's equiv check would have failed. The review
+noted that without the reset a one-edge reset (scan_mode bypass, or a
+runt pulse that resets one synchronizer stage only) could leave CLIP
+set. The final patch keeps the reset, and the table gates the set with
+the clk-side reset through a NAND2 on net2231.
+
+3. The change in figures
+========================
+
+The ECO table's cells, nets and layers are listed below, from rev3-1.
+
+==================================  ==============================================
+Item                                rev3-1
+==================================  ==============================================
+spare cells used                    20 of 720: c34 9 (SDFHx1, AO22x1, AOI21x1,
+                                    OAI22x1, NOR2x1 x2, NAND2x1, INVx1, BUFx4f),
+                                    c30 6 (SDFHx1, AO22x1, AOI21x1, OAI21x1,
+                                    INVx1 x2), c20 5 (AO22x1, NOR2x1, NAND2x1 x2,
+                                    INVx1)
+pins of other cells moved           3 (cross_rdata[4]/D, cross_rdata[9]/D,
+                                    _1825_/C)
+nets touched                        42: 20 new, 16 with a branch, 3 ties cut,
+                                    3 cut nets routed again
+vias cut, stubs removed             40 vias, 11 wire pieces (ties)
+new wire                            212.8 um on M2, 236.9 um on M3
+router markers                      0 on the routed nets, 0 in the spliced layout
+wiring faults, antennas             0, 0
+cells added, removed, resized,      0, 0, 0, 0 (sign-off frozen)
+moved
+GDS layers changed (mask list)      V1, M2, V2, M3; every other layer, M1 and
+                                    the front end included, the same
+==================================  ==============================================
+
+The mask list (make masks-rev3, 9 min) read every GDS layer of both
+revisions and reported::
+
+    MASK LIST PASS 4 layers changed: M2 drawing 20/0, V1 drawing 21/0, V2 drawing 25/0, M3 drawing 30/0
+
+4. Before and after
+===================
+
+Revision 2's figures are those of eco-so-2 (release 1.1), revision 3's
+those of rev3-so-0, the sign-off command's at SS and FF in the func mode.
+The worst slack through the touched nets comes from the final session's
+report (build/rev3/reports/final_touched.rpt).
+
+==================================  =================  =================
+Figure                              Revision 2         Revision 3
+==================================  =================  =================
+setup, SS                           +42.2 ps           +42.2 ps
+hold, FF                            +8.7 ps            +8.7 ps
+stream inputs, setup SS             +262.6 ps          +262.2 ps
+                                    (blk_strobe)       (blk_strobe)
+stream outputs, setup SS            +182.7 ps          +183.1 ps
+                                    (out_q[11])        (out_q[11])
+u_ola.out_clip D, setup SS / hold   --                 +277.7 ps / +38.2 ps
+FF
+sticky[4] D, setup SS / hold FF     --                 +490.9 ps / +24.8 ps
+cross_rdata[4], [8], [9] D, setup   +468.8, +488.5,    +408.3, +412.1,
+SS                                  +426.3 ps          +348.4 ps
+worst through a touched net (flow)  --                 setup +247.2 ps SS
+                                                       (u_ola._0686_), hold
+                                                       +23.9 ps FF
+                                                       (u_ola._0239_)
+wire length (sign-off)              276,601 um         277,045 um
+wire on M2 / M3 / M4 (sign-off)     52,134 / 91,330 /  52,344 / 91,563 /
+                                    52,238 um          52,238 um
+nets rerouted (sign-off frozen)     --                 42
+cells (final netlist)               60,340             60,340
+drop VDD / VSS                      1.91% / 1.56%      see rev3-so-1
+power                               108.7 mW           see rev3-so-1
+==================================  =================  =================
+
+5. Function
+===========
+
+The function checks of revision 3 are listed below.
+
+======================================  ======================================
+Check                                   Result
+======================================  ======================================
+net check, 19 tapped nets (make         pass, every cone evaluated for every
+check-nets)                             value of its leaves
+sign-off equiv (rev3-so-0)              pass, 6 of 6 items: routed netlist
+                                        equal to the synthesis of the patched
+                                        RTL, register by register
+sign-off rtl (rev3-so-0)                pass, 7 of 7 items
+synthesis of the patched RTL against    EQUIVALENT in 29 s
+the RTL (make equivalence)
+routed netlist against the patched      no answer (exit 2) in every form
+RTL, direct search (make                tried, tools/README.rst section 6
+equivalence-layout)
+scan shift                              SCAN PASS 16 chains, 816 shift cycles
+four-state simulation                   FOURSTATE PASS on the patched RTL and
+                                        its synthesis (ID 0x4353020A, CLIP 0
+                                        after reset)
+======================================  ======================================
+
+6. Not checked
+==============
+
+* The routed netlist is proved equal to the patched RTL only through the
+  synthesis netlist (the equivalence tool, then sign-off equiv). The
+  tool's direct search ends with no answer.
+* The two flip-flops taken into use and the gates in front of them are on
+  no scan chain, so scan does not test them (doc/floorplan.rst section
+  14.3).
+* The net check proves each tapped net alone. The combined set logic is
+  proved only by the equivalence checks above.
+* The branch and cut method was seen on this one change. The markers
+  between a branch and its own net in the scratch layout are set aside by
+  name; the check of the spliced layout is the one that counts.
