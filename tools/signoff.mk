@@ -45,10 +45,13 @@ ECO_OWN_ARGS    := OWN_DIR=$(BUILD)/own_rev2 OWN_KEY_SUFFIX=_rev2 CLOCK_FLOW_OUT
 
 # Revision 3 has its own synthesis, from the patched RTL, for the
 # four-state run and the equivalence proof, and keeps revision 2's scan
-# chains. Its spare check reads the ECO table, and the mask list compares
-# its GDS with revision 2's.
+# chains. eqcheck proves that synthesis equal to the patched RTL, and the
+# sign-off command's equiv check proves the routed netlist equal to it;
+# eqcheck's direct search from the routed netlist ends with no answer
+# (README section 6). The spare check reads the ECO table, and the mask
+# list compares the GDS with revision 2's.
 REV3_OWN_CHECKS := scan-shift four-state clock-check slvt-share floorplan-final feed-points-check \
-                   spares-check-rev3 eco-check equivalence-layout masks-rev3
+                   spares-check-rev3 eco-check equivalence masks-rev3
 REV3_OWN_ARGS   = OWN_DIR=$(BUILD)/own_rev3 OWN_KEY_SUFFIX=_rev3 CLOCK_FLOW_OUT=$(BUILD)/rev3 \
                    SCAN_CHAINS=$(BUILD)/flow/reports/scan_chains.rpt \
                    OWN_SYNTH=$(BUILD)/rev3/synth/$(TOP).v FOURSTATE_RTL="$(REV3_RTL)" \
@@ -56,7 +59,7 @@ REV3_OWN_ARGS   = OWN_DIR=$(BUILD)/own_rev3 OWN_KEY_SUFFIX=_rev3 CLOCK_FLOW_OUT=
                    FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins" \
                    FEED_LAYOUT=$(BUILD)/rev3/final.def FEED_CONFIG=signoff/$(TOP)_rev3.toml \
                    ECO_CHECK_BASE=$(BUILD)/eco/final.def ECO_CHECK_REVISION=$(BUILD)/rev3/final.def \
-                   RTL_FILES="$(REV3_RTL)" EQCHECK_FROM=$(BUILD)/synth EQCHECK_LAYOUT_DIR=$(BUILD)/rev3/eqcheck_layout
+                   RTL_FILES="$(REV3_RTL)" EQCHECK_FROM=$(BUILD)/rev3/synth EQCHECK_DIR=$(BUILD)/rev3/eqcheck_synth
 
 .PHONY: signoff own-checks $(OWN_CHECKS)
 
@@ -151,6 +154,7 @@ own-checks:
 	        masks-rev3)      keys=masks ;; \
 	        eco-check)       keys=eco_check ;; \
 	        equivalence-layout) keys=equivalence ;; \
+	        equivalence)     keys=equivalence ;; \
 	    esac; \
 	    keys=$$(for key in $$keys; do printf '%s$(OWN_KEY_SUFFIX) ' $$key; done); \
 	    echo "== $$check"; \
