@@ -130,7 +130,7 @@ spares-picture: $(BUILD)/flow/final.def
 # Revision 3: patched copies of the RTL and the bench
 # ------------------------------------------------------------------
 
-.PHONY: rev3-src rev3-bench rev3-mutants rev3-coverage rev3-validate spares-check-rev3 spares-check-rev3-demo masks-rev3 check-nets check-nets-demo
+.PHONY: rev3-src rev3-bench rev3-mutants rev3-coverage rev3-validate spares-check-rev3 spares-check-rev3-demo masks-rev3 check-nets check-nets-demo rev3-picture
 
 REV3_CFG     := signoff/$(TOP)_rev3.toml
 REV3_SRC     := $(BUILD)/rev3/src
@@ -185,6 +185,12 @@ check-nets-demo: $(BUILD)/eco/final.v
 	grep -E '^FAIL|^net check' $(BUILD)/rev3/demo/nets.log; \
 	echo "check exit $$status with u_ola._0772_ tapped"; \
 	test $$status -ne 0 && grep -q '^FAIL  u_ola._0772_ ' $(BUILD)/rev3/demo/nets.log
+
+# the new wires by layer (M2 blue, M3 green), the used spares in red and
+# the cut vias in orange, over the cells and macros
+rev3-picture: $(BUILD)/rev3/final.def $(BUILD)/rev3/routed.def $(BUILD)/rev3/cut_map.txt
+	python3 eco/rev3/change_map.py --def $(BUILD)/rev3/final.def --routed $(BUILD)/rev3/routed.def \
+	    --table eco/rev3/table.csv --cuts $(BUILD)/rev3/cut_map.txt doc/$(TOP)_rev3_change.png
 
 # Used spares must be wired as the ECO table lists them, every other
 # spare as in revision 2. The demo drops one used spare from a copy of

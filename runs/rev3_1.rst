@@ -23,7 +23,7 @@ rev3-1         the final table (20 spares, make rev3): branches onto the 16
                23 new and cut nets routed on M2 and M3
 rev3-so-0      sign-off of rev3-1 with --only equiv, rtl, frozen, structure,
                routing, drc, lvs, slack, electrical
-rev3-so-1      whole sign-off run of revision 3 with --record
+rev3-so-1      whole sign-off run of revision 3 with --record (27 minutes)
 release-3      make signoff from a clean checkout of the release commit
 =============  ==============================================================
 
@@ -107,7 +107,8 @@ revisions and reported::
 ===================
 
 Revision 2's figures are those of eco-so-2 (release 1.1), revision 3's
-those of rev3-so-0, the sign-off command's at SS and FF in the func mode.
+those of rev3-so-1, the sign-off command's at SS and FF in the func mode
+(rev3-so-0 gave the same slacks).
 The worst slack through the touched nets comes from the final session's
 report (build/rev3/reports/final_touched.rpt).
 
@@ -134,9 +135,20 @@ wire on M2 / M3 / M4 (sign-off)     52,134 / 91,330 /  52,344 / 91,563 /
                                     52,238 um          52,238 um
 nets rerouted (sign-off frozen)     --                 42
 cells (final netlist)               60,340             60,340
-drop VDD / VSS                      1.91% / 1.56%      see rev3-so-1
-power                               108.7 mW           see rev3-so-1
+drop VDD / VSS                      1.91% / 1.56%      1.91% / 1.56%
+power                               108.74 mW          108.75 mW
 ==================================  =================  =================
+
+The whole sign-off run rev3-so-1 ended as below, and wrote revision 3's
+17 figures to runs/signoff.csv::
+
+    SIGNOFF PASS bhangra_css_rev3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen check read 18 items against revision 2's final DEF, all with
+no change: base_layers, clock_tree, ports, pins, pin_order, outline, and
+the wires, vias and fill of V3 and M4 to M9. Its figures are cells
+added, removed, resized and moved 0, and nets_rerouted 42. The DRC deck
+ran on 69 of the die's 345 windows, as for the other revisions.
 
 5. Function
 ===========
@@ -148,10 +160,12 @@ Check                                   Result
 ======================================  ======================================
 net check, 19 tapped nets (make         pass, every cone evaluated for every
 check-nets)                             value of its leaves
-sign-off equiv (rev3-so-0)              pass, 6 of 6 items: routed netlist
+sign-off equiv (rev3-so-1)              pass, 6 of 6 items: routed netlist
                                         equal to the synthesis of the patched
                                         RTL, register by register
-sign-off rtl (rev3-so-0)                pass, 7 of 7 items
+sign-off rtl (rev3-so-1)                pass, 7 of 7 items; 1,770 of 34,156
+                                        compare points rest on 20,000 random
+                                        cycles
 synthesis of the patched RTL against    EQUIVALENT in 29 s
 the RTL (make equivalence)
 routed netlist against the patched      no answer (exit 2) in every form
@@ -161,6 +175,11 @@ scan shift                              SCAN PASS 16 chains, 816 shift cycles
 four-state simulation                   FOURSTATE PASS on the patched RTL and
                                         its synthesis (ID 0x4353020A, CLIP 0
                                         after reset)
+bench and gate-level bench (rev3-so-1)  16 of 16 and 24 of 24 items: 500
+                                        MS/s, 4,156 cycles, on the RTL, the
+                                        synthesis and the final netlist
+mutants, coverage (rev3-so-1)           29/30 and 18/20 caught; 99.2% of
+                                        lines, 98.9% of branches
 ======================================  ======================================
 
 6. Not checked
@@ -174,6 +193,12 @@ four-state simulation                   FOURSTATE PASS on the patched RTL and
   14.3).
 * The net check proves each tapped net alone. The combined set logic is
   proved only by the equivalence checks above.
+* The sign-off DRC deck judged 69 of 345 windows, so not every piece of
+  the new wiring was under it. The router's check of the whole spliced
+  layout found 0 markers, and LVS traced every wire.
+* The bench cannot see the exact clk edge on which CLIP is set, and does
+  not assert rst_n in the cycle of a saturated sample (tb/README.rst
+  section 8.5).
 * The branch and cut method was seen on this one change. The markers
   between a branch and its own net in the scratch layout are set aside by
   name; the check of the spliced layout is the one that counts.

@@ -32,3 +32,20 @@ bhangra_css_eco,setup_slack_ns,0.042225
 bhangra_css_eco,synth_cells,54861
 bhangra_css_eco,timed_endpoints,45857
 bhangra_css_eco,wire_length_um,276601
+bhangra_css_rev3,bench_latency_cycles,4156
+bhangra_css_rev3,bench_msps,500
+bhangra_css_rev3,cell_area_um2,9375.87
+bhangra_css_rev3,cells_touched,0
+bhangra_css_rev3,core_area_um2,31965.2
+bhangra_css_rev3,die_area_um2,32764.2
+bhangra_css_rev3,die_aspect,1.6
+bhangra_css_rev3,excepted_endpoints,1396
+bhangra_css_rev3,exceptions,16
+bhangra_css_rev3,hold_slack_ns,0.008699
+bhangra_css_rev3,max_delays_ns,11
+bhangra_css_rev3,period_ns,1
+bhangra_css_rev3,power_mw,108.746
+bhangra_css_rev3,setup_slack_ns,0.042223
+bhangra_css_rev3,synth_cells,54990
+bhangra_css_rev3,timed_endpoints,45861
+bhangra_css_rev3,wire_length_um,277045
