@@ -8,7 +8,9 @@ REV3_TABLE    := eco/rev3/table.csv
 REV3_THREADS  ?= 8
 REV3_PNR      := laypnr -threads $(REV3_THREADS) -no_splash -exit
 REV3_LEF_DIR  := $(FLOW_HOME)/platforms/asap7/lef
-REV3_RTL      = $(sort $(wildcard $(REV3_SRC)/rtl/*.sv))
+# The patched copy appears during the run, so its files are listed when
+# a recipe needs them, by ls rather than make's cached view of the folder.
+REV3_RTL      = $(shell ls $(REV3_SRC)/rtl/*.sv 2>/dev/null | sort)
 
 # The router's top layer. The routes fit on M2 and M3, and every net
 # routed again whole had its old wires there too, so M4 stays as it is.
