@@ -13,6 +13,10 @@ SIM_MODELS   := $(sort $(wildcard tb/models/*.sv))
 
 export TMPDIR ?= /tmp
 
+# The platform folder, set here as well as in the flow's include, because
+# the includes read before it take their library paths from it.
+export FLOW_HOME ?= /opt/orfs/flow
+
 .PHONY: all lint model cases cases-check bench mutants coverage ci signoff clean feed-points feed-points-check ir-layers \
         spares-check spares-check-placed spares-check-demo spares-picture
 
