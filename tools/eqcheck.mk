@@ -4,6 +4,11 @@
 
 EQCHECK_DIR  := $(BUILD)/eqcheck
 EQCHECK_FROM := $(BUILD)/synth
+
+# The RTL that the reference is built from. Revision 3 names its patched
+# copy here and leaves RTL_FILES alone, since the base's synthesis
+# depends on RTL_FILES.
+EQCHECK_RTL  ?= $(RTL_FILES)
 EQCHECK_WALL ?= 1800
 EQCHECK_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_LIBERTY := \
@@ -29,9 +34,9 @@ EQCHECK_QUOTED := $(subst $(EQCHECK_SPACE),$(EQCHECK_COMMA)$(EQCHECK_SPACE),$(st
 eqcheck: $(EQCHECK_FROM)/$(TOP).v
 	@rm -rf $(EQCHECK_DIR)
 	@mkdir -p $(EQCHECK_DIR)/in
-	@echo "gatesyn ref --top $(TOP) -o $(EQCHECK_DIR)/in/ref.v (RTL_FILES)"
+	@echo "gatesyn ref --top $(TOP) -o $(EQCHECK_DIR)/in/ref.v (EQCHECK_RTL)"
 	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBERTY)) --threads 8 \
-	    -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/ref.findings $(RTL_FILES) \
+	    -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/ref.findings $(EQCHECK_RTL) \
 	    > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
 	@cp $(EQCHECK_FROM)/$(TOP).v $(EQCHECK_DIR)/in/
 	@cp -r $(EQCHECK_FROM)/stages $(EQCHECK_DIR)/in/stages
@@ -77,10 +82,10 @@ eqcheck-layout:
 	@rm -rf $(EQCHECK_LAYOUT_DIR)
 	@mkdir -p $(EQCHECK_LAYOUT_DIR)/in
 
-	@echo "gatesyn ref --top $(TOP) --remove-port $(EQCHECK_SCAN_OUT) -o $(EQCHECK_LAYOUT_DIR)/in/ref.v (RTL_FILES)"
+	@echo "gatesyn ref --top $(TOP) --remove-port $(EQCHECK_SCAN_OUT) -o $(EQCHECK_LAYOUT_DIR)/in/ref.v (EQCHECK_RTL)"
 	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBERTY)) --threads 8 \
 	    --remove-port $(EQCHECK_SCAN_OUT) \
-	    -o $(EQCHECK_LAYOUT_DIR)/in/ref.v --findings $(EQCHECK_LAYOUT_DIR)/in/ref.findings $(RTL_FILES) \
+	    -o $(EQCHECK_LAYOUT_DIR)/in/ref.v --findings $(EQCHECK_LAYOUT_DIR)/in/ref.findings $(EQCHECK_RTL) \
 	    > $(EQCHECK_LAYOUT_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_LAYOUT_DIR)/ref.log; exit 1; }
 
 	@perl -0pe '$(EQCHECK_DROP_PORT)' $(EQCHECK_LAYOUT_NETLIST) > $(EQCHECK_LAYOUT_DIR)/in/$(TOP).v
