@@ -24,7 +24,10 @@ rev3-1         the final table (20 spares, make rev3): branches onto the 16
 rev3-so-0      sign-off of rev3-1 with --only equiv, rtl, frozen, structure,
                routing, drc, lvs, slack, electrical
 rev3-so-1      whole sign-off run of revision 3 with --record (27 minutes)
-release-3      make signoff from a clean checkout of the release commit
+release-3      make signoff from a clean checkout of a5068ef, stopped after
+               the own checks of revision 3 failed (section 7)
+release-4      make signoff from a clean checkout of the release commit
+               f6611b3 (tag v1.2)
 =============  ==============================================================
 
 make rev3 takes about a minute and a half after synthesis: the net check
@@ -202,3 +205,31 @@ mutants, coverage (rev3-so-1)           29/30 and 18/20 caught; 99.2% of
 * The branch and cut method was seen on this one change. The markers
   between a branch and its own net in the scratch layout are set aside by
   name; the check of the spliced layout is the one that counts.
+
+7. Release runs
+===============
+
+release-3 ran ``make signoff`` in a clean checkout of commit a5068ef. It
+rebuilt the three revisions to the same final DEFs, byte for byte, as
+the development build, and the three sign-off runs ended as below::
+
+    SIGNOFF PASS bhangra_css: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_rev3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check of the base and revision 2 passed (19), and of revision
+3 scan_shift, four_state, clock_insertion, port_skew, macro_clock_offset,
+slvt_share, floorplan and feed_points. The own checks of revision 3 were
+then given RTL_FILES set to the patched copy, for the equivalence proof.
+The base's synthesis depends on RTL_FILES, so make synthesized the base
+from the patched RTL and rebuilt base and revision 2 from it, and the
+net check refused the new netlist::
+
+    FAIL  u_ola._0759_   30 leaves, more than 22
+    net check: 19 nets, 15 failed
+
+so spares_rev3, eco_check_rev3, equivalence_rev3 and masks_rev3 failed,
+and the run was stopped. Commit f6611b3 passes the patched RTL to the
+proof as EQCHECK_RTL, which nothing else depends on, and is the release
+commit (tag v1.2). release-4 is ``make signoff`` in a clean checkout of
+it.
