@@ -881,15 +881,18 @@ OAI21x1          -       1       -       CLIP kept unless cleared
 OAI22x1          1       -       -       I or Q below -2,048
 NOR2x1           2       -       1       I, Q not below -2,048 when negative; no SCRATCH or
                                          table read
-NAND2x1          -       -       2       ID read (inverted); read data bit 9 with the ID term
-INVx1            2       2       1       sum_valid low; neither below -2,048; CLIP; reset;
-                                         read data bit 9 inverted
+NAND2x1          1       -       2       sum_valid low or reset; ID read (inverted); read
+                                         data bit 9 with the ID term
+INVx1            1       2       1       neither below -2,048; CLIP; reset; read data bit 9
+                                         inverted
 BUFx4f           1       -       -       drives the 160 um run to the register port
 total            9       6       5
 ===============  ======  ======  ======  ===================================================
 
 The top limit comes from two nets of the existing sat12 logic of u_ola,
 sum_valid with neither I nor Q above 2,047 (u_ola._0759_, u_ola._0687_).
+The set is gated by sum_valid and by the clk-side reset (net2231) in a
+NAND2, so that srst_n clears out_clip as in the RTL.
 No net of the layout carries the bottom limit, so the spares build it
 for each of I and Q from bits 12 to 14 of sum_i and sum_q and the
 rounding carry that the incrementer already forms. The clear reuses the
@@ -913,12 +916,12 @@ and make check-nets-demo keeps that failure in view.
 14.2 Routing and layers
 -----------------------
 
-Only nets whose pins change are touched, 41 in all, in three ways.
+Only nets whose pins change are touched, 42 in all, in three ways.
 
-* The 15 existing nets that only gain a spare input keep every wire. A
+* The 16 existing nets that only gain a spare input keep every wire. A
   branch joins the new pin to the net's nearest old pin (the anchor).
 * The ties of the three clusters only lose inputs. They keep every wire
-  but the vias onto the inputs taken into use (39 vias, on M1 or, for the
+  but the vias onto the inputs taken into use (40 vias, on M1 or, for the
   flip-flops' D pins, on M2), and the wire pieces that then lead nowhere
   (11) are removed with them.
 * The 20 new nets (eco3_*) and the three nets cut from a moved pin
@@ -928,7 +931,7 @@ The router cannot be held to some nets of a routed database, so the
 routes are made in a scratch copy (eco/rev3/freeze.py, route.tcl). In it
 the wiring of every signal net that keeps its wires, the branches' nets
 and the ties included, is turned into special wiring of that net, which
-the router treats as fixed. It routes the 38 new nets, branches and cut
+the router treats as fixed. It routes the 39 new nets, branches and cut
 nets on M2 and M3 among unchanged wires. The new wiring is then spliced
 into the patched DEF (eco/rev3/splice.py): a branch's wires are added to
 its net's old ones, the ties lose their cut vias and stubs, and every
