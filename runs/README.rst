@@ -47,6 +47,7 @@ rev3-1       eco-4 + 20 spares   ECO final     +32.7   0       +8.9   --        
 rev3-so-0    rev3-1              sign-off      +42.2   0       +8.7   --        0      --        rev3_1.rst
 rev3-so-1    rev3-1              sign-off      +42.2   0       +8.7   --        0      9,376     rev3_1.rst
 release-3    three, clean clone  sign-off      +42.2   0       +8.7   --        0      9,376     rev3_1.rst
+release-4    three, clean clone  sign-off      +42.2   0       +8.7   --        0      9,376     rev3_1.rst
 ===========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

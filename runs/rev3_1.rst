@@ -27,7 +27,8 @@ rev3-so-1      whole sign-off run of revision 3 with --record (27 minutes)
 release-3      make signoff from a clean checkout of a5068ef, stopped after
                the own checks of revision 3 failed (section 7)
 release-4      make signoff from a clean checkout of the release commit
-               f6611b3 (tag v1.2)
+               f6611b3 (tag v1.2): three SIGNOFF PASS and 31 own checks
+               passing (section 7)
 =============  ==============================================================
 
 make rev3 takes about a minute and a half after synthesis: the net check
@@ -233,3 +234,38 @@ and the run was stopped. Commit f6611b3 passes the patched RTL to the
 proof as EQCHECK_RTL, which nothing else depends on, and is the release
 commit (tag v1.2). release-4 is ``make signoff`` in a clean checkout of
 it.
+
+A first start of release-4 was cut off when its machine was shut down,
+and its results were lost with the machine. release-4 was then run in
+full: ``make signoff`` in a clean checkout of f6611b3 (tag v1.2), in 59
+minutes (3,553 s; the three sign-off runs took 959 s, 912 s and 952 s).
+It ended with exit 0 and the three verdicts below::
+
+    SIGNOFF PASS bhangra_css: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_rev3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each run's record check passed (18, 19 and 19 items), so its figures
+equal those in runs/signoff.csv. Setup at SS was +42.2 ps in all three,
+and hold at FF +8.8, +8.7 and +8.7 ps. All 31 own checks passed::
+
+    base        scan_shift, four_state, clock_insertion, port_skew,
+                macro_clock_offset, slvt_share, floorplan, feed_points,
+                spares
+    revision 2  the same but four_state, and eco_check, equivalence
+                (routed netlist against the RTL, EQUIVALENT)
+    revision 3  the same as revision 2 and four_state, with spares
+                against the ECO table, equivalence (synthesis of the
+                patched RTL against it, EQUIVALENT) and masks
+                (MASK LIST PASS 4 layers changed: M2, V1, V2, M3)
+
+The three final DEFs of release-4 are the same, byte for byte, as those
+of a second build of the layouts in another checkout (commit e3c1862,
+which changes only documents; 252 s). The DEFs of the base and revision
+2 are also the same as those of a build from a clean checkout of release
+1.1's commit 83ef5e8 (188 s). Their SHA-256 sums, for later
+comparisons::
+
+    base        661b1a5e16e4bf2a0f37c4fe3d9814bfd24c8c6dcd662383a30061985ef30348
+    revision 2  579fecf4d1307e26549ea4393bc9f0413f9fd45b8112bf8d45cbcf3fb4d185fc
+    revision 3  b40e425e758a62641474615c12bdf020941de2e9044c888dd97e89efbf4c0613
