@@ -191,7 +191,10 @@ mutants, coverage (rev3-so-1)           29/30 and 18/20 caught; 99.2% of
 
 * The routed netlist is proved equal to the patched RTL only through the
   synthesis netlist (the equivalence tool, then sign-off equiv). The
-  tool's direct search ends with no answer.
+  tool's direct search ends with no answer. No open tool was tried in
+  its place: the patched RTL, read into Yosys, elaborates to 76
+  multiplier cells, which a SAT-based search would have to match against
+  the synthesis's differently built ones with no shared structure.
 * The two flip-flops taken into use and the gates in front of them are on
   no scan chain, so scan does not test them (doc/floorplan.rst section
   14.3).
@@ -231,7 +234,8 @@ net check refused the new netlist::
 
 so spares_rev3, eco_check_rev3, equivalence_rev3 and masks_rev3 failed,
 and the run was stopped. Commit f6611b3 passes the patched RTL to the
-proof as EQCHECK_RTL, which nothing else depends on, and is the release
+proof in a make variable of its own (tools/README.rst section 6), which
+nothing else depends on, and is the release
 commit (tag v1.2). release-4 is ``make signoff`` in a clean checkout of
 it.
 
