@@ -1,7 +1,7 @@
 // ------------------------------------------------------------------
 // bhangra_css_tb.sv   self-checking testbench of the stacker
 // ------------------------------------------------------------------
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module bhangra_css_tb;
 
@@ -117,6 +117,8 @@ module bhangra_css_tb;
   string  test_name;
   string  corrupt;
   real    period_ns;
+  longint period_ps;
+  real    period_error;
   real    reg_offset_ns;
   longint watchdog_cycles;
   int     errors;
@@ -232,11 +234,15 @@ module bhangra_css_tb;
   // Clocks
   // ================================================================
 
+  // The period is a whole number of picoseconds, so on the 100 fs grid
+  // both half periods of clk are exact (454.5 ps at 909 ps). Edges of
+  // reg_clk lie 0.2 ps off the half-picosecond grid and never meet one
+  // of clk.
   initial begin
     clk = 1'b0;
     #(0.01);
     forever begin
-      #(period_ns / 2.0);
+      #(real'(period_ps) / 2000.0);
       clk = ~clk;
     end
   end
@@ -2031,7 +2037,13 @@ module bhangra_css_tb;
       "r8_oddslots": reg_offset_ns = 6.7;
       default:       reg_offset_ns = 2.3;
     endcase
-    reg_offset_ns = reg_offset_ns * period_ns;
+    period_ps = longint'(period_ns * 1000.0);
+    period_error = period_ns * 1000.0 - real'(period_ps);
+    if (period_ps < 1 || period_error > 0.001 || period_error < -0.001) begin
+      fail($sformatf("clk period %0.6f ns is not a whole number of picoseconds", period_ns));
+      finish_run();
+    end
+    reg_offset_ns = (real'(longint'(reg_offset_ns * real'(period_ps))) + 0.2) / 1000.0;
     watchdog_cycles = 40000;
     $display("run %s, clk period %0.3f ns, reg_clk offset %0.2f ns", test_name, period_ns, reg_offset_ns);
 

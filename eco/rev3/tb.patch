@@ -2,7 +2,7 @@
 +++ b/tb/bhangra_css_tb.sv
 @@ -3,6 +3,11 @@
  // ------------------------------------------------------------------
- `timescale 1ns/1ps
+ `timescale 1ns/100fs
  
 +// REVISION 3 adds STATUS.CLIP and ID.VERSION 0x02, and 1 or 2 give the base bench.
 +`ifndef REVISION
@@ -45,7 +45,7 @@
    localparam logic [31:0] STATUS_STARTED = 32'h100;
    localparam logic [31:0] STATUS_MUTED   = 32'h200;
  
-@@ -130,6 +139,7 @@
+@@ -132,6 +141,7 @@
    logic [24:0] input_mem  [0:REGIONS*REGION_LINES-1];
    logic [24:0] expect_mem [0:REGIONS*REGION_LINES-1];
    logic [32:0] table_mem  [0:REGIONS*TABLE_SLOTS*64-1];
@@ -53,7 +53,7 @@
  
    // schedule as the bench sees it
    longint cycle;
-@@ -161,6 +171,13 @@
+@@ -163,6 +173,13 @@
    longint      first_valid_cycle;
    int          nonzero_outputs;
  
@@ -67,7 +67,7 @@
    // throughput window, output blocks 1 to 9
    bit     rate_on;
    real    rate_start_ns;
-@@ -378,6 +395,10 @@
+@@ -384,6 +401,10 @@
      if (in_reset) begin
        s0 = -1;
        taken_from = rst_n ? cycle + K_RESET : -1;
@@ -78,7 +78,7 @@
        if (!was_in_reset) begin
          grace_until = cycle + GRACE;
        end
-@@ -433,6 +454,7 @@
+@@ -439,6 +460,7 @@
            first_valid_cycle = cycle;
          end
          compare_sample(block, position / 2);
@@ -86,7 +86,7 @@
          follow_rate(block, position / 2);
          follow_peak();
        end
-@@ -499,6 +521,25 @@
+@@ -505,6 +527,25 @@
      end
    endfunction
  
@@ -112,7 +112,7 @@
    function automatic void follow_rate(input int block, input int sample);
      if (!rate_on) begin
        return;
-@@ -613,6 +654,12 @@
+@@ -619,6 +660,12 @@
      else begin
        fail($sformatf("no reg_ack for %s of 0x%02h within %0d reg_clk cycles", we ? "write" : "read", addr, timeout));
      end
@@ -125,7 +125,7 @@
      if (!chain || !acked) begin
        @(negedge reg_clk);
        reg_req = 1'b0;
-@@ -811,6 +858,26 @@
+@@ -817,6 +864,26 @@
      end
    endtask
  
@@ -152,7 +152,7 @@
    function automatic int case_line(input int region, input int block);
      return region * REGION_LINES + block * 512;
    endfunction
-@@ -913,6 +980,12 @@
+@@ -919,6 +986,12 @@
      end
    endfunction
  
@@ -165,7 +165,7 @@
    function automatic void expect_zero(input int first_block, input int count);
      for (int k = 0; k < count; k++) begin
        expect_mode[first_block + k] = EXP_ZERO;
-@@ -957,6 +1030,7 @@
+@@ -963,6 +1036,7 @@
        block_checked[k] = 0;
        block_bad[k] = 0;
        expect_label[k] = "";
@@ -173,7 +173,7 @@
      end
      if (expected == 0) begin
        fail($sformatf("%s: no output sample was given an expectation", what));
-@@ -1015,8 +1089,47 @@
+@@ -1021,8 +1095,47 @@
      reg_expect(ADDR_COMMIT, with_target ? 32'hFFFF_FFFF : 32'hFFFF_FFF7, value, what);
    endtask
  
@@ -223,7 +223,7 @@
    endtask
  
    // ================================================================
-@@ -1930,6 +2043,215 @@
+@@ -1936,6 +2049,215 @@
      expect_status(32'hFFFF_FFFF, STATUS_STARTED | STATUS_MUTED, "half 0 has nothing enabled, muted");
      wait_block_done(7);
      end_segment("zero input through the register run");
@@ -439,7 +439,7 @@
    endtask
  
    // ================================================================
-@@ -1955,6 +2277,10 @@
+@@ -1961,6 +2283,10 @@
      held_q = 12'h0;
      first_valid_cycle = -1;
      nonzero_outputs = 0;
@@ -450,7 +450,7 @@
      rate_on = 1'b0;
      rate_start_ns = 0.0;
      rate_end_ns = 0.0;
-@@ -1989,6 +2315,7 @@
+@@ -1995,6 +2321,7 @@
        expect_label[k] = "";
        block_checked[k] = 0;
        block_bad[k] = 0;
@@ -458,10 +458,10 @@
      end
      rst_n = 1'b0;
      reg_rst_n = 1'b0;
-@@ -2032,7 +2359,7 @@
-       default:       reg_offset_ns = 2.3;
-     endcase
-     reg_offset_ns = reg_offset_ns * period_ns;
+@@ -2044,7 +2371,7 @@
+       finish_run();
+     end
+     reg_offset_ns = (real'(longint'(reg_offset_ns * real'(period_ps))) + 0.2) / 1000.0;
 -    watchdog_cycles = 40000;
 +    watchdog_cycles = (REVISION >= 3 && test_name == "registers") ? 70000 : 40000;
      $display("run %s, clk period %0.3f ns, reg_clk offset %0.2f ns", test_name, period_ns, reg_offset_ns);
