@@ -213,6 +213,22 @@ spares-check-rev3-demo: $(BUILD)/rev3/final.def
 	echo "check exit $$status with $(REV3_DEMO_ROW) left out of the table"; \
 	test $$status -ne 0 && grep -q "not on their cluster's tie .*$(REV3_DEMO_ROW)" $(BUILD)/rev3/demo/check.log
 
+# ------------------------------------------------------------------
+# Speed grade 1100: revision 3's function at 909 ps
+# ------------------------------------------------------------------
+
+.PHONY: grade-bench grade-validate
+
+# The grade has its limits and its bench, on revision 3's patched copy,
+# but no layout yet.
+GRADE_CFG    := signoff/$(TOP)_1100.toml
+
+grade-bench: rev3-src
+	signoff run $(GRADE_CFG) --only lock,design,bench --out $(BUILD)/signoff/grade_bench
+
+grade-validate:
+	signoff validate $(GRADE_CFG)
+
 include $(sort $(wildcard tools/*.mk))
 
 clean:
@@ -256,5 +272,5 @@ eco-check-demo: $(BUILD)/eco/final.def
 eco-validate:
 	signoff validate signoff/$(TOP)_eco.toml
 
-ci: tools-check lint model cases-check unit bench rev3-bench mutants coverage synth equivalence ci-flow \
-    spares-check-placed spares-check-demo eco-validate rev3-validate
+ci: tools-check lint model cases-check unit bench rev3-bench grade-bench mutants coverage synth equivalence ci-flow \
+    spares-check-placed spares-check-demo eco-validate rev3-validate grade-validate
