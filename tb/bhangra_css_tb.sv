@@ -219,6 +219,9 @@ module bhangra_css_tb;
   endfunction
 
   function automatic void finish_run();
+    if (!port_settled) begin
+      fail("the register port was never seen in reset, so its monitor checked nothing");
+    end
     if (errors == 0 && checks > 0) begin
       $display("%0d checks passed", checks);
       $display("BENCH PASS");
@@ -371,8 +374,10 @@ module bhangra_css_tb;
     cycle = cycle + 1;
     follow_schedule();
     check_output();
-    if (cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: run '%s' still going after %0d cycles", test_name, watchdog_cycles));
+    // Register accesses take a fixed time on reg_clk, so a run needs more
+    // cycles below 1 ns. The watchdog therefore also waits as many ns.
+    if (cycle > watchdog_cycles && $realtime > real'(watchdog_cycles)) begin
+      fail($sformatf("watchdog: run '%s' still going at cycle %0d, %0d ns", test_name, cycle, longint'($realtime)));
       finish_run();
     end
   end
@@ -571,6 +576,12 @@ module bhangra_css_tb;
     ack_before = port_settled && (reg_ack === 1'b1);
   end
 
+  // A reset pulse shorter than a reg_clk cycle may meet no edge of reg_clk
+  // and still clears the port's read data, so its fall ends the hold.
+  always @(negedge rst_n or negedge reg_rst_n) begin
+    rdata_hold = 1'b0;
+  end
+
   // ================================================================
   // Register access
   // ================================================================
@@ -675,7 +686,12 @@ module bhangra_css_tb;
         bg_done = 1'b1;
       end
     join_none
-    @(posedge reg_clk);
+    // Return before the falling edge that raises the request, whatever
+    // the phase of reg_clk at the call, so that wait_reg_cycles(n) then
+    // ends n - 1 cycles after the raise.
+    if (reg_clk !== 1'b1) begin
+      @(posedge reg_clk);
+    end
   endtask
 
   task automatic wait_background();
@@ -854,6 +870,12 @@ module bhangra_css_tb;
     end
   endtask
 
+  // Timeout of an access that may be held over a switch. The hold is
+  // counted in clk cycles, so above 1 ns the timeout grows with the period.
+  function automatic int held_timeout();
+    return int'(600 * (period_ps > 1000 ? period_ps : 1000) / 1000);
+  endfunction
+
   function automatic void schedule_strobe(input longint at, input int length = 1);
     if (at <= cycle + 1) begin
       fail($sformatf("strobe for cycle %0d scheduled too late", at));
@@ -976,10 +998,16 @@ module bhangra_css_tb;
   // Resets
   // ================================================================
 
+  // Both resets are held for 24 cycles of clk and for four rising edges
+  // of reg_clk, which at 1 ns do not fit in the 24 cycles. The register
+  // port monitor starts at the fourth.
   task automatic power_up();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     wait_cycles(24);
+    while (port_reset_edges < 4) begin
+      @(negedge clk);
+    end
     reg_rst_n = 1'b1;
     rst_n = 1'b1;
     wait_reg_cycles(4);
@@ -1187,7 +1215,7 @@ module bhangra_css_tb;
     feed(0, 10, 0, 0);
     expect_file(0, 7, 0, 0, "switch");
     start_schedule();
-    reg_read(ADDR_ACTIVE_WORD + 8'(entry0), data, 600);
+    reg_read(ADDR_ACTIVE_WORD + 8'(entry0), data, held_timeout());
     check_held("read of the active table after the first strobe", s0, 2590);
     matched = register_matches("active word after the first switch", ADDR_ACTIVE_WORD + 8'(entry0), data,
                                ALL_BITS, table_word(0, 0, entry0) & WORD_MASK, 1'b0);
@@ -1205,7 +1233,7 @@ module bhangra_css_tb;
     strobe_on_grid(5, 2);
     wait_grid(5, 4);
     expect_commit(COMMIT_ACTIVE | COMMIT_PENDING, "COMMIT pending for half 0 after the strobe at M = 5");
-    reg_write(ADDR_SLOT_WORD + 8'(entry1), 32'h8123_4567, 1'b0, 600);
+    reg_write(ADDR_SLOT_WORD + 8'(entry1), 32'h8123_4567, 1'b0, held_timeout());
     check_held("write to the staged table after the switch strobe", s0 + 5 * BLOCK, 542);
     expect_status(STATUS_STICKY, STATUS_OFFGRID, "second strobe cycle counted off the grid");
     expect_commit(32'h0, "table 1 active, nothing armed", 1'b0);
@@ -1465,7 +1493,6 @@ module bhangra_css_tb;
 
   task automatic run_r4_replay();
     int commit_latency;
-    int cut_after;
     load_case(0, "workload", 10, 1);
     power_up();
     load_table(0, 0, 1'b0);
@@ -1478,20 +1505,18 @@ module bhangra_css_tb;
     start_schedule();
     wait_grid(2, 600);
 
-    // Half 0 has nothing enabled, so table B mutes. Its commit is cut
-    // by reg_rst_n a few cycles before the acknowledge would come.
-    cut_after = commit_latency - 3;
-    if (cut_after < 2) begin
-      cut_after = 2;
-    end
+    // Half 0 has nothing enabled, so table B mutes. Its commit is cut by
+    // reg_rst_n at the second falling edge of reg_clk after the request.
+    // The clk side has carried it out by then at any period up to 2.5 ns,
+    // and reg_ack could rise only three edges later.
     start_background(1'b1, ADDR_COMMIT, 32'h0, 1200);
-    wait_reg_cycles(cut_after - 1);
+    wait_reg_cycles(3);
     reg_rst_n = 1'b0;
-    note($sformatf("reg_rst_n asserted %0d reg_clk cycles into a commit that takes %0d", cut_after, commit_latency));
+    note($sformatf("reg_rst_n asserted 2 reg_clk cycles into a commit that takes %0d", commit_latency));
     strobe_on_grid(4);
     wait_grid(4, 700);
     if (bg_done) begin
-      note("the commit was acknowledged before the reset reached the port");
+      fail("the cut commit was acknowledged before the reset reached the port");
     end
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
@@ -1726,6 +1751,7 @@ module bhangra_css_tb;
     int          tried;
     int          met;
     int          held;
+    int          after;
     for (int j = 0; j < 32; j++) begin
       reg_write(ADDR_SLOT_START + 8'(j), table_start(0, 0, j), 1'b1);
       reg_write(ADDR_SLOT_WORD + 8'(j), table_word(0, 0, j) ^ 32'h0010_0000, j < 31);
@@ -1734,6 +1760,11 @@ module bhangra_css_tb;
     tried = 0;
     met = 0;
     held = 0;
+
+    // A read raised this long after the strobe is taken after it, so it
+    // must see the new table: 10 cycles, or 10 ns where that is fewer.
+    after = (period_ps > 1000) ? int'((10000 + period_ps - 1) / period_ps) : 10;
+
     grid = int'((cycle - s0) / BLOCK) + 1;
     for (int k = 0; k < 8; k++) begin
       commit(k % 2 == 0 ? 0 : 1);
@@ -1749,13 +1780,13 @@ module bhangra_css_tb;
           old_word = new_word;
           new_word = table_word(0, 0, entry) & WORD_MASK;
         end
-        reg_read(ADDR_ACTIVE_WORD + 8'(entry), data, 600);
+        reg_read(ADDR_ACTIVE_WORD + 8'(entry), data, held_timeout());
         tried = tried + 1;
         if (last_ack_cycle < strobe) begin
           good = good + int'(register_matches("active word before the strobe", ADDR_ACTIVE_WORD + 8'(entry),
                                               data, ALL_BITS, old_word, 1'b1));
         end
-        else if (last_raise_cycle > strobe + 10) begin
+        else if (last_raise_cycle > strobe + after) begin
           good = good + int'(register_matches("active word after the strobe", ADDR_ACTIVE_WORD + 8'(entry),
                                               data, ALL_BITS, new_word, 1'b1));
           if (last_raise_cycle < strobe + 542 - 64) begin
@@ -1893,7 +1924,7 @@ module bhangra_css_tb;
     check_prompt("COMMIT read after the first strobe", s0, 2590);
     good = int'(register_matches("COMMIT pending after the first strobe", ADDR_COMMIT, data, ALL_BITS,
                                  COMMIT_PENDING | COMMIT_TARGET, 1'b0));
-    reg_read(ADDR_ACTIVE_START, data, 600);
+    reg_read(ADDR_ACTIVE_START, data, held_timeout());
     check_held("read of the active table after the first strobe", s0, 2590);
     good = int'(register_matches("active start read after the first switch", ADDR_ACTIVE_START, data, ALL_BITS,
                                  table_start(0, 0, 0) & START_MASK, 1'b0));
