@@ -12,7 +12,7 @@
  module bhangra_css_tb;
  
    // ================================================================
-@@ -15,12 +20,15 @@
+@@ -15,12 +20,19 @@
    localparam int D_SWITCH = 1597;
    localparam int K_RESET  = 3;
    localparam int GRACE    = 6;
@@ -23,12 +23,16 @@
    localparam int REGIONS      = 2;
    localparam int TABLE_SLOTS  = 4;
  
-+  localparam int CLIP_LEAD = 23;
++  // CLIP trial placement, in 100 fs ticks
++  localparam longint TICKS_PER_NS     = 10000;
++  localparam longint REG_PERIOD_TICKS = 10 * TICKS_PER_NS;
++  localparam longint HANDOFF_TICKS    = 15 * TICKS_PER_NS;
++  localparam longint OFF_GRID_TICKS   = 2;
 +
    localparam int SRC_ZERO  = -1;
    localparam int SRC_NOISE = -2;
  
-@@ -42,7 +50,7 @@
+@@ -42,7 +54,7 @@
    localparam logic [7:0] ADDR_ACTIVE_START = 8'h80;
    localparam logic [7:0] ADDR_ACTIVE_WORD  = 8'hA0;
  
@@ -37,7 +41,7 @@
    localparam logic [31:0] START_MASK = 32'h0000_03FF;
    localparam logic [31:0] WORD_MASK  = 32'h8FFF_FFFF;
    localparam logic [31:0] ALL_BITS   = 32'hFFFF_FFFF;
-@@ -57,6 +65,7 @@
+@@ -57,6 +69,7 @@
    localparam logic [31:0] STATUS_EXTRA   = 32'h004;
    localparam logic [31:0] STATUS_SLIP    = 32'h008;
    localparam logic [31:0] STATUS_STICKY  = 32'h00F;
@@ -45,7 +49,7 @@
    localparam logic [31:0] STATUS_STARTED = 32'h100;
    localparam logic [31:0] STATUS_MUTED   = 32'h200;
  
-@@ -132,6 +141,7 @@
+@@ -132,6 +145,7 @@
    logic [24:0] input_mem  [0:REGIONS*REGION_LINES-1];
    logic [24:0] expect_mem [0:REGIONS*REGION_LINES-1];
    logic [32:0] table_mem  [0:REGIONS*TABLE_SLOTS*64-1];
@@ -53,7 +57,7 @@
  
    // schedule as the bench sees it
    longint cycle;
-@@ -163,6 +173,13 @@
+@@ -163,6 +177,16 @@
    longint      first_valid_cycle;
    int          nonzero_outputs;
  
@@ -64,10 +68,24 @@
 +  longint      clip_zero_from;
 +  longint      clip_clear_ack;
 +
++  // reg_clk low phase stretched once, in 100 fs ticks
++  longint      reg_low_extra = 0;
++
    // throughput window, output blocks 1 to 9
    bit     rate_on;
    real    rate_start_ns;
-@@ -384,6 +401,10 @@
+@@ -259,6 +283,10 @@
+       #5.0;
+       reg_clk = 1'b0;
+       #5.0;
++      if (reg_low_extra > 0) begin
++        #(real'(reg_low_extra) / real'(TICKS_PER_NS));
++        reg_low_extra = 0;
++      end
+     end
+   end
+ 
+@@ -389,6 +417,10 @@
      if (in_reset) begin
        s0 = -1;
        taken_from = rst_n ? cycle + K_RESET : -1;
@@ -78,7 +96,7 @@
        if (!was_in_reset) begin
          grace_until = cycle + GRACE;
        end
-@@ -439,6 +460,7 @@
+@@ -444,6 +476,7 @@
            first_valid_cycle = cycle;
          end
          compare_sample(block, position / 2);
@@ -86,7 +104,7 @@
          follow_rate(block, position / 2);
          follow_peak();
        end
-@@ -505,6 +527,25 @@
+@@ -510,6 +543,25 @@
      end
    endfunction
  
@@ -112,7 +130,7 @@
    function automatic void follow_rate(input int block, input int sample);
      if (!rate_on) begin
        return;
-@@ -619,6 +660,12 @@
+@@ -630,6 +682,12 @@
      else begin
        fail($sformatf("no reg_ack for %s of 0x%02h within %0d reg_clk cycles", we ? "write" : "read", addr, timeout));
      end
@@ -125,7 +143,7 @@
      if (!chain || !acked) begin
        @(negedge reg_clk);
        reg_req = 1'b0;
-@@ -817,6 +864,26 @@
+@@ -833,6 +891,26 @@
      end
    endtask
  
@@ -152,7 +170,7 @@
    function automatic int case_line(input int region, input int block);
      return region * REGION_LINES + block * 512;
    endfunction
-@@ -919,6 +986,12 @@
+@@ -941,6 +1019,12 @@
      end
    endfunction
  
@@ -165,7 +183,7 @@
    function automatic void expect_zero(input int first_block, input int count);
      for (int k = 0; k < count; k++) begin
        expect_mode[first_block + k] = EXP_ZERO;
-@@ -963,6 +1036,7 @@
+@@ -985,6 +1069,7 @@
        block_checked[k] = 0;
        block_bad[k] = 0;
        expect_label[k] = "";
@@ -173,7 +191,7 @@
      end
      if (expected == 0) begin
        fail($sformatf("%s: no output sample was given an expectation", what));
-@@ -1021,8 +1095,47 @@
+@@ -1049,8 +1134,44 @@
      reg_expect(ADDR_COMMIT, with_target ? 32'hFFFF_FFFF : 32'hFFFF_FFF7, value, what);
    endtask
  
@@ -200,15 +218,12 @@
 +    longint      set_before;
 +    int          clip;
 +    bit          matched;
-+    if (REVISION < 3 || !mask[4]) begin
-+      reg_expect(ADDR_STATUS, mask, value, what);
-+    end
-+    else begin
-+      set_before = clip_set_cycle;
-+      reg_read(ADDR_STATUS, data);
++    set_before = clip_set_cycle;
++    reg_read(ADDR_STATUS, data);
++    wanted_mask = mask;
++    wanted = value;
++    if (REVISION >= 3 && mask[4]) begin
 +      clip = clip_known(set_before);
-+      wanted_mask = mask;
-+      wanted = value;
 +      if (clip < 0) begin
 +        wanted_mask[4] = 1'b0;
 +      end
@@ -218,12 +233,12 @@
 +      if (clip_needed && (clip < 0 || clip[0] != value[4])) begin
 +        fail($sformatf("%s: the clip vectors give CLIP %0d here, the test wants %0d", what, clip, value[4]));
 +      end
-+      matched = register_matches(what, ADDR_STATUS, data, wanted_mask, wanted, 1'b0);
 +    end
++    matched = register_matches(what, ADDR_STATUS, data, wanted_mask, wanted, 1'b0);
    endtask
  
    // ================================================================
-@@ -1936,6 +2049,215 @@
+@@ -1967,6 +2088,320 @@
      expect_status(32'hFFFF_FFFF, STATUS_STARTED | STATUS_MUTED, "half 0 has nothing enabled, muted");
      wait_block_done(7);
      end_segment("zero input through the register run");
@@ -236,8 +251,10 @@
 +  // Run: registers, revision 3 part (STATUS.CLIP)
 +  // ================================================================
 +
-+  int clip_read_at [int];
-+  int clip_keep_at [int];
++  int     clip_read_at [int];
++  int     clip_keep_at [int];
++  longint trial_phase;
++  int     trial_latency;
 +
 +  function automatic longint output_cycle(input int sample);
 +    return s0 + O_CYCLES + 2 * longint'(sample);
@@ -292,13 +309,58 @@
 +    return word[11:0] == 12'h7FF ? "Q at the positive limit" : "Q at the negative limit";
 +  endfunction
 +
-+  // A read raised u cycles ahead of the first saturated sample of a run
-+  // sees CLIP only if its decode cycle comes after that sample. A clear
-+  // raised u cycles ahead of the last one leaves CLIP set only if its
-+  // decode cycle is not after that sample. For every u exactly one of the
-+  // two must see CLIP, so a clear that meets the set and wins shows as a
-+  // u at which neither does.
-+  task automatic clip_trial(input int region, input int block);
++  // $realtime is read into a variable first, because inside a product
++  // the Verilator build takes it in whole nanoseconds.
++  function automatic longint now_ticks();
++    real now;
++    now = $realtime;
++    return longint'(now * real'(TICKS_PER_NS));
++  endfunction
++
++  // A trial raises its access where the reg_clk edge that passes the
++  // request on, 15 ns after the raise, falls half a clk period after a clk
++  // edge. The next clk edge loads the request synchronizer and the decode
++  // cycle ends three edges later, so every trial of a run has the same
++  // latency from the raise to the decode cycle.
++  function automatic void plan_trials();
++    longint period_ticks;
++    period_ticks = period_ps * 10;
++    trial_phase = ((period_ticks / 2 - HANDOFF_TICKS) % period_ticks + period_ticks) % period_ticks;
++    trial_latency = int'((trial_phase + HANDOFF_TICKS - period_ticks / 2) / period_ticks) + 4;
++    trial_phase = trial_phase + OFF_GRID_TICKS;
++    note($sformatf("CLIP trials raised %0.1f ps after a clk edge, decode %0d cycles after the raise",
++                   real'(trial_phase) / 10.0, trial_latency));
++  endfunction
++
++  // One low phase of reg_clk is stretched, so that the next falling edge,
++  // where reg_access raises its request, comes trial_phase after clk edge
++  // number edge_number.
++  task automatic place_raise(input longint edge_number);
++    longint target;
++    longint fall;
++    @(negedge clk);
++    target = now_ticks() - period_ps * 5 + (edge_number - cycle) * period_ps * 10 + trial_phase;
++    @(negedge reg_clk);
++    fall = now_ticks();
++    while (target - fall >= 2 * REG_PERIOD_TICKS) begin
++      @(negedge reg_clk);
++      fall = now_ticks();
++    end
++    if (target - fall < REG_PERIOD_TICKS) begin
++      fail($sformatf("test flow late: no falling edge of reg_clk can be moved into cycle %0d", edge_number + 1));
++    end
++    else begin
++      reg_low_extra = target - fall - REG_PERIOD_TICKS;
++    end
++  endtask
++
++  // A read raised u cycles ahead of the first saturated sample of a
++  // plateau sees CLIP only if its decode cycle comes after that sample. A
++  // clear raised u cycles ahead of the last one leaves CLIP set only if
++  // its decode cycle is not after that sample. For every u exactly one of
++  // the two must see CLIP, so a clear that meets the set and wins shows
++  // as a u at which neither does.
++  task automatic clip_trial(input int region, input int block, input int u);
 +    logic [31:0] data;
 +    int          first;
 +    int          last;
@@ -308,33 +370,35 @@
 +      fail($sformatf("case block %0d has no saturated run", block));
 +      return;
 +    end
-+    wait_cycle(output_cycle(first) - CLIP_LEAD);
++    place_raise(output_cycle(first) - u);
 +    reg_read(ADDR_STATUS, data);
 +    read_u = int'(output_cycle(first) - last_raise_cycle);
 +    clip_read_at[read_u] = int'(data[4]);
 +
-+    wait_cycle(output_cycle(last) - CLIP_LEAD);
++    place_raise(output_cycle(last) - u);
 +    reg_write(ADDR_STATUS, STATUS_CLIP);
 +    keep_u = int'(output_cycle(last) - last_raise_cycle);
 +    reg_read(ADDR_STATUS, data);
 +    clip_keep_at[keep_u] = int'(data[4]);
 +    reg_write(ADDR_STATUS, STATUS_CLIP);
++    if (read_u != u || keep_u != u) begin
++      fail($sformatf("CLIP trials of block %0d raised %0d and %0d cycles ahead, not %0d", block, read_u, keep_u, u));
++    end
 +    note($sformatf("block %0d: read %0d cycles ahead saw CLIP %0d, clear %0d cycles ahead left CLIP %0d",
 +                   block, read_u, clip_read_at[read_u], keep_u, clip_keep_at[keep_u]));
 +  endtask
 +
++  // The clear must meet the set where u equals the decode latency, since
++  // CLIP is set on the edge that ends the cycle of the sample. The window
++  // holds four values of u below it and five above.
 +  function automatic void judge_clip_trials();
 +    int lowest;
 +    int highest;
 +    int missing;
 +    int wrong;
 +    int met;
-+    lowest = 1 << 30;
-+    highest = -(1 << 30);
-+    foreach (clip_read_at[u]) begin
-+      lowest = (u < lowest) ? u : lowest;
-+      highest = (u > highest) ? u : highest;
-+    end
++    lowest = trial_latency - 4;
++    highest = trial_latency + 5;
 +    missing = 0;
 +    wrong = 0;
 +    met = -1;
@@ -351,12 +415,16 @@
 +        met = u;
 +      end
 +    end
-+    if (missing != 0 || highest - lowest < 9) begin
++    if (missing != 0) begin
 +      fail($sformatf("CLIP trials cover %0d to %0d cycles ahead with %0d gaps", lowest, highest, missing));
 +    end
 +    else if (met <= lowest || clip_read_at[met - 1] != 1) begin
 +      fail($sformatf("no decode cycle met a saturated sample in the CLIP trials (%0d to %0d cycles ahead)",
 +                     lowest, highest));
++    end
++    else if (met != trial_latency) begin
++      fail($sformatf("CLIP trials: the clear %0d cycles ahead met the set, expected %0d with the set on the edge that ends the sample's cycle",
++                     met, trial_latency));
 +    end
 +    else if (wrong == 0) begin
 +      pass($sformatf("CLIP trials %0d to %0d cycles ahead: the clear %0d cycles ahead met the set and lost",
@@ -364,21 +432,29 @@
 +    end
 +  endfunction
 +
-+  // Two schedules of opposite S0 parity give the trials every phase.
-+  task automatic clip_schedule(input int round);
-+    int first;
-+    int last;
-+    int lead;
++  task automatic restart_clip(input string what);
 +    pulse_rst(10);
 +    forget_schedule();
 +    wait_reg_cycles(4);
-+    expect_status(32'hFFFF_FFFF, STATUS_MUTED, "STATUS after rst_n", 1'b1);
++    expect_status(32'hFFFF_FFFF, STATUS_MUTED, what, 1'b1);
++  endtask
++
++  task automatic feed_clip(input int blocks);
 +    load_table(1, 0, 1'b1);
 +    commit(1);
 +    clear_stream(0);
 +    feed(0, 7, 1, 0);
-+    expect_file(0, 7, 1, 0, "clip");
-+    expect_clips(0, 7, 1, 0);
++    expect_file(0, blocks, 1, 0, "clip");
++    expect_clips(0, blocks, 1, 0);
++  endtask
++
++  // Two schedules of opposite S0 parity hold the trials, the u of one
++  // schedule between those of the other.
++  task automatic clip_schedule(input int round);
++    int first;
++    int last;
++    int lead;
++    feed_clip(7);
 +    add_fault(9, 100, FAULT_SKIP);
 +    add_fault(9, 200, FAULT_EXTRA);
 +    add_fault(9, 300, FAULT_SECOND);
@@ -389,7 +465,7 @@
 +    wait_past(output_cycle(limit_last(1, 0)) + 1);
 +    expect_status(STATUS_CLIP, 32'h0, "I at 2047 and Q at -2048 leave CLIP clear", 1'b1);
 +    for (int block = 1; block <= 5; block++) begin
-+      clip_trial(1, block);
++      clip_trial(1, block, trial_latency - 4 + 2 * (block - 1) + round);
 +      wait_past(output_cycle(limit_last(1, block)) + 1);
 +      if (block == 1) begin
 +        expect_status(STATUS_CLIP, 32'h0, "I at -2048 and Q at 2047 leave CLIP clear", 1'b1);
@@ -414,6 +490,7 @@
 +      expect_status(32'hFFFF_FFFF, STATUS_STARTED, "other sticky bits cleared", 1'b1);
 +      wait_block_done(6);
 +      end_segment("clip, first schedule");
++      restart_clip("STATUS after rst_n");
 +    end
 +    else begin
 +      reg_write(ADDR_STATUS, STATUS_STICKY);
@@ -423,23 +500,66 @@
 +      expect_status(32'hFFFF_FFFF, STATUS_STARTED | STATUS_CLIP, "reg_rst_n leaves CLIP set", 1'b1);
 +      wait_block_done(6);
 +      end_segment("clip, second schedule");
-+      pulse_rst(10);
-+      forget_schedule();
-+      wait_reg_cycles(4);
-+      expect_status(32'hFFFF_FFFF, STATUS_MUTED, "rst_n clears CLIP", 1'b1);
++      restart_clip("rst_n clears CLIP");
 +    end
++  endtask
++
++  // rst_n comes in the plateau of block 1, with saturated samples on
++  // either side. Asserted in the cycle of sample 40, the internal reset
++  // meets out_clip high and the set by sample 41 on one edge. Asserted in
++  // the cycle before, it meets out_clip as it would load the flag of
++  // sample 41. The next schedule starts from this reset alone.
++  task automatic clip_reset(input bit early);
++    int         sample;
++    int         good;
++    logic [2:0] flag;
++    feed_clip(2);
++    start_schedule();
++    sample = 512 + 40;
++    good = 0;
++    for (int n = sample - 2; n <= sample + 2; n++) begin
++      flag = clip_mem[case_line(1, 0) + n];
++      good = good + int'(!flag[2] && flag[1:0] != 2'b00);
++    end
++    if (good != 5) begin
++      fail("case clip: block 1 is not saturated from sample 38 to 42");
++    end
++    wait_cycle(output_cycle(sample) - 1 - int'(early));
++    pulse_rst(10);
++    forget_schedule();
++    wait_reg_cycles(4);
++    expect_status(32'hFFFF_FFFF, STATUS_MUTED,
++                  early ? "rst_n in the cycle before a saturated sample clears CLIP" :
++                          "rst_n in the cycle of a saturated sample clears CLIP", 1'b1);
++    if (block_checked[1] == 40 && block_bad[1] == 0) begin
++      pass("output block 1: the 40 samples ahead of rst_n equal to clip block 1");
++    end
++    else begin
++      fail($sformatf("output block 1: %0d of %0d samples ahead of rst_n differ, 40 expected",
++                     block_bad[1], block_checked[1]));
++    end
++    expect_mode[1] = EXP_NONE;
++    end_segment(early ? "clip, rst_n ahead of a saturated sample" : "clip, rst_n on a saturated sample");
 +  endtask
 +
 +  task automatic run_clip();
 +    load_case(1, "clip", 7, 1);
 +    load_clips(1, "clip", 7);
-+    clip_schedule(0);
-+    clip_schedule(1);
++    plan_trials();
++    restart_clip("STATUS after rst_n");
++    for (int step = 0; step < 4; step++) begin
++      if (step == 0 || step == 3) begin
++        clip_schedule(step / 3);
++      end
++      else begin
++        clip_reset(step == 2);
++      end
++    end
 +    judge_clip_trials();
    endtask
  
    // ================================================================
-@@ -1961,6 +2283,10 @@
+@@ -1992,6 +2427,10 @@
      held_q = 12'h0;
      first_valid_cycle = -1;
      nonzero_outputs = 0;
@@ -450,7 +570,7 @@
      rate_on = 1'b0;
      rate_start_ns = 0.0;
      rate_end_ns = 0.0;
-@@ -1995,6 +2321,7 @@
+@@ -2026,6 +2465,7 @@
        expect_label[k] = "";
        block_checked[k] = 0;
        block_bad[k] = 0;
@@ -458,7 +578,7 @@
      end
      rst_n = 1'b0;
      reg_rst_n = 1'b0;
-@@ -2044,7 +2371,7 @@
+@@ -2075,7 +2515,7 @@
        finish_run();
      end
      reg_offset_ns = (real'(longint'(reg_offset_ns * real'(period_ps))) + 0.2) / 1000.0;
