@@ -124,3 +124,32 @@ views-rev3: $(foreach corner,SS TT FF,$(REV3_VIEWS)/$(TOP)_$(corner).lib) $(REV3
 	cp eco/func.sdc $(REV3_TABLE) eco/rev3/rtl.patch $(REV3_VIEWS)/
 	python3 flow/check_spares.py $(REV3_OUT)/final.def --table $(REV3_TABLE) --list $(REV3_VIEWS)/$(TOP).spares
 	@ls $(REV3_VIEWS)
+
+# ------------------------------------------------------------------
+# CLIP probe: the registers run with STATUS.CLIP watched inside
+# ------------------------------------------------------------------
+
+# The probe bench instantiates the patched testbench. It passes only
+# with both its own PROBE PASS and the testbench's BENCH PASS, at the
+# design's clk period and at the 1.1 GHz grade's.
+REV3_PROBE_DIR     := $(REV3_OUT)/clip_probe
+REV3_PROBE_PERIODS ?= 1 0.909
+
+.PHONY: rev3-clip-probe
+
+rev3-clip-probe: $(REV3_SRC)/stamp tb/rev3/$(TOP)_clip_probe.sv
+	@mkdir -p $(REV3_PROBE_DIR)
+	@failed=0; \
+	for period in $(REV3_PROBE_PERIODS); do \
+	    log=$(REV3_PROBE_DIR)/registers_$$period.log; \
+	    start=$$(date +%s); \
+	    poppy sim -DREVISION=3 --top $(TOP)_clip_probe --seed 1 \
+	        $(REV3_SRC)/tb/$(TOP)_tb.sv tb/rev3/$(TOP)_clip_probe.sv $(REV3_RTL) $(MACRO_MODELS) $(SIM_MODELS) \
+	        +test=registers +period_ns=$$period > $$log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(probe|PROBE|BENCH)' $$log | sed "s/^/$$period ns: /"; \
+	    echo "rev3-clip-probe: $$period ns, exit $$status after $$(( $$(date +%s) - start )) s"; \
+	    if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log \
+	            || ! grep -q '^PROBE PASS' $$log; then failed=1; fi; \
+	done; \
+	test $$failed -eq 0
