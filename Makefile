@@ -214,6 +214,48 @@ spares-check-rev3-demo: $(BUILD)/rev3/final.def
 	test $$status -ne 0 && grep -q "not on their cluster's tie .*$(REV3_DEMO_ROW)" $(BUILD)/rev3/demo/check.log
 
 # ------------------------------------------------------------------
+# Testbench at other clk periods
+# ------------------------------------------------------------------
+
+.PHONY: bench-periods
+
+# Every run of the bench at each period, on rtl/ with the base bench and
+# on revision 3's patched copy with its bench. The sign-off command runs
+# the bench at the period of design.json alone. The C++ is built at -O1,
+# because the default level takes many minutes on the patched bench.
+PERIODS      ?= 1 0.909 0.937 1.25
+PERIOD_DIR   := $(BUILD)/periods
+BENCH_RUNS   := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+VERILATOR_PERIODS = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(THREADS) \
+                    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" --top-module $(TOP)_tb
+
+bench-periods: rev3-src
+	@mkdir -p $(PERIOD_DIR)
+	$(VERILATOR_PERIODS) -Mdir $(PERIOD_DIR)/base tb/$(TOP)_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(SIM_MODELS) \
+	    > $(PERIOD_DIR)/base.log 2>&1 || { tail -5 $(PERIOD_DIR)/base.log; exit 1; }
+	$(VERILATOR_PERIODS) -DREVISION=3 -Mdir $(PERIOD_DIR)/rev3 $(REV3_SRC)/tb/$(TOP)_tb.sv \
+	    $$(ls $(REV3_SRC)/rtl/*.sv | sort) $(MACRO_MODELS) $(SIM_MODELS) \
+	    > $(PERIOD_DIR)/rev3.log 2>&1 || { tail -5 $(PERIOD_DIR)/rev3.log; exit 1; }
+	@failed=0; \
+	printf '%-10s %-8s %-13s %-12s %s\n' bench period run verdict figures; \
+	for bench in base rev3; do \
+	    for period in $(PERIODS); do \
+	        for run in $(BENCH_RUNS); do \
+	            log=$(PERIOD_DIR)/$$bench.$$period.$$run.log; \
+	            $(PERIOD_DIR)/$$bench/V$(TOP)_tb +test=$$run +period_ns=$$period > $$log 2>&1; \
+	            status=$$?; \
+	            verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	            if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' $$log; then \
+	                verdict="BENCH FAIL"; failed=1; \
+	            fi; \
+	            printf '%-10s %-8s %-13s %-12s %s\n' $$bench $$period $$run "$$verdict" \
+	                "$$(grep '^FIGURE' $$log | sed 's/^FIGURE //' | tr '\n' ' ')"; \
+	        done; \
+	    done; \
+	done; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------
 # Speed grade 1100: revision 3's function at 909 ps
 # ------------------------------------------------------------------
 

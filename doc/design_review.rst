@@ -14,7 +14,8 @@ with the same method, and a third one reviewed the plan of revision 2
 requirements alone. A fourth, independent reading of revision 3's change
 (doc/spec.rst section 16, the RTL patch and the ECO table) covered
 ordinary operation, limits, resets and modes, and the timing of the new
-paths (section 5). Each finding below gives its failing case, its
+paths (section 5). A reading of the plan of the 1.1 GHz speed grade
+(doc/spec.rst section 17) followed (section 6). Each finding below gives its failing case, its
 severity, the fix, and the test or run that covers it. A run named
 ``test=NAME`` is a run of the testbench tb/bhangra_css_tb.sv (doc/spec.rst
 and tb/README.rst). The fixes are in the specification as it stands.
@@ -396,3 +397,65 @@ table's netlist, found clips12 equal to the saturation condition of
 round_sat12, the QN polarities and the tie-held AND right, and every new
 net with one driver and at least one load. It did not read the layout's
 geometry or run a simulation.
+
+6. Speed grade 1100
+===================
+
+The reading of the speed grade's plan found the cases below. The runs
+named in the last column are described in runs/bench_periods_1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G1
+     - clk was made by waiting period / 2 at 1 ps precision, so 909 ps
+       ran as 910 ps. The workload measured 4,096 samples in 7,454.7 ns,
+       549.45 MS/s, outside its own window of 550.055 MS/s within 0.1%,
+       and printed FIGURE msps 549.5 against the grade's goal of 550.0.
+     - fault
+     - The bench steps in 100 fs, takes the period as whole picoseconds
+       and fails on any other value, so both half periods are exact
+       (tb/README.rst section 1.1). The rate is measured between clk
+       edges as before.
+     - test=workload at 0.909 ns in make grade-bench (FIGURE msps
+       550.1), runs tbp-0 and tbp-2
+   * - G2
+     - Revision 3's CLIP trials took their offsets from the phase of
+       reg_clk, which moves by 4 cycles from one plateau to the next only
+       when reg_clk is ten clk cycles. At 0.909 ns they covered 17 to 21
+       with a gap and at 1.25 ns 19 to 20, and the registers run failed.
+       An audit of the whole bench found further reliance on the ratio
+       (tb/README.rst section 1.3), among them a cut in r4_replay that
+       came one reg_clk cycle early at 0.909 and 1.25 ns.
+     - fault
+     - The bench stretches one low phase of reg_clk before each trial, so
+       that the trials cover L - 4 to L + 5 at any period from 0.7 ns,
+       and the clear must meet the set at u = L (tb/README.rst section
+       8.3). Each other item of the audit was made to hold at any period
+       from 0.774 to 2.5 ns.
+     - test=registers (rev. 3) and all twelve runs at 1.0, 0.909, 0.937
+       and 1.25 ns (make bench-periods); make rev3-clip-probe; runs
+       tbp-1 and tbp-2
+   * - G3
+     - Area and aspect goals do not fix the site: a die of 226.00 x
+       141.25 um meets both, and the die script sizes the die from the
+       synthesized area, which a fresh synthesis moves.
+     - fault
+     - The grade's locked limits hold die_width_um and die_height_um
+       within 5 nm of the base's 228.96 x 143.10 um.
+     - sign-off goals of the grade, not run yet (the grade has no layout)
+   * - G4
+     - The base's four-state bench expects ID 0x4353_010A, and the grade
+       reads 0x4353_020A, so the base's four-state check fails on the
+       grade's netlist.
+     - fault
+     - The grade runs revision 3's four-state check, whose patch
+       eco/rev3/fourstate.patch is frozen with the bench.
+     - four-state check of revision 3 (run tbp-3); the grade's own run
+       waits for its netlist

@@ -778,3 +778,51 @@ latency                L = 4,156 cycles, O = 3,645 cycles
 throughput             500 MS/s
 scan                   the 16 chains of revision 2, in order
 =====================  =======================================================
+
+17. Speed grade 1100
+====================
+
+17.1 Grade
+----------
+
+The speed grade bhangra_css_1100 runs clk at 909 ps (1.1 GHz), so the
+streams carry 550 MS/s with one sample every two cycles as before. It has
+revision 3's function (rtl/ with eco/rev3/rtl.patch, map version 0x02
+with STATUS.CLIP) and is implemented afresh from synthesis, in a build
+folder of its own, with the configuration signoff/bhangra_css_1100.toml
+and its limits signoff/bhangra_css_1100.limits.toml. The base and
+revisions 2 and 3 stay as released.
+
+The grade's targets that differ from revision 3's are listed below.
+
+============================  ============================  ==============================
+Item                          Revision 3                    Grade 1100
+============================  ============================  ==============================
+clk, func                     1.0 ns                        0.909 ns
+stream rate                   500 MS/s                      550 MS/s
+input budget, in_* and        500 ps                        500 ps, in nanoseconds, so
+blk_strobe                                                  409 ps remain inside
+output budget, out_*          550 ps                        550 ps, 359 ps inside
+macro powers for the drop     section 9                     scaled by 1.1
+die                           228.96 x 143.10 um            the same, held by width and
+                                                            height goals
+pins                          revision 2's                  revision 2's
+scan                          16 chains, two flip-flops     16 chains holding every
+                              off the chains                flip-flop
+============================  ============================  ==============================
+
+Every port cycle, the latency (L = 4,156 and O = 3,645 cycles), reg_clk
+at 10 ns, shift at 100 MHz, uncertainty, derate, insertion delay, SLVT
+share, routing layers, utilization and the 720 spare cells are those of
+revision 3.
+
+17.2 Testbench
+--------------
+
+Revision 3's testbench must pass at 909 ps without any change to its
+checks. Before the grade's implementation starts, the bench is made exact
+at any clk period that is a whole number of picoseconds, and every check
+that assumed reg_clk to be exactly ten clk cycles is made to hold at any
+ratio (tb/README.rst). The bench is then frozen for the grade: tb/ (its
+README aside), tests/cases/, eco/rev3/tb.patch and eco/rev3/fourstate.patch
+stay as they are, and new benches may only be added beside them.

@@ -48,6 +48,11 @@ rev3-so-0    rev3-1              sign-off      +42.2   0       +8.7   --        
 rev3-so-1    rev3-1              sign-off      +42.2   0       +8.7   --        0      9,376     rev3_1.rst
 release-3    three, clean clone  sign-off      +42.2   0       +8.7   --        0      9,376     rev3_1.rst
 release-4    three, clean clone  sign-off      +42.2   0       +8.7   --        0      9,376     rev3_1.rst
+tbp-0        RTL, release 1.2    bench 0.909   --      --      --     --        --     --        bench_periods_1.rst
+tbp-1        RTL, rev. 3         bench 0.909   --      --      --     --        --     --        bench_periods_1.rst
+tbp-2        RTL and netlists    bench, gates  --      --      --     --        --     --        bench_periods_1.rst
+tbp-3        rev. 3 synthesis    four-state    --      --      --     --        --     --        bench_periods_1.rst
+layouts-5    three, rebuilt      final         --      --      --     --        --     --        bench_periods_1.rst
 ===========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The
