@@ -158,6 +158,10 @@ The survivors are the three known ones of tb/README.rst section 6
 The README's table of targets gave 17 of 20 for the base's control logic
 from spares-so-1; release-4 and tbp-2 both catch 18.
 
+CI (.ci/run on a clean checkout of commit 3495e4c, with an empty HOME)
+passed in 530 s, with the grade's bench, revision 3's bench and the probe
+bench among its steps.
+
 tbp-3 printed FOURSTATE PASS on the patched RTL and on its synthesis, with
 ID 0x4353020A read.
 
