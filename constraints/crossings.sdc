@@ -2,10 +2,10 @@
 # crossings.sdc   register port handshake between clk and reg_clk
 # ------------------------------------------------------------------
 
-# One clk period at 1 GHz bounds every crossing in both modes. Each
-# value below is used at least one receiving clock cycle after it
-# arrives, so the bound leaves the synchronizers their settling time.
-set crossing_bound 1000
+# One clk period of the func mode bounds every crossing in both modes;
+# the mode file sets it as crossing_bound. Each value below is used at
+# least one receiving clock cycle after it arrives, so the bound leaves
+# the synchronizers their settling time.
 
 # ------------------------------------------------------------------
 # Request, reg_clk to clk

@@ -16,8 +16,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 source $constraints/electrical.sdc
 
-# port budgets
+# port budgets, the streams at 40% and 42% of the clk period
 source /opt/signoff/sdc.tcl
+set stream_input_delay  [expr {0.40 * $clk_period}]
+set stream_output_delay [expr {0.42 * $clk_period}]
 source $constraints/stream.sdc
 source $constraints/register_port.sdc
 
@@ -27,6 +29,7 @@ array set scan_input_delay  [list clk [expr {0.40 * $clk_period}] reg_clk [expr 
 array set scan_output_delay [list clk [expr {0.42 * $clk_period}] reg_clk [expr {0.42 * $reg_clk_period}]]
 source $constraints/scan.sdc
 
-# exceptions
+# exceptions, the crossings bounded by one clk period at 1 GHz
 source $constraints/resets.sdc
+set crossing_bound 1000
 source $constraints/crossings.sdc

@@ -6,12 +6,15 @@
 # they hold for the clock tree that the layout builds.
 set outside [at_mean_arrival clk]
 
-# inputs, 40% of the clk period
+# The mode file sets the budgets, stream_input_delay and
+# stream_output_delay, in ps.
+
+# inputs
 set stream_inputs [get_ports {in_* blk_strobe}]
-set_input_delay {*}$outside -max [expr {0.40 * $clk_period}] $stream_inputs
+set_input_delay {*}$outside -max $stream_input_delay $stream_inputs
 set_input_delay {*}$outside -min 0 $stream_inputs
 
-# outputs, 42% of the clk period
+# outputs
 set stream_outputs [get_ports out_*]
-set_output_delay {*}$outside -max [expr {0.42 * $clk_period}] $stream_outputs
+set_output_delay {*}$outside -max $stream_output_delay $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
