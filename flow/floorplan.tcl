@@ -233,7 +233,21 @@ proc groups_width {groups} {
 set input_pins  [stream_pins in]
 set output_pins [stream_pins out]
 set input_x     [expr {$centre - $PIN_PITCH - $PIN_GROUP_GAP - ([llength $input_pins] - 1) * $PIN_PITCH}]
-place_pin_groups [list $input_pins {blk_strobe clk rst_n} $output_pins] south $input_x
+if {$OUTPUT_BUS eq "east"} {
+    place_pin_groups [list $input_pins {blk_strobe clk rst_n} $output_pins] south $input_x
+} elseif {$OUTPUT_BUS eq "west"} {
+    # Revision 2's order: the output bus starts one group gap inside the
+    # corridor's west end, which is the core's west edge, with the
+    # pitch of the other pins.
+    place_pin_groups [list $input_pins {blk_strobe clk rst_n}] south $input_x
+    set output_x [expr {$core_left + $PIN_GROUP_GAP}]
+    if {$output_x + [groups_width [list $output_pins]] + $PIN_GROUP_GAP > $input_x - $PIN_PITCH} {
+        stage_fail "the output bus does not fit west of the input bus"
+    }
+    place_pin_groups [list $output_pins] south $output_x
+} else {
+    stage_fail "OUTPUT_BUS is east or west, not $OUTPUT_BUS"
+}
 
 # North: scan inputs, test controls, register port, scan outputs.
 set north_groups [list \

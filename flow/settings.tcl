@@ -62,6 +62,10 @@ set PIN_GROUP_GAP          1.920
 set PIN_TRACK_OFFSET       0.012
 set PIN_TRACK_PITCH        0.048
 
+# The output bus east of the centre line, as in the base, or at the
+# west end of the corridor, where revision 2 put it.
+set OUTPUT_BUS             east
+
 # ------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------
@@ -191,3 +195,13 @@ set VIEW_CORNERS           {SS TT FF}
 # ------------------------------------------------------------------
 
 set PICTURE_WIDTH          4000
+
+# ------------------------------------------------------------------
+# Level
+# ------------------------------------------------------------------
+
+# A level other than the base (the 1.1 GHz grade) names a file that
+# changes some of the settings above.
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
+    source $::env(FLOW_LEVEL_SETTINGS)
+}
