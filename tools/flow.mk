@@ -6,6 +6,8 @@ FLOW_OUT      := $(BUILD)/flow
 FLOW_NETLIST  ?= $(BUILD)/synth/$(TOP).v
 FLOW_SDC      ?= constraints/func.sdc
 FLOW_THREADS  ?= 8
+# a level's own settings, sourced after flow/settings.tcl (none for the base)
+FLOW_SETTINGS ?=
 FLOW_PICTURE  := doc/$(TOP)_placed.png
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -18,8 +20,8 @@ FLOW_VIEWER   := openroad -threads $(FLOW_THREADS) -no_splash -no_init -exit
 # check_wiring traces the routed wires for opens, which the routing
 # stages count as faults.
 FLOW_ENV      := FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$(FLOW_OUT) \
-                 FLOW_WIRING_CHECK=check_wiring
-FLOW_COMMON   := flow/settings.tcl flow/common.tcl
+                 FLOW_WIRING_CHECK=check_wiring FLOW_LEVEL_SETTINGS=$(FLOW_SETTINGS)
+FLOW_COMMON   := flow/settings.tcl flow/common.tcl $(FLOW_SETTINGS)
 FLOW_INPUTS   := $(FLOW_NETLIST) $(FLOW_SDC) $(wildcard constraints/*.sdc)
 
 # run one stage, with its log and wall time
@@ -131,8 +133,9 @@ views-base: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib) 
 	python3 flow/check_spares.py $(FLOW_OUT)/final.def --list $(VIEWS_OUT)/$(TOP).spares
 	@ls $(VIEWS_OUT)
 
-# both revisions, each in its own folder (views-rev2 in eco.mk)
-views: views-base views-rev2
+# every level, each in its own folder (views-rev2 in eco.mk, views-rev3
+# in rev3.mk, views-grade in grade.mk)
+views: views-base views-rev2 views-rev3 views-grade
 
 # ------------------------------------------------------------------
 # Sign-off between layouts

@@ -31,6 +31,7 @@ OWN_CHECKS      ?= scan-shift four-state clock-check slvt-share floorplan-final 
 OWN_KEY_SUFFIX  ?=
 FLOOR_ARGS      ?=
 CLOCK_FLOW_OUT  ?= $(FLOW_OUT)
+CLOCK_SDC       ?= $(FLOW_SDC)
 
 # Revision 2 keeps the base's synthesis and scan chains, so the
 # four-state run is the base's. Its routed netlist is also proved equal
@@ -115,7 +116,8 @@ four-state: $(OWN_SYNTH)
 clock-check:
 	@mkdir -p $(OWN_DIR)/clocks
 	@start=$$(date +%s); \
-	CLOCK_CHECK_DB=$(CLOCK_DB) CLOCK_CHECK_OUT=$(OWN_DIR)/clocks FLOW_OUT=$(CLOCK_FLOW_OUT) $(OWN_PNR) -log $(OWN_DIR)/clocks/run.log \
+	CLOCK_CHECK_DB=$(CLOCK_DB) CLOCK_CHECK_OUT=$(OWN_DIR)/clocks FLOW_OUT=$(CLOCK_FLOW_OUT) FLOW_SDC=$(CLOCK_SDC) \
+	    $(OWN_PNR) -log $(OWN_DIR)/clocks/run.log \
 	    flow/check_clocks.tcl > /dev/null 2>&1; \
 	status=$$?; \
 	grep -E '^(pass|FAIL|clock check|.*: wires)' $(OWN_DIR)/clocks/run.log; \
@@ -176,15 +178,15 @@ own-checks:
 	@cat $(OWN_DIR)/summary.txt
 	@! grep -q '^FAIL' $(OWN_DIR)/summary.txt
 
-# Both revisions are rebuilt, then judged: the sign-off command on each
-# configuration, then the own checks of each. The runs and the checks
+# The base, both revisions and the grade are rebuilt, then judged: the
+# sign-off command on each configuration, then the own checks of each. The runs and the checks
 # are kept on separate recipe lines, so that make -n prints the runs and
 # does not start them.
 ECO_CFG := signoff/$(TOP)_eco.toml
 
-signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) views rev3 views-rev3
+signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) views rev3 views-rev3 grade-gds views-grade
 	@mkdir -p $(BUILD)/signoff $(OWN_DIR)
-	@for run in $(TOP):$(SIGNOFF_CFG) $(TOP)_eco:$(ECO_CFG) $(TOP)_rev3:$(REV3_CFG); do \
+	@for run in $(TOP):$(SIGNOFF_CFG) $(TOP)_eco:$(ECO_CFG) $(TOP)_rev3:$(REV3_CFG) $(TOP)_1100:$(GRADE_CFG); do \
 	    name=$${run%%:*}; config=$${run#*:}; \
 	    start=$$(date +%s); \
 	    signoff run $$config --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1; \
@@ -200,14 +202,17 @@ signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) vie
 	@$(MAKE) --no-print-directory own-checks $(REV3_OWN_ARGS) OWN_CHECKS="$(REV3_OWN_CHECKS)" \
 	    LAYOUT_NETLIST=$(BUILD)/rev3/final.v CLOCK_DB=$(BUILD)/rev3/final.odb FINAL_DEF=$(BUILD)/rev3/final.def; \
 	echo $$? > $(OWN_DIR)/own_rev3.status
+	@$(MAKE) --no-print-directory own-checks $(GRADE_OWN_ARGS) OWN_CHECKS="$(GRADE_OWN_CHECKS)"; \
+	echo $$? > $(OWN_DIR)/own_1100.status
 	@echo "== summary"; \
-	sed 's/^/    /' $(OWN_DIR)/summary.txt $(BUILD)/own_rev2/summary.txt $(BUILD)/own_rev3/summary.txt; \
-	for name in $(TOP) $(TOP)_eco $(TOP)_rev3; do \
+	sed 's/^/    /' $(OWN_DIR)/summary.txt $(BUILD)/own_rev2/summary.txt $(BUILD)/own_rev3/summary.txt \
+	    $(BUILD)/own_1100/summary.txt; \
+	for name in $(TOP) $(TOP)_eco $(TOP)_rev3 $(TOP)_1100; do \
 	    echo "    $$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$$name.log | tail -1)"; \
 	done; \
-	for name in $(TOP) $(TOP)_eco $(TOP)_rev3; do \
+	for name in $(TOP) $(TOP)_eco $(TOP)_rev3 $(TOP)_1100; do \
 	    status=$$(cat $(BUILD)/signoff/$$name.status); \
 	    if [ "$$status" != 0 ]; then exit $$status; fi; \
 	done; \
 	test "$$(cat $(OWN_DIR)/own.status)" = 0 && test "$$(cat $(OWN_DIR)/own_rev2.status)" = 0 && \
-	    test "$$(cat $(OWN_DIR)/own_rev3.status)" = 0
+	    test "$$(cat $(OWN_DIR)/own_rev3.status)" = 0 && test "$$(cat $(OWN_DIR)/own_1100.status)" = 0
