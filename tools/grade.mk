@@ -64,8 +64,10 @@ grade-gds: grade-final
 # ------------------------------------------------------------------
 
 # The base's checks, with revision 2's pin order and revision 3's
-# four-state bench (map version 0x02) on the grade's own synthesis.
-GRADE_OWN_CHECKS := scan-shift four-state clock-check slvt-share floorplan-final feed-points-check spares-check
+# four-state bench (map version 0x02) on the grade's own synthesis, and
+# eqcheck's proof of that synthesis against the patched RTL.
+GRADE_OWN_CHECKS := scan-shift four-state clock-check slvt-share floorplan-final feed-points-check spares-check \
+                    equivalence
 GRADE_OWN_ARGS    = OWN_DIR=$(BUILD)/own_1100 OWN_KEY_SUFFIX=_1100 \
                     LAYOUT_NETLIST=$(GRADE_FLOW)/final.v CLOCK_DB=$(GRADE_FLOW)/final.odb \
                     FINAL_DEF=$(GRADE_FLOW)/final.def CLOCK_FLOW_OUT=$(GRADE_FLOW) CLOCK_SDC=$(GRADE_SDC) \
@@ -74,7 +76,8 @@ GRADE_OWN_ARGS    = OWN_DIR=$(BUILD)/own_1100 OWN_KEY_SUFFIX=_1100 \
                     FOURSTATE_TB=$(REV3_SRC)/tb/fourstate/$(TOP)_fourstate_tb.sv \
                     FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins" \
                     FEED_LAYOUT=$(GRADE_FLOW)/final.def FEED_CONFIG=$(GRADE_CFG) \
-                    SPARE_DEF=$(GRADE_FLOW)/final.def
+                    SPARE_DEF=$(GRADE_FLOW)/final.def \
+                    EQCHECK_RTL="$(REV3_RTL)" EQCHECK_FROM=$(GRADE_OUT)/synth EQCHECK_DIR=$(GRADE_OUT)/eqcheck_synth
 
 .PHONY: grade-own-checks views-grade grade-picture
 
@@ -129,7 +132,13 @@ $(GRADE_PLACE_PICTURE): $(GRADE_FLOW)/placed.def flow/picture.tcl flow/shrink_pi
 	    flow/picture.tcl > $(GRADE_FLOW)/logs/picture.log 2>&1
 	python3 flow/shrink_picture.py $(GRADE_FLOW)/placed.ppm $@
 
-grade-picture: $(GRADE_PICTURE) $(GRADE_PLACE_PICTURE)
+# the small routed picture in the README's status
+GRADE_SMALL_PICTURE := doc/$(TOP)_1100_small.png
+
+$(GRADE_SMALL_PICTURE): $(GRADE_PICTURE)
+	python3 flow/shrink_picture.py $(GRADE_FLOW)/final.ppm $@ --factor 10
+
+grade-picture: $(GRADE_PICTURE) $(GRADE_PLACE_PICTURE) $(GRADE_SMALL_PICTURE)
 
 # ------------------------------------------------------------------
 # Continuous integration: the grade's flow to placement
