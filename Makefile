@@ -314,5 +314,5 @@ eco-check-demo: $(BUILD)/eco/final.def
 eco-validate:
 	signoff validate signoff/$(TOP)_eco.toml
 
-ci: tools-check lint model cases-check unit bench rev3-bench rev3-clip-probe grade-bench mutants coverage synth equivalence ci-flow \
+ci: tools-check lint model cases-check unit bench rev3-bench rev3-clip-probe grade-bench mutants coverage synth equivalence ci-flow grade-ci-flow \
     spares-check-placed spares-check-demo eco-validate rev3-validate grade-validate
