@@ -51,10 +51,13 @@ eqcheck: $(EQCHECK_FROM)/$(TOP).v
 	    echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; \
 	    test $$status -eq 0
 
-# the name that files outside tools/ use
-.PHONY: equivalence
+# the name that files outside tools/ use, and the one under which a
+# level that also proves its routed netlist lists it
+.PHONY: equivalence equivalence-synth
 
 equivalence: eqcheck
+
+equivalence-synth: eqcheck
 
 # ------------------------------------------------------------------
 # Routed netlist against the RTL

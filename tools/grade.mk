@@ -65,9 +65,10 @@ grade-gds: grade-final
 
 # The base's checks, with revision 2's pin order and revision 3's
 # four-state bench (map version 0x02) on the grade's own synthesis, and
-# eqcheck's proof of that synthesis against the patched RTL.
+# eqcheck's proofs of that synthesis and of the routed netlist against
+# the patched RTL.
 GRADE_OWN_CHECKS := scan-shift four-state clock-check slvt-share floorplan-final feed-points-check spares-check \
-                    equivalence
+                    equivalence-synth equivalence-layout
 GRADE_OWN_ARGS    = OWN_DIR=$(BUILD)/own_1100 OWN_KEY_SUFFIX=_1100 \
                     LAYOUT_NETLIST=$(GRADE_FLOW)/final.v CLOCK_DB=$(GRADE_FLOW)/final.odb \
                     FINAL_DEF=$(GRADE_FLOW)/final.def CLOCK_FLOW_OUT=$(GRADE_FLOW) CLOCK_SDC=$(GRADE_SDC) \
@@ -77,7 +78,8 @@ GRADE_OWN_ARGS    = OWN_DIR=$(BUILD)/own_1100 OWN_KEY_SUFFIX=_1100 \
                     FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins" \
                     FEED_LAYOUT=$(GRADE_FLOW)/final.def FEED_CONFIG=$(GRADE_CFG) \
                     SPARE_DEF=$(GRADE_FLOW)/final.def \
-                    EQCHECK_RTL="$(REV3_RTL)" EQCHECK_FROM=$(GRADE_OUT)/synth EQCHECK_DIR=$(GRADE_OUT)/eqcheck_synth
+                    EQCHECK_RTL="$(REV3_RTL)" EQCHECK_FROM=$(GRADE_OUT)/synth EQCHECK_DIR=$(GRADE_OUT)/eqcheck_synth \
+                    EQCHECK_LAYOUT_DIR=$(GRADE_OUT)/eqcheck_layout
 
 .PHONY: grade-own-checks views-grade grade-picture
 

@@ -157,6 +157,7 @@ own-checks:
 	        eco-check)       keys=eco_check ;; \
 	        equivalence-layout) keys=equivalence ;; \
 	        equivalence)     keys=equivalence ;; \
+	        equivalence-synth) keys=synthesis_proof ;; \
 	    esac; \
 	    keys=$$(for key in $$keys; do printf '%s$(OWN_KEY_SUFFIX) ' $$key; done); \
 	    echo "== $$check"; \
