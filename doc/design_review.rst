@@ -402,7 +402,8 @@ geometry or run a simulation.
 ===================
 
 The reading of the speed grade's plan found the cases below. The runs
-named in the last column are described in runs/bench_periods_1.rst.
+named in the last column are described in runs/bench_periods_1.rst
+(tbp-*) and runs/grade_1.rst (grade-*).
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +450,9 @@ named in the last column are described in runs/bench_periods_1.rst.
      - fault
      - The grade's locked limits hold die_width_um and die_height_um
        within 5 nm of the base's 228.96 x 143.10 um.
-     - sign-off goals of the grade, not run yet (the grade has no layout)
+     - sign-off goals of the grade: die_width_um 228.96 and
+       die_height_um 143.10, run grade-so-2; the floorplan holds the core
+       in sites and rows (doc/floorplan.rst section 15.2)
    * - G4
      - The base's four-state bench expects ID 0x4353_010A, and the grade
        reads 0x4353_020A, so the base's four-state check fails on the
@@ -457,5 +460,6 @@ named in the last column are described in runs/bench_periods_1.rst.
      - fault
      - The grade runs revision 3's four-state check, whose patch
        eco/rev3/fourstate.patch is frozen with the bench.
-     - four-state check of revision 3 (run tbp-3); the grade's own run
-       waits for its netlist
+     - four-state check of revision 3 (run tbp-3), and the grade's own
+       four-state check on its synthesis netlist, FOURSTATE PASS (run
+       grade-1)

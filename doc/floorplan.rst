@@ -992,3 +992,191 @@ sign-off frozen            base layers, clock tree, ports, pins, pin order
                            and outline as in revision 2, and no change on V3
                            and above; cells touched 0
 =========================  ==================================================
+
+15. Speed grade 1100
+====================
+
+The speed grade bhangra_css_1100 (doc/spec.rst section 17) is revision
+3's function laid out afresh from a synthesis at 909 ps, in
+build/grade/flow. It runs the base's stages with the base's settings.
+flow/settings_1100.tcl is read after flow/settings.tcl and changes only
+the place of the output bus, so the die, rows, macro plan, power grid,
+taps, scan and clock-tree settings and the spare cells are those of the
+base.
+
+15.1 Time budgets
+-----------------
+
+The stream budgets stay at revision 2's 500 ps in and 550 ps out, in
+picoseconds, because the top's wires do not speed up with the grade.
+They count from the mean clock arrival of clk at the port registers
+(section 9.4), so the block keeps whatever the period leaves beyond them.
+The time inside the block is listed below.
+
+==========================  ==========  ==========
+Item                        1 GHz       1.1 GHz
+                            (ps)        (ps)
+==========================  ==========  ==========
+clock period                1,000       909
+input delay                 500         500
+left for the input paths    500         409
+output delay                550         550
+left for the output paths   450         359
+==========================  ==========  ==========
+
+Revision 3's worst stream input, blk_strobe, kept +262.2 ps at SS and
+its worst output, out_q[11], +183.1 ps (runs/rev3_1.rst section 4), so
+both have room for the 91 ps that the grade takes. The input pins, and
+the input registers at them, are placed as in the base. Revision 3's
+output registers stand east of the centre, 130 to 152 um from their pins
+(section 12.2), and the grade moves them to the pins instead
+(section 15.2).
+
+A register-to-register path is left the period less the setup
+uncertainty and the flip-flop's setup time. Its cell and wire delays are
+timed late with the derate of 5% (constraints/clocks.sdc), so their sum
+at SS before the derate may be that remainder divided by 1.05. The setup
+time is that of SDFHx1 in section 12.3, and the clock arrivals at the
+launch and capture registers are taken as equal. The budget is derived
+below for both periods.
+
+============================================  ==========  ==========
+Step                                          1 GHz       1.1 GHz
+                                              (ps)        (ps)
+============================================  ==========  ==========
+clock period                                  1,000.00    909.00
+setup uncertainty                             -30.00      -30.00
+setup time (SDFHx1)                           -16.46      -16.46
+left for the derated path                     953.54      862.54
+delays at SS before the derate (/ 1.05)       908.13      821.47
+============================================  ==========  ==========
+
+A register-to-register path therefore has about 820 ps for the clock to
+output, logic and wires, against about 910 ps at 1 GHz. Uncertainty,
+setup time and derate do not depend on the period, so every path keeps
+its slack at 1 GHz less 91 ps.
+
+15.2 Floorplan
+--------------
+
+The die is the base's, 228.960 x 143.100 um with a core of 4,200 sites
+by 522 rows (section 2.2). flow/settings.tcl fixes the core in sites and
+rows, so the grade's new netlist does not resize it. The grade's locked
+limits hold the die's width and height within 5 nm of these values,
+beside an area of at most 32,800 um2 and an aspect of 1.59 to 1.61,
+because area and aspect alone admit other outlines (226.00 x 141.25 um
+meets both). The top places the grade in the site of the other levels,
+with the same supply straps and feed points (section 6).
+
+The macros stand as in section 3.1. The floorplan script places them by
+query from the core, the channel and the macro masters, none of which the
+grade changes, and the floorplan check holds them to
+flow/bhangra_css.macros. Rows, keep-outs, taps and the power grid are
+the base's, and the 36 spare clusters are placed by the rules of
+section 13.3.
+
+flow/settings_1100.tcl sets OUTPUT_BUS to west. The floorplan script
+then places the input bus, blk_strobe, clk, rst_n and the north edge as
+in the base. It starts the output bus one group gap (1.92 um) inside the
+corridor's west end, which is the core's west edge, on the nearest M5
+track. x = 1.080 + 1.920 = 3.000 um gives the track at 2.988 um, and the
+bus follows at the pin pitch of 0.96 um in the spine's order to out_q[0]
+at 26.028 um, which are revision 2's places of section 12.1. The script
+stops if the bus and one group gap would reach past the corridor's east
+end (x = 87.600 um). The grade therefore needs no ECO step and no
+repeaters in the corridor.
+
+The corridor of section 5 is kept with its density cap of 50%. In
+revision 2 it carried the 50 repeaters of section 12.2. In the grade the
+placer sees the output pins from the first global placement, so it puts
+the output registers, their inverters and port buffers in the band next
+to the pins, and the nets from register to pin stay short. The long run
+moves in front of the registers, onto the paths from the rounding logic
+of u_ola to the output registers. Those paths have the
+register-to-register budget of section 15.1 rather than the 359 ps of an
+output path. The clock tree is built afresh, so it can balance the output
+registers at the west end with the other port registers, which revision
+2's frozen tree could not (section 12.4).
+
+The grade's synthesis at 909 ps gives a netlist of its own size, but the
+core is fixed, so the utilization by cells, taps and macros is a check
+rather than a target. It must lie within 50% to 54% (section 8).
+Revision 3 used 51.72% of the 31,965 um2 core, so the window leaves about
+730 um2 for larger and faster cells and repair, near 8% of the 9,376 um2
+of standard cells that revision 3 had at sign-off.
+
+u_ola.out_clip and u_regs.u_core.sticky[4] are registers of the
+synthesized netlist in the grade, not spare flip-flops. They are swapped
+to SDFH and stitched into the clk chains like every other register
+(section 7), so section 14.3 does not apply to the grade, and the chain
+lengths are the grade's own.
+
+15.3 Timing plan
+----------------
+
+Revision 3 met setup at SS with +42.2 ps (runs/rev3_1.rst). Its worst
+paths ran from the twiddle register to the product register, in the
+multiplier of the FFT's stage 7 (u_fft.g_stage[7]) and in the IFFT's
+fourth rotator (u_ifft.u_rotate_4) (runs/spares_1.rst). At 909 ps the
+same paths would have 42.2 - 91 = -48.8 ps, so about 50 ps must be found
+on them. The means are used in the order below, each where the ones
+before fall short.
+
+1. Synthesis at 909 ps. Synthesis spends free slack on area until its
+   own estimate is near 0 ps (runs/cmul_trial.rst), so a netlist mapped
+   at the new period gives the critical cones faster structures than
+   revision 3's.
+2. SLVT cells on the critical cones, up to the limit of 25% of the
+   standard cells. Revision 3 used 11.0%.
+3. Placement that keeps the three stages of each twiddle multiplier
+   together. The ten worst placed paths of the base all lay inside these
+   multipliers (runs/placement.rst).
+4. Clock skew towards the worst paths, as far as the port registers stay
+   within 30 ps of their mean arrival and the insertion delay within
+   350 ps (section 9.1).
+5. Only if three placements, each from a different and reasoned
+   setting, still miss may logic be moved between existing pipeline
+   registers. The move is a patch applied to a copy of revision 3's
+   patched RTL, so rtl/ stays as it is. It adds no stage, and the
+   latency stays L = 4,156 cycles. runs/cmul_trial.rst records such a
+   move inside the twiddle multiplier at 1 GHz.
+
+Detailed routing starts only when the placed WNS at SS is within about
+5% of the period (45 ps) and global routing reports no overflow. Hold is
+judged at FF with the uncertainty of 8 ps and repaired as in section 9.4.
+The bound of the handshake crossings and the reset inputs follows the
+period (909 ps).
+
+15.4 Checks
+-----------
+
+make signoff judges the grade's final layout by
+signoff/bhangra_css_1100.toml, with the locked limits, and runs the
+base's own checks on it. make views writes its hand-off views of
+section 11 into build/views/grade. The checks are listed below.
+
+=========================  ==================================================
+Check                      What it holds
+=========================  ==================================================
+sign-off                   the locked limits, among them timing at 909 ps,
+                           die width and height within 5 nm, area and
+                           aspect, static drop at most 3% per rail with the
+                           macro powers scaled by 1.1, and the bench at
+                           550.0 MS/s or more
+floorplan and pins         the targets of section 8, with revision 2's pin
+                           order and the places of eco/bhangra_css.pins
+utilization                50% to 54%, every cell placed
+clock check                insertion delay at most 350 ps, port registers
+                           within 30 ps of their mean, macro clock pins
+                           40 ps early within 20 ps
+SLVT share                 at most 25% of the standard cells
+scan shift                 every one of the 16 chains, CLIP's flip-flops
+                           included
+four-state                 revision 3's check (eco/rev3/fourstate.patch),
+                           with map version 0x02, on the grade's synthesis
+                           netlist
+spares                     section 13.6, on the grade's final layout
+feed points                section 6, against the grade's configuration
+equivalence                the grade's synthesis and routed netlist against
+                           revision 3's patched RTL
+=========================  ==================================================

@@ -180,3 +180,63 @@ only after software has read COMMIT.ARMED as 1 on all eight instances
 (section 3, doc/spec.rst section 7.4). Every instance then changes on the
 same output sample, 1,597 cycles after the strobe. A top may mix
 revisions only if it keeps this rule, which holds for both.
+
+8. Speed grade 1100 for integration
+===================================
+
+The speed grade bhangra_css_1100 is revision 3's function with clk at
+909 ps (1.1 GHz), laid out afresh on the same die (doc/spec.rst section
+17, doc/floorplan.rst section 15). It drops into the site of the other
+levels. Bring-up, resets and the table switch of sections 3, 4 and 7 are
+those of revision 3, counted in clk cycles. The items that the top sees
+are compared below.
+
+=======================  ===========================  ===========================
+Item                     Revision 3                   Grade 1100
+=======================  ===========================  ===========================
+clk                      1,000 ps (1.0 GHz)           909 ps (1.1 GHz)
+streams                  500 MS/s                     550 MS/s
+latency L                4,156 cycles, 4.156 us       4,156 cycles, 3.778 us
+in_*, blk_strobe         input 500 ps, 500 ps left    input 500 ps, 409 ps left
+                         in the block                 in the block
+out_*                    output 550 ps, 450 ps left   output 550 ps, 359 ps left
+scan_*, func mode        400 and 420 ps               363.6 and 381.8 ps
+reg_*, reg_clk           4 ns each way, 100 MHz       4 ns each way, 100 MHz
+pins                     revision 2's                 revision 2's, placed by the
+                                                      floorplan
+register map             CLIP, ID.VERSION 0x02        CLIP, ID.VERSION 0x02
+scan                     CLIP's two flip-flops on no  CLIP's two flip-flops on
+                         chain                        the clk chains, with the
+                                                      grade's own lengths and
+                                                      patterns
+spare cells              20 used, 700 free            720 free
+macro power for the      the base's figures           1.1 times the base's
+drop                                                  (doc/spec.rst section 17.4)
+outline, supplies,       228.96 x 143.10 um, M7       the same
+feed points              straps of section 2
+masks                    revision 2's, with V1, M2,   every layer, from a layout
+                         V2 and M3 changed            of its own
+views                    build/views/rev3             build/views/grade
+=======================  ===========================  ===========================
+
+The stream budgets stay in picoseconds, because the top's wires do not
+speed up with the grade, so the top's side of every stream path keeps
+its time. They count from the mean clock arrival of clk at the port
+registers, as before.
+
+Every instance runs on the one clk of the chip, so a chip at 1.1 GHz
+uses the grade for all eight. The other levels are signed off at 1.0 GHz
+only. The register map does not tell the grade from revision 3, since
+ID reads 0x4353_020A on both. Slots are set in bins, and a bin of the
+grade spans 537.16 kHz against 488.28 kHz (doc/spec.rst section 17.4),
+so software that converts frequencies to bins must use the grade's
+spacing.
+
+A test program of revision 3 does not fit the grade. Its chains hold
+u_ola.out_clip and u_regs.u_core.sticky[4] as well, and their lengths
+and order come from the grade's own layout, so the grade needs patterns
+of its own. CLIP's logic is then covered by scan, unlike revision 3's.
+
+make views writes the grade's views into build/views/grade, beside
+build/views/base, rev2 and rev3, with the files of section 5. Its
+pin-order file gives revision 2's places.

@@ -793,29 +793,6 @@ folder of its own, with the configuration signoff/bhangra_css_1100.toml
 and its limits signoff/bhangra_css_1100.limits.toml. The base and
 revisions 2 and 3 stay as released.
 
-The grade's targets that differ from revision 3's are listed below.
-
-============================  ============================  ==============================
-Item                          Revision 3                    Grade 1100
-============================  ============================  ==============================
-clk, func                     1.0 ns                        0.909 ns
-stream rate                   500 MS/s                      550 MS/s
-input budget, in_* and        500 ps                        500 ps, in nanoseconds, so
-blk_strobe                                                  409 ps remain inside
-output budget, out_*          550 ps                        550 ps, 359 ps inside
-macro powers for the drop     section 9                     scaled by 1.1
-die                           228.96 x 143.10 um            the same, held by width and
-                                                            height goals
-pins                          revision 2's                  revision 2's
-scan                          16 chains, two flip-flops     16 chains holding every
-                              off the chains                flip-flop
-============================  ============================  ==============================
-
-Every port cycle, the latency (L = 4,156 and O = 3,645 cycles), reg_clk
-at 10 ns, shift at 100 MHz, uncertainty, derate, insertion delay, SLVT
-share, routing layers, utilization and the 720 spare cells are those of
-revision 3.
-
 17.2 Testbench
 --------------
 
@@ -826,3 +803,111 @@ that assumed reg_clk to be exactly ten clk cycles is made to hold at any
 ratio (tb/README.rst). The bench is then frozen for the grade: tb/ (its
 README aside), tests/cases/, eco/rev3/tb.patch and eco/rev3/fourstate.patch
 stay as they are, and new benches may only be added beside them.
+
+At 0.909 ns the bench must print FIGURE msps of at least 550.0, the
+grade's throughput goal. It prints 550.1 (run tbp-2,
+runs/bench_periods_1.rst).
+
+17.3 Items kept from revision 3
+-------------------------------
+
+In every clk cycle and at every port the grade behaves as revision 3.
+The items below are exactly those of revision 3.
+
+=============================  ==================================================  ==========
+Item                           As in revision 3                                    Section
+=============================  ==================================================  ==========
+function and arithmetic        rtl/ with eco/rev3/rtl.patch, applied to a copy     3 to 8,
+                               in build/rev3/src                                   16.3
+register map                   STATUS.CLIP and ID.VERSION 0x02, so ID reads        16.1, 16.2
+                               0x4353_020A
+port cycles and schedule       every port cycle, pairing and strobe rule           5, 6, 8
+latency                        L = 4,156, O = 3,645, D_SWITCH = 1,597 and          5.3
+                               K_RESET = 3 cycles
+throughput                     one sample in and one out every second clk cycle    1
+resets                         rst_n and reg_rst_n, with CLIP cleared by rst_n     10.2, 16.2
+                               alone
+clocks and modes               reg_clk at 100 MHz, func and shift, clk at 100 MHz  10.1, 10.3
+                               in shift, 16 scan chains with chain 15 on reg_clk
+ports and pins                 names, widths, revision 2's pin places and order    15.1
+die                            228.96 x 143.10 um                                  14
+testbench                      revision 3's bench and checks, unchanged            17.2
+=============================  ==================================================  ==========
+
+The layout's targets are revision 3's as well: insertion delay,
+port-register spread, SLVT share, routing layers, utilization window,
+static drop limit and the 720 spare cells in 36 clusters. Their values
+and the grade's plan are given in doc/floorplan.rst section 15.
+
+17.4 Changes from revision 3
+----------------------------
+
+The items below differ from revision 3. The budgets apply in the func
+mode and count from the mean clock arrival of clk at the port registers,
+as in every level.
+
+=============================  ============================  ==============================
+Item                           Revision 3                    Grade 1100
+=============================  ============================  ==============================
+clk, func                      1,000 ps (1.0 GHz)            909 ps (1.1 GHz)
+stream rate                    500 MS/s                      550 MS/s
+bin spacing (rate / 1,024)     488.28 kHz                    537.16 kHz
+input delay, in_* and          500 ps, leaving 500 ps in     500 ps, leaving 409 ps in
+blk_strobe                     the block                     the block
+output delay, out_*            550 ps, leaving 450 ps        550 ps, leaving 359 ps
+scan_*, func                   400 and 420 ps                40% and 42% of the period
+                                                             (363.6 and 381.8 ps)
+crossing bound                 1,000 ps                      909 ps
+output pins                    moved west by the ECO of      placed at the same places by
+                               revision 2                    the floorplan
+die                            the base's, kept by the ECO   the base's, held by width and
+                                                             height goals within 5 nm
+scan chains                    CLIP's two flip-flops are     both on the clk chains, which
+                               spare cells on no chain       have lengths of their own
+macro powers for the drop      base figures                  base figures times 1.1
+=============================  ============================  ==============================
+
+The stream budgets stay in picoseconds and do not follow the period,
+because the top's wires do not speed up with the grade. The crossing
+bound is the set_max_delay of the register-port handshake crossings in
+both modes and of rst_n and reg_rst_n in func, one func clk period in
+every level. Every other budget is kept: 4 ns each way on reg_* in both
+modes, 4 ns on scan_* in shift, and 40% in and 42% out of the clock's
+period on every other port in shift.
+
+u_ola.out_clip and u_regs.u_core.sticky[4] are registers of the grade's
+synthesized netlist rather than spare cells, so they are scanned like
+every other register, and the scan-shift case of section 16.2 does not
+apply to the grade. The tester needs the grade's own chain lengths and
+patterns.
+
+Every macro is accessed in the same cycles as in revision 3, at 1.1
+times the rate, so the macro powers of the drop analysis are scaled by
+1.1. They are listed below.
+
+===================  =====  ===============  ===============
+Master               Count  Revision 3       Grade 1100
+                            (mW each)        (mW each)
+===================  =====  ===============  ===============
+fakeram_256x128      2      4.0              4.4
+fakeram_256x64       3      3.0              3.3
+fakeram7_128x64      3      2.0              2.2
+fakeregfile_64x64    4      2.0              2.2
+fakeram7_64x28       1      2.0              2.2
+total                13     33.0             36.3
+===================  =====  ===============  ===============
+
+17.5 Build and sign-off
+-----------------------
+
+The grade is synthesized at 909 ps from revision 3's patched RTL into
+build/grade/synth and laid out in build/grade/flow, with
+constraints/func_1100.sdc in func, constraints/shift_1100.sdc in shift,
+and flow/settings_1100.tcl read after flow/settings.tcl. rtl/ is not
+changed. The stages run by make grade-synth, grade-floorplan,
+grade-place, grade-cts, grade-groute, grade-route, grade-final and
+grade-gds. make signoff judges the grade by signoff/bhangra_css_1100.toml,
+which includes the locked signoff/bhangra_css_1100.limits.toml, and runs
+the project's own checks on its layout. make views writes its hand-off
+views into build/views/grade. The base and revisions 2 and 3 keep their
+build folders and rebuild to the same layouts.

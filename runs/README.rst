@@ -53,6 +53,12 @@ tbp-1        RTL, rev. 3         bench 0.909   --      --      --     --        
 tbp-2        RTL and netlists    bench, gates  --      --      --     --        --     --        bench_periods_1.rst
 tbp-3        rev. 3 synthesis    four-state    --      --      --     --        --     --        bench_periods_1.rst
 layouts-5    three, rebuilt      final         --      --      --     --        --     --        bench_periods_1.rst
+grade-1      56,807 cells        synthesis     -245    --      --     --        --     15,012    grade_1.rst
+grade-1      56,807 cells        placement     -30.4   -271    --     --        --     16,446    grade_1.rst
+grade-1      56,807 cells        final         +24.1   0       +9.0   0         0      16,764    grade_1.rst
+grade-so-1   grade-1             sign-off      +30.6   0       +8.3   --        0      9,608     grade_1.rst
+grade-so-2   grade-1, --record   sign-off      +30.6   0       +8.3   --        0      9,608     grade_1.rst
+layouts-6    four, clean clone   final         --      --      --     --        --     --        grade_1.rst
 ===========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

@@ -15,6 +15,22 @@ bhangra_css,setup_slack_ns,0.042225
 bhangra_css,synth_cells,54861
 bhangra_css,timed_endpoints,45857
 bhangra_css,wire_length_um,273562
+bhangra_css_1100,bench_latency_cycles,4156
+bhangra_css_1100,bench_msps,550.1
+bhangra_css_1100,cell_area_um2,9607.68
+bhangra_css_1100,core_area_um2,31965.2
+bhangra_css_1100,die_area_um2,32764.2
+bhangra_css_1100,die_aspect,1.6
+bhangra_css_1100,excepted_endpoints,1396
+bhangra_css_1100,exceptions,16
+bhangra_css_1100,hold_slack_ns,0.008335
+bhangra_css_1100,max_delays_ns,10.909
+bhangra_css_1100,period_ns,0.909
+bhangra_css_1100,power_mw,120.016
+bhangra_css_1100,setup_slack_ns,0.03062
+bhangra_css_1100,synth_cells,56794
+bhangra_css_1100,timed_endpoints,45865
+bhangra_css_1100,wire_length_um,282133
 bhangra_css_eco,bench_latency_cycles,4156
 bhangra_css_eco,bench_msps,500
 bhangra_css_eco,cell_area_um2,9375.87
