@@ -93,13 +93,13 @@ every write has the same effect when repeated (doc/spec.rst section 10.2).
 5. Views
 ========
 
-``make views`` builds the hand-off views of the base and revision 2 into
-folders of their own, build/views/base and build/views/rev2, and
-``make views-rev3`` those of revision 3 into build/views/rev3. Each
-folder holds the views below. Revision 2's folder also holds the ECO
-script and its constraints (eco.tcl, func.sdc), and revision 3's the
-constraints, the ECO table and the RTL patch (func.sdc, table.csv,
-rtl.patch).
+``make views`` builds the hand-off views of the base, revision 2,
+revision 3 and the speed grade into folders of their own,
+build/views/base, rev2, rev3 and grade. Each folder holds the views
+below. Revision 2's folder also holds the ECO script and its constraints
+(eco.tcl, func.sdc), revision 3's the constraints, the ECO table and the
+RTL patch (func.sdc, table.csv, rtl.patch), and the grade's its two
+constraint files (func_1100.sdc, shift_1100.sdc).
 
 ===================  ==========================  ================================
 View                 File                        Rests on
@@ -135,8 +135,9 @@ are clocked from clk at leaves of the tree, and they are on no scan
 chain.
 
 From revision 3 on, bhangra_css.spares also marks each spare as used or
-free. The 17 cells that revision 3 uses are listed in its ECO table with
-their nets, and a later change starts from the free ones.
+free. The 20 cells that revision 3 uses are listed in its ECO table with
+their nets, and a later change starts from the free ones. The grade's
+720 spare cells are all free.
 
 6. Revision 3 for integration
 =============================

@@ -59,6 +59,7 @@ grade-1      56,807 cells        final         +24.1   0       +9.0   0         
 grade-so-1   grade-1             sign-off      +30.6   0       +8.3   --        0      9,608     grade_1.rst
 grade-so-2   grade-1, --record   sign-off      +30.6   0       +8.3   --        0      9,608     grade_1.rst
 layouts-6    four, clean clone   final         --      --      --     --        --     --        grade_1.rst
+release-5    four, clean clone   sign-off      +30.6   0       +8.3   --        0      9,608     grade_1.rst
 ===========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

@@ -20,6 +20,9 @@ grade-1      make grade-synth and make grade-final at commit c64af42
 grade-so-1   signoff run signoff/bhangra_css_1100.toml on grade-1 (897 s)
 grade-so-2   the same run with --record, which wrote the grade's rows of
              runs/signoff.csv
+release-5    make signoff in a clean checkout of the release commit 0bb37c1
+             (tag v1.3), which rebuilds and judges all four levels
+             (4,734 s)
 layouts-6    make final eco rev3 in a clean clone of commit 588ea23, which
              carries the grade's changes to constraints/, flow/ and tools/
              (4 threads, 362 s), then make grade-gds in the same clone
@@ -194,7 +197,32 @@ those of grade-1 byte for byte::
     d9a172565dde368af096c8995a1ed95ddcc01a9aeaa4c5363d5b2b18d097a045  build/grade/synth/bhangra_css.v
     b66bdd4d1d58f0634e978bce33b3f944bf872cc5369257f30bdda749e3d2c587  build/grade/flow/final.def
 
-7. Not run or open
+7. Release
+==========
+
+release-5 ran ``make signoff`` in a clean checkout of commit 0bb37c1
+(tag v1.3). It rebuilt the four levels from synthesis, wrote their views,
+ran the sign-off command on each configuration and then the own checks of
+each, and exited 0 after 4,734 s. The sign-off runs took 816, 927, 908
+and 1,026 s and ended as below::
+
+    SIGNOFF PASS bhangra_css: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_rev3: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_1100: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every record check passed against runs/signoff.csv, and the grade's
+figures equal grade-so-2's. All 42 own checks passed: 9 for the base, 10
+for revision 2, 12 for revision 3 and 11 for the grade. The final DEFs
+have the sums of section 6, so the base, revision 2 and revision 3 are
+byte for byte those of release 1.2.
+
+The checkout stood in a folder with no lock beside it, so the lock check
+was not applicable in release-5. In a second clean checkout of 0bb37c1
+beside the lock, ``signoff run CONFIG --only lock`` passed for all four
+configurations (3, 2, 2 and 3 items).
+
+8. Not run or open
 ==================
 
 * The four-state bench runs at its own fixed clock of 1 ns on the grade's
