@@ -142,8 +142,9 @@ foreach {unit side} {u_fft west u_ifft east} {
         set inner_x [snap_x [expr {$outer_x - $PIN_CHANNEL - $inner_width}] down]
         set orientation R0
     }
-    place_column $outer $outer_x $column_base $orientation
-    place_column $inner $inner_x $column_base $orientation
+    set base($side) [expr {$side eq "east" && !$EAST_ON_CORRIDOR ? $core_bottom : $column_base}]
+    place_column $outer $outer_x $base($side) $orientation
+    place_column $inner $inner_x $base($side) $orientation
     set inner_edge($side) [expr {$side eq "west" ? $inner_x + $inner_width : $inner_x}]
 }
 
@@ -158,7 +159,7 @@ place_one $frame [snap_x [expr {$inner_edge(west) + $PIN_CHANNEL}] up] $column_b
 
 set tail [single_macro u_ola/u_tail/u_mem]
 place_one $tail [snap_x [expr {$inner_edge(east) - $PIN_CHANNEL - [macro_width $tail]}] down] \
-    $column_base R0
+    $base(east) R0
 
 # ------------------------------------------------------------------
 # Bin store and slot table

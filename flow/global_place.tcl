@@ -10,7 +10,13 @@ load_stage 3_power
 # Global placement
 # ------------------------------------------------------------------
 
-global_placement -timing_driven -density $PLACE_DENSITY
+if {$PLACE_ROUTABILITY} {
+    # The placer's routing estimate holds back the router's share.
+    set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_ADJUSTMENT
+    global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
+} else {
+    global_placement -timing_driven -density $PLACE_DENSITY
+}
 
 # ------------------------------------------------------------------
 # Scan chains

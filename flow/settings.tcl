@@ -52,6 +52,10 @@ set MACRO_ROWS_HALO_Y      0.540
 # corridor along the south edge, west of the input bus
 set CORRIDOR_MAX_DENSITY   50
 
+# The columns east of the input bus stand on the corridor's height as
+# the western ones do (1), or on the core's south edge (0).
+set EAST_ON_CORRIDOR       1
+
 # ------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------
@@ -102,6 +106,9 @@ set TIELO_PORT             L
 # ------------------------------------------------------------------
 
 set PLACE_DENSITY          0.60
+# global placement driven by timing alone (0), or by routing demand as
+# well (1), with the global router's adjustment below
+set PLACE_ROUTABILITY      0
 set MIN_ROUTING_LAYER      M2
 set MAX_ROUTING_LAYER      M7
 set MIN_CLK_ROUTING_LAYER  M4
