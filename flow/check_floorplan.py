@@ -34,6 +34,20 @@ SPARE_PREFIX = "spare_"
 # scan_en reaching more SE pins than this directly has no buffer tree
 SCAN_ENABLE_DIRECT_MAX = 64
 
+# Compact derivative
+BAND_RAISE_MAX_UM = 1.89
+PORT_REGISTER_MAX_UM = 10.0
+CENTRE_PREFIXES = ("u_store.", "u_remap.")
+
+# The compact derivative keeps revision 2's pin order, and its level
+# settings are read over the base's.
+PROFILES = {
+    "base": {"utilization": UTILIZATION_PCT, "level_settings": None, "revision": 1,
+             "macros": "flow/bhangra_css.macros", "pins": "flow/bhangra_css.pins"},
+    "compact": {"utilization": 65.0, "level_settings": "flow/settings_compact.tcl", "revision": 2,
+                "macros": "flow/bhangra_css_compact.macros", "pins": "flow/bhangra_css_compact.pins"},
+}
+
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MYR90", "FE": "MXR90"}
 PIN_SIDE = {"R0": "west", "MX": "west", "MY": "east", "R180": "east"}
@@ -44,12 +58,15 @@ EPSILON = 1e-6
 # Inputs
 # ------------------------------------------------------------------
 
-def read_settings(path):
+def read_settings(path, level=None):
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+([A-Z_0-9]+)\s+(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for name in (path, level):
+        if name is None:
+            continue
+        for line in open(name):
+            match = re.match(r"\s*set\s+([A-Z_0-9]+)\s+(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     settings["PLATFORM_DIR"] = flow_home + "/platforms/asap7"
     return settings
@@ -288,13 +305,39 @@ class Netlist:
                 found += self.reached(self.net_of.get((inst, "Y")), depth + 1)
         return found
 
+    def is_register(self, inst):
+        master = self.masters[self.master(inst)]
+        return "CLK" in master["pins"] and master["class"] != "BLOCK" and not self.master(inst).startswith("ICG")
+
+    # register behind buffers and inverters
+    def driving_register(self, net, depth=0):
+        driver = self.driver.get(net)
+        if driver is None or driver[0] == "PIN" or depth > 64:
+            return None
+        inst = driver[0]
+        if self.is_buffer(inst) or self.is_inverter(inst):
+            return self.driving_register(self.net_of.get((inst, "A")), depth + 1)
+        return inst if self.is_register(inst) else None
+
+    # registers whose D is reached through buffers and inverters
+    def loaded_registers(self, net, depth=0):
+        found = []
+        for inst, pin in self.loads.get(net, []):
+            if inst == "PIN":
+                continue
+            if (self.is_buffer(inst) or self.is_inverter(inst)) and depth < 64:
+                found += self.loaded_registers(self.net_of.get((inst, "Y")), depth + 1)
+            elif pin == "D" and self.is_register(inst):
+                found.append(inst)
+        return found
+
 
 # ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 
-def check_settings(results, settings):
-    results.check("settings", float(settings["CORE_UTILIZATION"]) == UTILIZATION_PCT,
+def check_settings(results, settings, utilization=UTILIZATION_PCT):
+    results.check("settings", float(settings["CORE_UTILIZATION"]) == utilization,
                   f"target utilization {settings['CORE_UTILIZATION']} %")
     results.check("settings", float(settings["ASPECT_SOUTH_EDGE"]) == SOUTH_EDGE_RATIO,
                   f"south edge over depth {settings['ASPECT_SOUTH_EDGE']}")
@@ -317,7 +360,7 @@ def is_fill(component):
     return component["master"].startswith(("FILLER", "DECAP"))
 
 
-def check_outline(results, design, masters, core):
+def check_outline(results, design, masters, core, target=UTILIZATION_PCT):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     ratio = width / height
@@ -330,7 +373,7 @@ def check_outline(results, design, masters, core):
             area += (box[2] - box[0]) * (box[3] - box[1])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * area / core_area
-    results.check("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
+    results.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                   f"{utilization:.2f} % of the core (cells, taps and macros)")
     unplaced = [name for name, component in design["components"].items() if component["place"] is None]
     results.check("utilization", not unplaced, f"{len(unplaced)} unplaced cells {unplaced[:3]}")
@@ -383,7 +426,20 @@ def check_macros(results, design, masters, core, settings, record):
     return boxes
 
 
-def check_keepouts(results, design, masters, core, settings, boxes, revision):
+def placed_density(design, masters, box):
+    used = 0.0
+    for component in design["components"].values():
+        if component["place"] is not None and not is_fill(component):
+            used += overlap(component_box(component, masters), box)
+    return 100.0 * used / ((box[2] - box[0]) * (box[3] - box[1]))
+
+
+def south_west_blockages(design, core):
+    return [blockage for blockage in design["blockages"]
+            if abs(blockage["box"][0] - core[0]) < 0.001 and abs(blockage["box"][1] - core[1]) < 0.001]
+
+
+def check_keepouts(results, design, masters, core, settings, boxes, revision, profile="base"):
     halo_x = float(settings["MACRO_ROWS_HALO_X"])
     halo_y = float(settings["MACRO_ROWS_HALO_Y"])
     intruders = []
@@ -396,11 +452,13 @@ def check_keepouts(results, design, masters, core, settings, boxes, revision):
             if overlap(box, halo) > 1e-6:
                 intruders.append((plain(name), macro))
     results.check("keep-outs", not intruders, f"{len(intruders)} cells inside a macro halo {intruders[:3]}")
+    if profile == "compact":
+        check_band(results, design, masters, core, settings, boxes)
+        return
 
     first_input = min(pin["x"] for pin in design["pins"].get("in_valid", [{"x": 0.0}]))
     corridor_top = core[1] + float(settings["CORRIDOR_HEIGHT"])
-    corridors = [blockage["box"] for blockage in design["blockages"]
-                 if abs(blockage["box"][0] - core[0]) < 0.001 and abs(blockage["box"][1] - core[1]) < 0.001]
+    corridors = [blockage["box"] for blockage in south_west_blockages(design, core)]
     results.check("corridor", len(corridors) == 1, f"{len(corridors)} blockages at the south-west corner")
     if len(corridors) != 1:
         return
@@ -408,12 +466,7 @@ def check_keepouts(results, design, masters, core, settings, boxes, revision):
     reaches = abs(corridor[3] - corridor_top) < 0.3 and first_input - 2.0 <= corridor[2] <= first_input
     results.check("corridor", reaches, f"band {corridor[0]:.3f} {corridor[1]:.3f} to {corridor[2]:.3f}"
                   f" {corridor[3]:.3f} um, input bus from {first_input:.3f} um")
-    used = 0.0
-    for component in design["components"].values():
-        if component["place"] is not None and not is_fill(component):
-            used += overlap(component_box(component, masters), corridor)
-    area = (corridor[2] - corridor[0]) * (corridor[3] - corridor[1])
-    density = 100.0 * used / area
+    density = placed_density(design, masters, corridor)
     results.check("corridor", density < CORRIDOR_DENSITY_MAX_PCT, f"density {density:.1f} %")
     south_west = sorted(plain(name) for name, shapes in design["pins"].items() for pin in shapes
                         if pin["y"] < 1.0 and pin["x"] < first_input - 0.001)
@@ -422,6 +475,98 @@ def check_keepouts(results, design, masters, core, settings, boxes, revision):
                       f"{len(south_west)} pins west of the input bus, the 25 of the output bus")
     else:
         results.check("corridor", not south_west, f"pins west of the input bus {south_west}")
+
+
+# The band under the west column holds the output registers. East of
+# the input bus it is given back, so those columns stand on the core's
+# south edge. A column may rise up to 7 rows to put its pins on M4 tracks.
+def check_band(results, design, masters, core, settings, boxes):
+    inputs = design["pins"].get("in_valid")
+    if not inputs:
+        results.check("band", False, "in_valid is not placed, so the input bus has no west end")
+        return
+    first_input = min(pin["x"] for pin in inputs)
+    band_height = float(settings["CORRIDOR_HEIGHT"])
+    pitch = float(settings["PIN_PITCH"])
+    track = float(settings["PIN_TRACK_PITCH"])
+    cap = float(settings["CORRIDOR_MAX_DENSITY"])
+
+    # blockage
+    blockages = south_west_blockages(design, core)
+    results.check("band", len(blockages) == 1, f"{len(blockages)} blockages at the south-west corner")
+    if len(blockages) == 1:
+        kind = blockages[0]["kind"]
+        band = blockages[0]["box"]
+        # The layout writes the capped blockage as SOFT without its value,
+        # so the cap itself is held by the measured density below.
+        capped = "SOFT" in kind or "PARTIAL" in kind
+        if "PARTIAL" in kind:
+            capped = float(kind[kind.index("PARTIAL") + 1]) <= cap
+        results.check("band", capped, f"blockage kind {' '.join(kind) or 'hard'}, cap {cap:g} %")
+        reaches = (abs(band[3] - band[1] - band_height) < 0.3
+                   and abs(band[2] - (first_input - pitch)) <= track)
+        results.check("band", reaches, f"band {band[0]:.3f} {band[1]:.3f} to {band[2]:.3f} {band[3]:.3f} um,"
+                      f" input bus from {first_input:.3f} um")
+        density = placed_density(design, masters, band)
+        results.check("band", density < cap, f"density {density:.1f} %, cap {cap:g} %")
+
+    # macro feet
+    west = {name: box for name, box in boxes.items() if box[2] <= first_input + EPSILON}
+    for name, box in sorted(boxes.items()):
+        rise = box[1] - core[1]
+        beneath = sorted(other for other, near in boxes.items() if other != name and near[3] <= box[1] + EPSILON
+                         and near[0] < box[2] - EPSILON and box[0] < near[2] - EPSILON)
+        stands = f" on {beneath[0]}" if beneath else ""
+        if name in west:
+            ceiling = float("inf") if beneath else band_height + BAND_RAISE_MAX_UM
+            results.check("band", band_height - EPSILON <= rise <= ceiling + EPSILON,
+                          f"{name} {rise:.3f} um above the core, west column{stands}")
+        elif name.startswith(CENTRE_PREFIXES):
+            continue
+        elif box[0] >= first_input - EPSILON:
+            ceiling = float("inf") if beneath else BAND_RAISE_MAX_UM
+            results.check("band", rise <= ceiling + EPSILON,
+                          f"{name} {rise:.3f} um above the core, east of the input bus{stands}")
+        else:
+            results.check("band", False, f"{name} spans the input bus at {first_input:.3f} um")
+
+    # output bus
+    south_west = sorted(plain(name) for name, shapes in design["pins"].items() for pin in shapes
+                        if pin["y"] < 1.0 and pin["x"] < first_input - 0.001)
+    results.check("band", south_west == sorted(stream_order("out")),
+                  f"{len(south_west)} pins west of the input bus, the 25 of the output bus")
+    column_east = max((box[2] for box in west.values()), default=None)
+    if column_east is None:
+        results.check("band", False, "no macro west of the input bus")
+        return
+    outputs = [pin["x"] for name in stream_order("out") for pin in design["pins"].get(name, [])]
+    under = len(outputs) == 25 and all(core[0] <= x <= column_east for x in outputs)
+    span = f"from {min(outputs):.3f} to {max(outputs):.3f} um" if outputs else "not placed"
+    results.check("band", under, f"{len(outputs)} output pins {span}, west column to {column_east:.3f} um")
+
+
+# Every stream port is registered at its pin, the distance taken as x
+# plus y from the pin's centre to the register's origin.
+def check_port_registers(results, design, masters):
+    netlist = Netlist(design, masters)
+    for port in stream_order("out") + stream_order("in"):
+        shapes = design["pins"].get(port)
+        net = netlist.net_of.get(("PIN", port))
+        if port.startswith("out"):
+            registers = [netlist.driving_register(net)] if net is not None else []
+        else:
+            registers = netlist.loaded_registers(net) if net is not None else []
+        registers = [name for name in registers
+                     if name is not None and design["components"][name]["place"] is not None]
+        if not shapes or not registers:
+            results.check("registers", False, f"{port}: no placed register behind buffers and inverters")
+            continue
+        pin = shapes[0]
+        distance, register = max((abs(design["components"][name]["place"][0] - pin["x"])
+                                  + abs(design["components"][name]["place"][1] - pin["y"]), name)
+                                 for name in registers)
+        results.check("registers", distance <= PORT_REGISTER_MAX_UM,
+                      f"{port} to {plain(register)} {distance:.3f} um")
 
 
 def check_pins(results, design, record, revision):
@@ -545,18 +690,31 @@ def check_layers(results, design):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed design")
+    parser.add_argument("--profile", choices=sorted(PROFILES), default="base")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--pins", default="flow/bhangra_css.pins")
-    parser.add_argument("--macros", default="flow/bhangra_css.macros")
-    parser.add_argument("--revision", type=int, choices=[1, 2], default=1)
+    parser.add_argument("--level-settings", help="read after --settings, its lines winning")
+    parser.add_argument("--pins")
+    parser.add_argument("--macros")
+    parser.add_argument("--revision", type=int, choices=[1, 2])
     arguments = parser.parse_args()
 
-    for path in (arguments.def_file, arguments.settings, arguments.pins, arguments.macros):
+    profile = PROFILES[arguments.profile]
+    if arguments.profile == "compact" and arguments.revision == 1:
+        parser.error("the compact profile keeps revision 2's pin order")
+    revision = arguments.revision or profile["revision"]
+    level_settings = arguments.level_settings or profile["level_settings"]
+    pins = arguments.pins or profile["pins"]
+    macros = arguments.macros or profile["macros"]
+
+    paths = [arguments.def_file, arguments.settings, pins, macros]
+    if level_settings is not None:
+        paths.insert(2, level_settings)
+    for path in paths:
         if not os.path.isfile(path):
             print(f"FAIL  input        {path} is missing")
             return 1
 
-    settings = read_settings(arguments.settings)
+    settings = read_settings(arguments.settings, level_settings)
     masters = {}
     lef_dir = settings["PLATFORM_DIR"] + "/lef"
     for vt in ("L", "R", "SL"):
@@ -575,11 +733,13 @@ def main():
                   and abs(max(r[2] for r in rows) - core[2]) < 0.001
                   and abs(max(r[1] for r in rows) + float(settings["ROW_HEIGHT"]) - core[3]) < 0.001,
                   f"rows fill the core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}")
-    check_settings(results, settings)
-    check_outline(results, design, masters, core)
-    boxes = check_macros(results, design, masters, core, settings, read_records(arguments.macros))
-    check_keepouts(results, design, masters, core, settings, boxes, arguments.revision)
-    check_pins(results, design, read_records(arguments.pins), arguments.revision)
+    check_settings(results, settings, profile["utilization"])
+    check_outline(results, design, masters, core, profile["utilization"])
+    boxes = check_macros(results, design, masters, core, settings, read_records(macros))
+    check_keepouts(results, design, masters, core, settings, boxes, revision, arguments.profile)
+    check_pins(results, design, read_records(pins), revision)
+    if arguments.profile == "compact":
+        check_port_registers(results, design, masters)
     check_scan(results, design, masters)
     check_layers(results, design)
 

@@ -46,6 +46,9 @@ AREA_SHARE_PCT = (0.8, 1.2)
 # registers sit, clusters must stand at least this many times more
 # densely than over the whole core.
 DENSE_UNITS = ("u_regs", "u_remap", "u_ola")
+
+# output registers that a level places at their pins, apart from u_ola
+PORT_REGISTER = r"u_ola[./\\]out_(valid|i|q)\b"
 DENSE_FACTOR = 2.0
 
 CLUSTER_NAME = re.compile(r"^spare_c(\d+)_")
@@ -132,7 +135,7 @@ def clock_path(netlist, net):
 # Checks
 # ------------------------------------------------------------------
 
-def check(design, masters, stage, results, used=None, moved=None):
+def check(design, masters, stage, results, used=None, moved=None, ports_apart=False):
     used = used or {}
     moved = moved or {}
     components = design["components"]
@@ -264,6 +267,7 @@ def check(design, masters, stage, results, used=None, moved=None):
     for unit in DENSE_UNITS:
         places = [centre(component_box(component, masters)) for name, component in components.items()
                   if re.match(unit + r"[./\\]", name) and component["place"]
+                  and not (ports_apart and re.match(PORT_REGISTER, name))
                   and CLOCK_PIN in masters[component["master"]]["pins"]
                   and not component["master"].startswith("ICG")]
         if not places:
@@ -313,6 +317,8 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--list", help="spare list to write when every item passes")
     parser.add_argument("--table", help="ECO table of a metal-only change that uses spares")
+    parser.add_argument("--port-registers-apart", action="store_true",
+                        help="leave the output registers at their pins out of u_ola's register box")
     arguments = parser.parse_args()
 
     for path in [arguments.def_file, arguments.settings] + ([arguments.table] if arguments.table else []):
@@ -337,7 +343,7 @@ def main():
         print(f"FAIL  input        no used spare in {arguments.table}")
         return 1
     results = Results()
-    clusters = check(design, masters, arguments.stage, results, used, moved)
+    clusters = check(design, masters, arguments.stage, results, used, moved, arguments.port_registers_apart)
     print(f"spare check: {results.failures} failed")
     if results.failures:
         return 1

@@ -18,6 +18,10 @@ if {$PLACE_ROUTABILITY} {
     global_placement -timing_driven -density $PLACE_DENSITY
 }
 
+if {$PORT_REGISTERS_AT_PINS} {
+    source $FLOW_DIR/port_registers.tcl
+}
+
 # ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------

@@ -109,6 +109,9 @@ set PLACE_DENSITY          0.60
 # global placement driven by timing alone (0), or by routing demand as
 # well (1), with the global router's adjustment below
 set PLACE_ROUTABILITY      0
+# the stream ports' registers left where global placement puts them (0),
+# or moved to their pins before legal placement (1)
+set PORT_REGISTERS_AT_PINS 0
 set MIN_ROUTING_LAYER      M2
 set MAX_ROUTING_LAYER      M7
 set MIN_CLK_ROUTING_LAYER  M4

@@ -28,6 +28,17 @@ set EAST_ON_CORRIDOR       0
 # end of the band, west of the input bus.
 set OUTPUT_BUS             west
 
-# Routing relief planned before the first run (section 16.6): the
-# placer spreads by the router's demand as well as by timing.
+# Routing relief planned before the first run (doc/floorplan.rst
+# section 16.7): the placer may spread cells by its routing estimate as
+# well as by timing, which it does only where that estimate passes its
+# target.
 set PLACE_ROUTABILITY      1
+
+# Every stream port is registered at its pin (the band's purpose), so
+# the registers are moved there after global placement.
+set PORT_REGISTERS_AT_PINS 1
+
+# Spare clusters: the units' registers take a larger share of the 36,
+# because the smaller core raises the density that they must double.
+set SPARE_GRID             {6 4}
+set SPARE_UNIT_CLUSTERS    4

@@ -37,10 +37,15 @@ proc median {values} {
 }
 
 # A unit's registers are split into equal parts along their longer
-# spread, and each part gets a cluster at its median place.
+# spread, and each part gets a cluster at its median place. Stream port
+# registers that stand at their pins are left out, since they sit apart
+# from their unit's logic.
 foreach unit $SPARE_UNITS {
     set places {}
     foreach inst [find_instances $unit/*] {
+        if {$PORT_REGISTERS_AT_PINS && [regexp {[./]out_(valid|i|q)\M} [$inst getName]]} {
+            continue
+        }
         if {[$inst findITerm $SPARE_CLOCK_PIN] ne "NULL"} {
             lappend places [register_centre $inst]
         }
