@@ -50,7 +50,8 @@ $(FLOW_OUT)/2_scan.odb: $(FLOW_OUT)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_CO
 $(FLOW_OUT)/3_power.odb: $(FLOW_OUT)/2_scan.odb flow/power.tcl $(FLOW_COMMON)
 	$(call flow_stage,3_power,power.tcl)
 
-$(FLOW_OUT)/4_global.odb: $(FLOW_OUT)/3_power.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+$(FLOW_OUT)/4_global.odb: $(FLOW_OUT)/3_power.odb flow/global_place.tcl flow/port_registers.tcl flow/scan_stitch.tcl \
+                          $(FLOW_COMMON)
 	$(call flow_stage,4_global,global_place.tcl)
 
 $(FLOW_OUT)/placed.odb: $(FLOW_OUT)/4_global.odb flow/detail_place.tcl flow/spares.tcl flow/records.tcl $(FLOW_COMMON)
@@ -134,8 +135,8 @@ views-base: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib) 
 	@ls $(VIEWS_OUT)
 
 # every level, each in its own folder (views-rev2 in eco.mk, views-rev3
-# in rev3.mk, views-grade in grade.mk)
-views: views-base views-rev2 views-rev3 views-grade
+# in rev3.mk, views-grade in grade.mk, views-compact in compact.mk)
+views: views-base views-rev2 views-rev3 views-grade views-compact
 
 # ------------------------------------------------------------------
 # Sign-off between layouts
