@@ -107,10 +107,11 @@ ir-layers: $(IR_PYTHON)
 # in CI. The demo frees one input of a cluster in a copy and must fail.
 SPARE_DEF    ?= $(BUILD)/flow/final.def
 SPARE_STAGE  ?= final
+SPARE_ARGS   ?=
 DEMO_PIN     := spare_c07_nand2x1_0 A
 
 spares-check:
-	python3 flow/check_spares.py $(SPARE_DEF) --stage $(SPARE_STAGE)
+	python3 flow/check_spares.py $(SPARE_DEF) --stage $(SPARE_STAGE) $(SPARE_ARGS)
 
 spares-check-placed: $(BUILD)/flow/placed.def
 	python3 flow/check_spares.py $< --stage placed
@@ -273,6 +274,33 @@ grade-validate:
 
 include $(sort $(wildcard tools/*.mk))
 
+# ------------------------------------------------------------------
+# Compact derivative: floorplan check and early sign-off in CI
+# ------------------------------------------------------------------
+
+.PHONY: compact-floorplan-check compact-floorplan-check-demo compact-early compact-ci-flow
+
+# The derivative is held to its own records, utilization window, band
+# and port-register rules. The demo gives it the base's macro record,
+# and the check must fail on the macro places.
+compact-floorplan-check: compact-place
+	python3 flow/check_floorplan.py $(COMPACT_FLOW)/placed.def --profile compact
+
+compact-floorplan-check-demo: compact-place
+	@mkdir -p $(COMPACT_OUT)/demo
+	@python3 flow/check_floorplan.py $(COMPACT_FLOW)/placed.def --profile compact \
+	    --macros flow/$(TOP).macros > $(COMPACT_OUT)/demo/floorplan.log; \
+	status=$$?; \
+	grep -E '^FAIL  macros' $(COMPACT_OUT)/demo/floorplan.log | head -4; \
+	grep '^floorplan check' $(COMPACT_OUT)/demo/floorplan.log; \
+	echo "check exit $$status with the base's macro record"; \
+	test $$status -ne 0 && grep -q '^FAIL  macros .*u_ifft.u_d512.u_mem at 186.948' $(COMPACT_OUT)/demo/floorplan.log
+
+compact-early: compact-place
+	signoff run $(COMPACT_CFG) --early $(COMPACT_FLOW)/placed.def --out $(BUILD)/signoff/compact_early
+
+compact-ci-flow: compact-floorplan-check compact-floorplan-check-demo compact-early
+
 clean:
 	rm -rf $(BUILD)/*
 
@@ -315,4 +343,4 @@ eco-validate:
 	signoff validate signoff/$(TOP)_eco.toml
 
 ci: tools-check lint model cases-check unit bench rev3-bench rev3-clip-probe grade-bench mutants coverage synth equivalence ci-flow grade-ci-flow \
-    spares-check-placed spares-check-demo eco-validate rev3-validate grade-validate
+    compact-ci-flow spares-check-placed spares-check-demo eco-validate rev3-validate grade-validate compact-validate
