@@ -15,10 +15,13 @@ requirements alone. A fourth, independent reading of revision 3's change
 (doc/spec.rst section 16, the RTL patch and the ECO table) covered
 ordinary operation, limits, resets and modes, and the timing of the new
 paths (section 5). A reading of the plan of the 1.1 GHz speed grade
-(doc/spec.rst section 17) followed (section 6). Each finding below gives its failing case, its
-severity, the fix, and the test or run that covers it. A run named
-``test=NAME`` is a run of the testbench tb/bhangra_css_tb.sv (doc/spec.rst
-and tb/README.rst). The fixes are in the specification as it stands.
+(doc/spec.rst section 17) followed (section 6). A reading of the plan of
+the compact derivative (the specification, section 18, and the floorplan
+document, section 16) followed (section 7). Each finding below gives its
+failing case, its severity, the fix, and the test or run that covers it.
+A run named ``test=NAME`` is a run of the testbench tb/bhangra_css_tb.sv
+(doc/spec.rst and tb/README.rst). The fixes are in the specification as
+it stands.
 
 2. First review
 ===============
@@ -463,3 +466,82 @@ named in the last column are described in runs/bench_periods_1.rst
      - four-state check of revision 3 (run tbp-3), and the grade's own
        four-state check on its synthesis netlist, FOURSTATE PASS (run
        grade-1)
+
+7. Compact derivative
+=====================
+
+The reading of the compact derivative's plan found the cases below. The
+runs named compact-* in the last column are described in the run record
+of the derivative's first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C1
+     - The routing estimate counted the macros' area as supply of tracks,
+       but the fakeram views block M1 to M4. The core outside the macros
+       falls from 24,942 um2 to 18,469 um2 (0.74 of the base's), so
+       demand over supply on M2 to M4 rises by about 0.89 / 0.74 = 1.2,
+       and the grade's tightest gcell of 79% comes to about 95%, against
+       the rise of 12% first estimated. The first gate, no overflow on
+       the first global routing, was also stricter than the base. The
+       base's run spares-1 left 5 tracks to detailed routing, which
+       routed them clean, and was signed off.
+     - fault
+     - Routing demand is estimated per layer against the supply outside
+       the macros, and the relief is planned before the first run.
+       Global routing is judged as in the base, after its iterations,
+       and detailed routing must end with 0 markers.
+     - compact-1, the first global routing (no overflow, tightest gcell
+       82%, usage on M2 to M4 1.34 to 1.48 times the base's), with the
+       usage per layer and the congestion map in its record
+   * - C2
+     - The 80% area bound and the base's 52% utilization cannot both
+       hold. At 52%, the base's 16,532 um2 of cells, taps, spares and
+       macros need a core of 31,792 um2 and a die of about 32,600 um2,
+       99.5% of the base's.
+     - fault
+     - The utilization follows from the outline, about 65%. The
+       specification states the departure and its reason (section 18.5),
+       the floorplan check holds the derivative to 63% to 67%, and the
+       released levels keep 50% to 54%.
+     - the derivative's floorplan check, make compact-floorplan-check,
+       in CI
+   * - C3
+     - Without the south band the output registers would have no rows at
+       their pins. In revision 2's order, out_valid to out_q[0] stand at
+       x = 3.0 to 26.0 um, under the FFT's 256x64 macro u_fft/u_d512
+       (x = 1.08 to 17.80 um) and beside the halo of u_fft/u_d128 at
+       25.38 um. The registers would move up to 16 um away into the
+       6.5 um of free rows in the channel of d512, and the rule that
+       every port is registered at its pin would fail.
+     - fault
+     - The band is kept under the west column for the output registers.
+       Its height and density cap are derived in the floorplan document,
+       section 16. In the first layout global placement still left the
+       output registers by u_ola, so the flow moves each stream register
+       to the free site nearest its pin and fixes it there.
+     - the floorplan check's distance rule for port registers (at most
+       10 um, x plus y, from pin to register), failed on compact-1 (up to
+       123 um) and passed on compact-4 (1.1 to 6.8 um); the output slack
+       at placement, +170.8 and +234.9 ps
+   * - C4
+     - The base's floorplan check would fail the derivative on every
+       macro, because it holds each macro to flow/bhangra_css.macros.
+       u_ifft/u_d512 must stand at x = 186.948 um rather than 211.140 um,
+       where its right edge would lie 24 um outside the core, and the
+       banks move by 12.1 um.
+     - fault
+     - The derivative has macro and pin records of its own,
+       flow/bhangra_css_compact.macros and flow/bhangra_css_compact.pins,
+       written from its layout. The check takes the derivative's
+       utilization window and band rule with --profile compact.
+     - make compact-floorplan-check in CI; make
+       compact-floorplan-check-demo, which must fail on the base's macro
+       record

@@ -1088,15 +1088,17 @@ repeaters in the corridor.
 
 The corridor of section 5 is kept with its density cap of 50%. In
 revision 2 it carried the 50 repeaters of section 12.2. In the grade the
-placer sees the output pins from the first global placement, so it puts
-the output registers, their inverters and port buffers in the band next
-to the pins, and the nets from register to pin stay short. The long run
-moves in front of the registers, onto the paths from the rounding logic
-of u_ola to the output registers. Those paths have the
-register-to-register budget of section 15.1 rather than the 359 ps of an
-output path. The clock tree is built afresh, so it can balance the output
-registers at the west end with the other port registers, which revision
-2's frozen tree could not (section 12.4).
+port buffers stand in the band at the pins, but global placement left
+the output registers by the rounding logic of u_ola, 125 to 150 um from
+their pins (measured on the grade's final layout with the port-register
+rule of section 16.9 after release 1.3), so the long run lies on the
+output paths and uses their 359 ps. 14 input registers stand 10.0 to
+21.4 um from their pins. The grade meets its output budget with +107.5 ps
+(runs/grade_1.rst) and is released, so its layout stays as it is. The
+derivative places its port registers at the pins (section 16.4). The
+grade's clock tree is built afresh, so it balances the output registers
+with the other port registers, which revision 2's frozen tree could not
+(section 12.4).
 
 The grade's synthesis at 909 ps gives a netlist of its own size, but the
 core is fixed, so the utilization by cells, taps and macros is a check
@@ -1180,3 +1182,307 @@ feed points                section 6, against the grade's configuration
 equivalence                the grade's synthesis and routed netlist against
                            revision 3's patched RTL
 =========================  ==================================================
+
+16. Compact derivative
+======================
+
+bhangra_css_compact carries revision 3's function at the base's clocks
+on a die of at most 80% of the base's area (doc/spec.rst section 18). Its
+netlist is a new synthesis of the patched RTL at 1 GHz, and its layout
+runs the base's stages with flow/settings_compact.tcl read after
+flow/settings.tcl. The data flow keeps the U of section 1. Every figure
+below that names no run comes from the settings and the masters' sizes.
+
+16.1 Die
+--------
+
+The outline is fixed by the second chip: at most 26,211 um2 (80% of the
+base's 32,764 um2), with the south edge 1.6 times the depth. The core
+keeps the base's margin of 1.08 um and whole sites and rows. 466 rows
+give a depth of 125.820 + 2.160 = 127.980 um and a south edge of
+1.6 x 127.980 = 204.768 um, whose core of 202.608 um is exactly 3,752
+sites. One more row would give 26,317 um2, over the bound, so the die
+below is the largest that the rules allow.
+
+============================  ==============================
+Item                          Value
+============================  ==============================
+Core                          3,752 sites x 466 rows
+Core size                     202.608 x 125.820 um (25,492 um2)
+Die size                      204.768 x 127.980 um (26,206 um2)
+Share of the base's area      80.0%
+South edge over depth         1.6000
+============================  ==============================
+
+make compact-die-size applies section 2.1 to the derivative's netlist at
+65%. It asks for a core of 25,369 um2 (3,743 sites x 465 rows), and the
+chosen core gives 64.7% at the end estimate and 62.6% at placement.
+
+16.2 Utilization
+----------------
+
+The base places 16,532 um2 of cells, taps, spares and macros, of which
+7,023 um2 are macros. At 52% that needs a core of 31,792 um2 and a die of
+about 32,600 um2, 99.5% of the base, so the 80% bound and 52% cannot both
+hold (doc/design_review.rst, C2). The derivative's utilization follows
+from its outline instead, about 65%, and the floorplan check holds it to
+63% to 67%. The released levels keep 50% to 54%.
+
+Outside the macros the core holds 25,492 - 7,023 = 18,469 um2 of rows
+and channels. The standard cells (about 9,500 um2 at the end) fill about
+51% of that area, against 38% in the base. The placement density target
+of 0.60 stays above this fill, so the placer keeps its own spreading
+rule.
+
+16.3 Macros
+-----------
+
+The columns and channels of section 3 stay: the FFT's delay macros on the
+west edge and the IFFT's on the east edge, each with an outer column of
+the 256x64 and the 128x64 and an inner column of the two register files
+one channel of 8.64 um further in, the frame buffer one channel east of
+the FFT's inner column and the overlap tail one channel west of the
+IFFT's inner column. The floorplan script finds every place by query from
+the core, so the east side moves in with the shorter edge: u_ifft/u_d512
+stands at x = 186.948 um instead of 211.140 um (doc/design_review.rst,
+C4).
+
+The centre stack of the base does not fit. Below the banks' 84 um it
+needs the slot table (6 um) and its gap (4.32 um), and above them the
+north gap (12.42 um), which would leave 19.1 um of the 125.82 um core
+for the bank select, remap, weight and input port registers under the
+slot table, against 35.6 um in the base. It is re-planned from what each
+gap carries.
+
+* North gap. It holds the registers of the register-port pins that
+  stand above the banks (x = 85.6 to 119.2 um, about 35 pins), with
+  their port buffers. At about 0.6 um2 a pin that is 21 um2, or 0.6 um of
+  rows across the banks' 33.5 um at full density. 24 rows (6.48 um) are
+  planned; the banks rise by one row to bring their pins onto M4 tracks,
+  so 6.18 um remain.
+* Slot table. Its gap to the banks carried no rows in the base, since
+  the two halos of 0.54 um leave none in 2.64 um. It is planned at one
+  halo pair (1.08 um) and measures 0.48 um after the slot table's own
+  rise onto the tracks.
+* South of the slot table 29.16 um remain, 82% of the base's 35.64 um.
+
+The places are listed below, from flow/bhangra_css_compact.macros, which
+make compact-records writes from the placed design.
+
+======================  ==================  =========  =========  ======  =====
+Instance                Master              x (um)     y (um)     Orient  Pins
+======================  ==================  =========  =========  ======  =====
+u_fft/u_d512            fakeram_256x64      1.080      12.960     MY      east
+u_fft/u_d256            fakeram7_128x64     1.080      56.160     MY      east
+u_fft/u_d128            fakeregfile_64x64   26.460     12.960     MY      east
+u_fft/u_d64             fakeregfile_64x64   26.460     41.040     MY      east
+u_frame/u_buf           fakeram7_128x64     43.470     12.960     MY      east
+u_store/u_bank0         fakeram_256x128     85.644     36.720     R0      west
+u_store/u_bank1         fakeram_256x128     102.438    36.720     MY      east
+u_remap/u_slots         fakeram7_64x28      95.040     30.240     R0      west
+u_ola/u_tail            fakeram_256x64      144.558    2.160      R0      west
+u_ifft/u_d128           fakeregfile_64x64   169.938    2.160      R0      west
+u_ifft/u_d64            fakeregfile_64x64   169.938    30.240     R0      west
+u_ifft/u_d512           fakeram_256x64      186.948    2.160      R0      west
+u_ifft/u_d256           fakeram7_128x64     186.948    45.360     R0      west
+======================  ==================  =========  =========  ======  =====
+
+Every pin edge keeps its channel: 8.65 to 8.66 um inside each column as
+in the base, 25.45 um between the frame buffer and bank 0 and 25.40 um
+between bank 1 and the overlap tail (37.5 um in the base). The halos are
+the base's (1.08 um beside and 0.54 um above and below each macro).
+
+16.4 Band under the west column
+-------------------------------
+
+With revision 2's pin order the output bus stands at x = 2.988 to
+26.028 um, under u_fft/u_d512 (x = 1.08 to 17.80 um) and the channel of
+u_fft/u_d128. Every port is registered at its pin, so the output
+registers need rows at the south edge under the west column
+(doc/design_review.rst, C3). The west column, the frame buffer and their
+channels therefore stand on a band along the south edge, from the core's
+west edge to one pin pitch short of the input bus, as the base's
+corridor of section 5 does.
+
+The band keeps the base's height of 10.8 um (40 rows). The west column
+is not short of height: its top lies at 77.76 um, 49.1 um below the
+core's north edge, so a lower band would gain nothing. The band must
+hold the 25 output registers (SDFHx1, 0.36 um2 each), their inverters
+and port buffers, about 20 um2, and their clock leaf, within 23 um of
+the pins. A density cap of 50% keeps at least half of its 804 um2 free
+for them and for the repeaters of the long paths from u_ola, so the cap
+stays as in the base. The placed density is measured by the floorplan
+check.
+
+============================  ================================
+Item                          Value
+============================  ================================
+Band                          x 1.080 to 75.504, y 1.080 to 11.880 um
+Density cap                   50% of the band
+============================  ================================
+
+East of the input bus the band serves no move, because no port stands
+there and no register has to reach a pin. The overlap tail and the
+IFFT's columns therefore stand on the core's south edge
+(EAST_ON_CORRIDOR = 0), raised by 1.08 um onto the M4 tracks, and the
+10.8 um go to the rows above the columns. A trial with the east columns
+on the band (run compact-0, runs/compact_1.rst) had its tightest gcell
+(84%) in those rows, at the foot of the channel between the overlap tail
+and the IFFT's register files.
+
+Global placement draws the output registers towards the rounding logic
+of u_ola, about 100 um east of their pins, because an output path has
+450 ps inside the block to spare. After global placement the flow moves
+each stream port's register to the free site nearest its pin, row by row
+from the south edge, and fixes it there, and puts the inverters and
+buffers between register and pin at the pin for legal placement
+(flow/port_registers.tcl, PORT_REGISTERS_AT_PINS). The long wire then
+lies on the register-to-register path from u_ola, which has the whole
+period. The input registers are placed the same way, under the slot
+table.
+
+16.5 Pins
+---------
+
+The pins follow section 4 and revision 2's rule of section 15.2 on the
+shorter edge. The centre line lies at x = 102.384 um. The groups are
+listed below, from flow/bhangra_css_compact.pins.
+
+==========================================  ======  ===================
+Group                                       Edge    x (um)
+==========================================  ======  ===================
+out_valid, out_i, out_q                     south   2.988 to 26.028
+in_valid, in_i, in_q                        south   76.476 to 99.516
+blk_strobe, clk, rst_n                      south   101.436 to 103.356
+scan_in[0] to scan_in[15]                   north   47.676 to 62.076
+scan_mode, scan_en                          north   63.996 to 64.956
+register port and scan outputs              north   66.876 to 157.116
+==========================================  ======  ===================
+
+16.6 Power grid and feed points
+-------------------------------
+
+The grid is that of section 6 with the same straps, pitches and offsets,
+cut to the new die. The M7 straps, the block's supply pins, stand at
+x = 3.08 + 5.4 k um (VDD) and 3.88 + 5.4 k um (VSS) for k = 0 to 37.
+The top's modelled M8 straps cross them at y = 10.8 + 21.6 k um (VDD,
+6 rows) and 21.6 + 21.6 k um (VSS, 5 rows), which gives 228 feed points
+on VDD and 190 on VSS, written into signoff/bhangra_css_compact.toml by
+make feed-points.
+
+The macros draw the specification's 33 mW, as in the base, on a core of
+0.80 times the area, so the power density rises by 1.25 and the static
+drop, 1.91% on VDD in the base, was estimated at about 2.6% before the
+first run. The measured drop is given in runs/compact_1.rst.
+
+16.7 Spare cells
+----------------
+
+The 36 clusters of section 13 stay, 720 cells in all. The smaller core
+raises the mean density of clusters from 1.5 to 2.06 per 1,000 um2 of
+rows, and the spare check asks twice that in the register boxes of
+u_regs, u_remap and u_ola (section 13.6). Two clusters per unit gave
+2.7 and 3.9 per 1,000 um2 in the boxes of u_regs and u_remap (run
+compact-2), so the derivative takes four clusters per unit (12) and a
+grid of 6 columns by 4 rows (24). The output registers stand at their
+pins, 100 um west of the rest of u_ola, and would stretch u_ola's box
+over half the die, so the clusters' targets and the check's box of u_ola
+leave them out (check_spares.py --port-registers-apart). The figures
+measured on the final layout are in runs/compact_1.rst.
+
+16.8 Routing demand and supply
+------------------------------
+
+The fakeram views block M1 to M4, so the tracks of M2 to M4 outside the
+macros fall with the core outside the macros, from 24,942 um2 to
+18,469 um2 (0.74). The wire length was expected to fall with the square
+root of the area (0.89), for demand over supply about 1.2 times the
+base's on M2 to M4, and the tightest gcell of the grade (79%) about 95%
+(doc/design_review.rst, C1). The relief planned before the first run was
+the following.
+
+1. The centre stack re-planned (section 16.3), so that the bank select,
+   remap and weight logic keeps 29.2 um of rows under the slot table
+   instead of 19.1 um.
+2. The band given back east of the input bus (section 16.4).
+3. Global placement driven by the routing estimate as well as by timing
+   (PLACE_ROUTABILITY), with the router's adjustment of 0.25.
+4. M5 to M7 free over the macros for signal wires. The macro grids take
+   one pair of 0.12 um M5 straps every 2.7 um, the core's grid M6 and M7
+   straps every 5.4 um, and the slot table M6 pairs every 1.5 um.
+
+The global router's own figures of the base and of the derivative are
+listed below, as demand and supply in tracks of the gcell grid, which
+counts only the tracks outside the macros on M2 to M4 (runs
+compact-4 and, for the base, the build of release 1.3).
+
+=====  ==============  ==============  ==============  ======================
+Layer  Supply, base    Supply,         Demand,         Usage, base and
+       and derivative  ratio           ratio           derivative
+=====  ==============  ==============  ==============  ======================
+M2     587,714 /       0.69            1.03            9.6% / 14.3%
+       408,082
+M3     894,348 /       0.74            0.99            16.7% / 22.4%
+       661,262
+M4     666,763 /       0.74            1.03            15.5% / 21.5%
+       495,671
+M5     782,997 /       0.79            0.96            8.6% / 10.5%
+       616,490
+M6     511,261 /       0.80            1.07            13.8% / 18.5%
+       408,511
+M7     449,486 /       0.79            1.16            7.1% / 10.4%
+       356,690
+=====  ==============  ==============  ==============  ======================
+
+The wire length did not fall: 392,088 um against the base's 385,655 um.
+The long nets of the U (transform to bin store and back) keep their
+length, and the output paths cross the die. Usage therefore rose by 1.34
+to 1.48 times on M2 to M4, more than planned. The tightest gcell stayed
+at 81% (base 80%), at the channel of bank 0 and at the overlap tail's
+pins, and global routing ended without overflow in every attempt. The
+placer's routing estimate stayed under its target (top 1% of gcells at
+0.87), so item 3 did not move a cell: a trial without it gave the same
+placement byte for byte (run compact-1b). doc/bhangra_css_compact_congestion.png
+shows the congestion map of the final attempt.
+
+.. image:: bhangra_css_compact_congestion.png
+
+The map is drawn from the heat map of a second global routing of the
+same placement by the open router (make compact-picture), because the
+flow's router keeps no grid that a picture can read. Macros are grey,
+gcells under 50% white, and the colour runs from yellow to red at 100%.
+Its figures are that router's: median 54.1%, 99th percentile 82.9% of
+the gcells outside the macros, and six gcells at 100% on the M4 pin
+edges of the IFFT's 256x64 and the overlap tail.
+
+16.9 Checks
+-----------
+
+The floorplan check takes the derivative's profile (check_floorplan.py
+--profile compact). It reads flow/settings_compact.tcl after
+flow/settings.tcl and holds the placed or final design to the items
+below, beside the base's keep-out, scan and layer rules.
+
+=========================  ==================================================
+Item                       Rule
+=========================  ==================================================
+utilization                63% to 67%, every cell placed
+macros                     the places and gaps of
+                           flow/bhangra_css_compact.macros, on the grid,
+                           channels of 8 um or more
+pins                       flow/bhangra_css_compact.pins, revision 2's order
+band                       one capped blockage from the core's west edge to
+                           one pitch short of the input bus, 10.8 um high,
+                           density under 50%; the west column at 10.8 to
+                           12.69 um above the core, the east columns within
+                           1.89 um of it, the output pins under the west
+                           column
+port registers             every in_* and out_* register within 10 um of its
+                           pin, x plus y (C3's failing case was 16 um)
+=========================  ==================================================
+
+make compact-floorplan-check runs it on the placed design in CI, and make
+compact-floorplan-check-demo runs it with the base's macro record, where
+it must fail on the macro places (C4). The other own checks of the base
+apply with the derivative's files (section 15.4), the spare check with
+its option of section 16.7.

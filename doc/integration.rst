@@ -94,12 +94,14 @@ every write has the same effect when repeated (doc/spec.rst section 10.2).
 ========
 
 ``make views`` builds the hand-off views of the base, revision 2,
-revision 3 and the speed grade into folders of their own,
-build/views/base, rev2, rev3 and grade. Each folder holds the views
-below. Revision 2's folder also holds the ECO script and its constraints
-(eco.tcl, func.sdc), revision 3's the constraints, the ECO table and the
-RTL patch (func.sdc, table.csv, rtl.patch), and the grade's its two
-constraint files (func_1100.sdc, shift_1100.sdc).
+revision 3, the speed grade and the compact derivative into folders of
+their own, build/views/base, rev2, rev3, grade and compact. Each folder
+holds the views below. Revision 2's folder also holds the ECO script and
+its constraints (eco.tcl, func.sdc), revision 3's the constraints, the
+ECO table and the RTL patch (func.sdc, table.csv, rtl.patch), the
+grade's its two constraint files (func_1100.sdc, shift_1100.sdc), and
+the derivative's its two (func_compact.sdc, shift_compact.sdc, with the
+shift.sdc that the latter reads).
 
 ===================  ==========================  ================================
 View                 File                        Rests on
@@ -241,3 +243,56 @@ of its own. CLIP's logic is then covered by scan, unlike revision 3's.
 make views writes the grade's views into build/views/grade, beside
 build/views/base, rev2 and rev3, with the files of section 5. Its
 pin-order file gives revision 2's places.
+
+9. Compact derivative for integration
+=====================================
+
+The compact derivative bhangra_css_compact is revision 3's function at
+1 GHz on a die of 80% of the base's area, for a chip whose spine is
+shorter (doc/spec.rst section 18, doc/floorplan.rst section 16). Bring-up,
+resets, register map and table switch are those of revision 3. The
+items that the top sees are compared below.
+
+=======================  ===========================  ===========================
+Item                     Revision 3                   Compact derivative
+=======================  ===========================  ===========================
+outline                  228.960 x 143.100 um         204.768 x 127.980 um
+                                                      (26,206 um2)
+clk, reg_clk             1.0 GHz, 100 MHz             1.0 GHz, 100 MHz
+in_*, blk_strobe         input 500 ps, 500 ps left    the same
+out_*                    output 550 ps, 450 ps left   the same
+reg_*, scan_*            4 ns each way                the same
+output bus               x = 2.988 to 26.028 um       the same
+input bus                x = 88.572 to 111.612 um     x = 76.476 to 99.516 um
+blk_strobe, clk, rst_n   113.532 to 115.452 um        101.436 to 103.356 um
+north pins               centred on x = 114.480 um    centred on x = 102.384 um
+M7 supply straps         k = 0 to 41                  k = 0 to 37
+feed points, VDD / VSS   294 / 252                    228 / 190
+static drop, VDD / VSS   1.91% / 1.56%                1.51% / 1.92%
+scan                     CLIP's flip-flops on no      CLIP's flip-flops on the
+                         chain                        clk chains, own patterns
+views                    build/views/rev3             build/views/compact
+=======================  ===========================  ===========================
+
+The top places the derivative in an outline of 204.768 x 127.980 um with
+the south edge on the spine. Its pins stand on M5 at the places of
+flow/bhangra_css_compact.pins, which the views folder holds as
+bhangra_css.pins: the stream buses and blk_strobe, clk and rst_n on the
+south edge in revision 2's order, the register port and scan centred on
+the north edge. The stream budgets count from the mean clock arrival of
+clk at the port registers, which stand within 7 um of their pins.
+
+The block's supply pins are its M7 straps, VDD at x = 3.08 + 5.4 k um and
+VSS at x = 3.88 + 5.4 k um for k = 0 to 37, and nothing is drawn on M8
+or M9. Its drop (run compact-so-4) assumes the top's horizontal M8 straps
+of section 2, 1.6 um wide, one for each net every 21.6 um, VDD centred at
+y = 10.8 + 21.6 k um and VSS 10.8 um above each, with vias at every
+crossing, which gives 228 feed points on VDD and 190 on VSS. The top's
+own drop adds to the block's.
+
+The derivative's hold slack at FF is +4.9 ps, on a scan input into a
+flip-flop's SI pin in the func mode. A top that times the block flat
+loses some picoseconds of hold against the block alone, so the top's
+scan input paths to the derivative should keep that margin. The chains
+hold the derivative's own lengths and order, so its test patterns are
+its own.

@@ -911,3 +911,223 @@ which includes the locked signoff/bhangra_css_1100.limits.toml, and runs
 the project's own checks on its layout. make views writes its hand-off
 views into build/views/grade. The base and revisions 2 and 3 keep their
 build folders and rebuild to the same layouts.
+
+18. Compact derivative
+======================
+
+18.1 Derivative
+---------------
+
+A second chip has room for the eight stackers only on a shorter spine,
+so it takes a derivative, bhangra_css_compact (release 1.4), in at most
+80% of the base's area. The derivative has revision 3's function (rtl/
+with eco/rev3/rtl.patch applied to a copy in build/rev3/src, map version
+0x02 with STATUS.CLIP) and runs at the base's clocks. It is synthesized
+afresh from the patched RTL and laid out afresh in the build folder
+build/compact, with the configuration signoff/bhangra_css_compact.toml,
+which includes the locked limits signoff/bhangra_css_compact.limits.toml.
+rtl/ is not changed for it. The base, revisions 2 and 3 and the speed
+grade 1100 stay as released in 1.3 and rebuild to the same DEFs.
+
+18.2 Testbench
+--------------
+
+The derivative is tested with the bench that was frozen for the grade
+(section 17.2), without any change: tb/ (its README aside), tests/cases/,
+eco/rev3/tb.patch and eco/rev3/fourstate.patch. At 1.0 ns the bench must
+measure 500 MS/s and a latency of 4,156 cycles. The derivative's limits
+hold these figures by the goals bench_msps of at least 500.0 and
+bench_latency_cycles of at most 7,400.
+
+18.3 Items kept from revision 3
+-------------------------------
+
+In every clk cycle and at every port the derivative behaves as revision
+3. The items below are those of revision 3.
+
+=============================  ==================================================  ==========
+Item                           As in revision 3                                    Section
+=============================  ==================================================  ==========
+function and arithmetic        rtl/ with eco/rev3/rtl.patch, applied to a copy     3 to 8,
+                               in build/rev3/src                                   16.3
+register map                   STATUS.CLIP and ID.VERSION 0x02, so ID reads        16.1, 16.2
+                               0x4353_020A
+port cycles and schedule       every port cycle, pairing and strobe rule           5, 6, 8
+latency                        L = 4,156, O = 3,645, D_SWITCH = 1,597 and          5.3
+                               K_RESET = 3 cycles
+throughput                     500 MS/s, one sample in and one out every second    1
+                               clk cycle
+resets                         rst_n and reg_rst_n, with CLIP cleared by rst_n     10.2, 16.2
+                               alone
+clocks                         clk at 1.0 GHz in func and 100 MHz in shift,        10.1
+                               reg_clk at 100 MHz in both modes
+modes                          func and shift, 16 scan chains with chain 15 on     10.3
+                               reg_clk
+ports and pin order            names, widths, and revision 2's order with the      15.1
+                               output bus west of the input bus
+timing budgets                 revision 2's, in picoseconds, listed below          15.1
+testbench                      revision 3's bench and checks, unchanged            18.2
+=============================  ==================================================  ==========
+
+The budgets count from the mean clock arrival of clk at the port
+registers, as in every level. They are listed below.
+
+=============================  ============  ==================================
+Port or path                   Mode          Budget
+=============================  ============  ==================================
+in_* and blk_strobe, input     func          500 ps, leaving 500 ps in the
+                                             block
+out_*, output                  func          550 ps, leaving 450 ps
+reg_*, each way                func, shift   4 ns
+scan_*, each way               shift         4 ns
+every other port               func, shift   40% of the period in, 42% out
+crossing bound                 func, shift   1,000 ps
+=============================  ============  ==================================
+
+Setup is timed at SS (0.63 V, 100 C) with an uncertainty of 30 ps and a
+derate of 5%. Hold is timed at SS and FF with an uncertainty of 8 ps.
+
+The layout's targets are revision 3's as well. They are listed below.
+
+==========================  ==================================================
+Target                      Value
+==========================  ==================================================
+insertion delay             at most 350 ps at SS
+clk port registers          within 30 ps of their mean arrival
+macro clock pins            about 40 ps early, within 20 ps
+SLVT share                  at most 25% of the standard cells
+routing layers              M1 to M7, with M8 and M9 left to the top
+static drop                 at most 3% per rail
+spare cells                 720 in 36 clusters, no cell farther than 36 um
+                            (x plus y) from a cluster
+scan chains                 16, holding every flip-flop, with the clk chains
+                            balanced within 10%
+==========================  ==================================================
+
+18.4 Changes from revision 3
+----------------------------
+
+The items below differ from revision 3. The derivative's floorplan is
+derived in the floorplan document, section 16.
+
+=============================  ============================  ================================
+Item                           Revision 3                    Compact derivative
+=============================  ============================  ================================
+die                            228.960 x 143.100 um,         204.768 x 127.980 um,
+                               32,764 um2                    26,206 um2 (80.0% of the base,
+                                                             at most 26,211 um2), south edge
+                                                             1.600 times the depth
+core                           4,200 sites x 522 rows,       3,752 sites x 466 rows,
+                               31,965 um2                    202.608 x 125.820 um,
+                                                             25,492 um2, inside the base's
+                                                             margin of 1.08 um
+utilization window             50% to 54%                    63% to 67% (section 18.5)
+macro places                   the base's, recorded in       re-planned for the shorter
+                               flow/bhangra_css.macros       core, recorded in
+                                                             flow/bhangra_css_compact.macros
+pin places                     revision 2's, recorded in     revision 2's rule on the
+                               eco/bhangra_css.pins          shorter south edge, recorded in
+                                                             flow/bhangra_css_compact.pins
+output registers               where the base placed them,   at their pins, on a band under
+                               east of the centre; revision  the west column of macros
+                               2 rerouted their nets west
+macro powers for the drop      the base's figures, 33.0 mW   the base's figures, 33.0 mW
+                               in a core of 31,965 um2       in a core of 25,492 um2, not
+                                                             scaled as in the grade
+scan chains                    CLIP's two flip-flops are     both on the clk chains, which
+                               spare cells on no chain       have lengths of their own
+=============================  ============================  ================================
+
+The output bus starts one group gap inside the core's west edge, as in
+revision 2. The input bus and the group of blk_strobe, clk and rst_n keep
+the base's offsets from the centre line, which lies at x = 102.384 um on
+the derivative's south edge. The register port and the scan pins stand
+on the north edge, centred. The places on the south edge are listed
+below.
+
+=========================  ===================  ===================
+Pins                       Revision 3 x (um)    Compact x (um)
+=========================  ===================  ===================
+out_valid to out_q[0]      2.988 to 26.028      2.988 to 26.028
+in_valid to in_q[0]        88.572 to 111.612    76.476 to 99.516
+blk_strobe                 113.532              101.436
+clk                        114.492              102.396
+rst_n                      115.452              103.356
+=========================  ===================  ===================
+
+The output bus lies under the west column of macros, where the FFT's
+256x64 macro u_fft/u_d512 leaves no rows at the pins. A band is kept
+under that column so that every output register is placed at its pin,
+at most 10 um from it (x plus y). The band's height and density cap are
+derived in the floorplan document, section 16.
+
+u_ola.out_clip and u_regs.u_core.sticky[4] are registers of the
+synthesized netlist, as in the grade. They are scanned like every other
+register, so the scan-shift case of section 16.2 does not apply, and the
+tester needs the derivative's chain lengths and patterns.
+
+Every macro is accessed at the base's rate, so the drop analysis takes
+the macro powers of the specification unscaled: 4.0 mW for each
+fakeram_256x128, 3.0 mW for each fakeram_256x64 and 2.0 mW for every
+other macro, 33.0 mW in all. The same power is drawn from a core of 80%
+of the base's area.
+
+18.5 Utilization
+----------------
+
+The requirement sets a utilization of 52%, and the base's die follows
+from it (section 14). The derivative departs from that figure by design.
+Its outline is set by the second chip at 80% of the base's area, and its
+utilization follows from the outline. The 80% bound and 52% utilization
+cannot both hold.
+
+The base places 16,532 um2 of cells, taps, spares and macros, of which
+7,023 um2 are macros. That area is set against both cores below.
+
+=============================================  ===============  ===============
+Item                                           Base             Derivative
+=============================================  ===============  ===============
+core                                           31,965 um2       25,492 um2
+core outside the macros                        24,942 um2       18,469 um2
+cells, taps, spares and macros over the core   51.72%           about 65%
+standard cells over the core outside the       about 38%        about 52%
+macros
+=============================================  ===============  ===============
+
+At 52%, the same 16,532 um2 would need a core of 31,792 um2 and a die of
+about 32,600 um2, which is 99.5% of the base's, so nearly all of the
+shrink would be lost. The derivative's floorplan check therefore holds
+its utilization to 63% to 67%. The base, revisions 2 and 3 and the grade
+keep the window of 50% to 54%.
+
+18.6 Build and sign-off
+-----------------------
+
+The derivative is synthesized at 1,000 ps from revision 3's patched RTL
+into build/compact/synth by make compact-synth. That synthesis gave the
+netlist listed below.
+
+==========================  ===============
+Item                        Value
+==========================  ===============
+cells                       54,679
+of which macros             13
+standard cells              54,666
+registers                   10,920
+area, macros included       14,846.6 um2
+==========================  ===============
+
+The layout is built in build/compact/flow with
+constraints/func_compact.sdc in func and constraints/shift_compact.sdc in
+shift, which is the base's shift mode under the derivative's name.
+flow/settings_compact.tcl is read after flow/settings.tcl. The stages run
+by make compact-synth, compact-floorplan, compact-place, compact-cts,
+compact-groute, compact-route, compact-final and compact-gds. make
+compact-floorplan-check judges the placed layout against the
+derivative's macro and pin records, flow/bhangra_css_compact.macros and
+flow/bhangra_css_compact.pins, which are written from its layout.
+
+make signoff judges all five levels, the derivative by
+signoff/bhangra_css_compact.toml. make views writes the derivative's
+hand-off views into build/views/compact. rtl/ is not changed, and the
+base, revisions 2 and 3 and the grade keep their build folders.

@@ -10,57 +10,68 @@ reached. Slack is setup slack at SS in the func mode, in ps. A dash marks
 a figure that the stage does not give. The records beside this file give
 the details.
 
-===========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
-Run          Netlist             Stage         WNS     TNS     Hold   Overflow  DRC    Area um2  Record
-===========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
-synth-1      55,519 cells        synthesis     +2      --      --     --        --     14,920    synth_counts.rst
-place-0      55,709 cells        placement     -29.7   -929    --     --        --     --        placement.rst
-place-1      55,519 cells        placement     0       0       --     --        --     16,218    placement.rst
-cts-1        55,513 cells        clock tree    +27.6   0       +10.0  --        --     --        cts_1.rst
-cts-2        55,513 cells        clock tree    +23.1   0       +10.0  --        --     --        cts_1.rst
-route-1      55,513 cells        detail route  --      --      --     0         1,307  --        route_1.rst
-route-2      55,513 cells        final         +32.6   0       +8.9   0         0      16,516    route_1.rst
-route-3      54,861 cells        final         +44.0   0       +8.7   0         0      16,442    signoff_full.rst
-trial-1      56,000 cells        placement     -20.1   --      --     --        --     15,039    cmul_trial.rst
-signoff-1    route-2             sign-off      --      --      --     --        0      --        signoff_full.rst
-signoff-2    route-2             sign-off      +32.6   0       +8.9   --        0      9,360     signoff_full.rst
-signoff-3    route-3             sign-off      +44.0   0       +8.7   --        0      9,286     signoff_full.rst
-signoff-4    route-3, rebuilt    sign-off      +44.0   0       +8.7   --        0      9,286     signoff_full.rst
-grid-1       54,861 cells        final         +24.2   0       +8.9   12        0      16,438    ir_drop.rst
-ir-1         grid-1              power, ir     --      --      --     --        --     --        ir_drop.rst
-grid-2       54,861 cells        final         +29.1   0       +8.6   1         0      16,439    ir_drop.rst
-ir-2         grid-2              power, ir     --      --      --     --        --     --        ir_drop.rst
-signoff-5    grid-2              sign-off      +39.9   0       +5.9   --        0      9,283     signoff_full.rst
-eco-1        route-3 + 50 cells  ECO final     +44.0   0       +8.7   --        0      --        eco_1.rst
-eco-2        grid-1 + 50 cells   ECO final     +28.6   0       +8.7   --        0      --        eco_1.rst
-eco-3        grid-2 + 50 cells   ECO final     +29.1   0       +8.6   --        0      16,445    eco_1.rst
-eco-so-1     eco-3               sign-off      +39.9   0       +5.9   --        0      9,289     eco_1.rst
-release-1    both, clean clone   sign-off      +39.9   0       +5.9   --        0      9,283     signoff_full.rst
-spares-1     54,861 + 720 spare  final         +32.7   0       +8.9   5         0      16,526    spares_1.rst
-spares-so-1  spares-1            sign-off      +42.2   0       +8.8   --        0      9,370     spares_1.rst
-eco-4        spares-1 + 50       ECO final     +32.7   0       +8.9   --        0      16,532    spares_1.rst
-eco-so-2     eco-4               sign-off      +42.2   0       +8.7   --        0      9,376     spares_1.rst
-release-2    both, clean clone   sign-off      +42.2   0       +8.8   --        0      9,370     spares_1.rst
-rev3-t1      eco-4 + 17 spares   ECO final     +32.7   0       +8.9   --        0      16,532    rev3_1.rst
-rev3-t2      eco-4 + 20 spares   ECO final     +32.7   0       +8.9   --        0      16,532    rev3_1.rst
-rev3-1       eco-4 + 20 spares   ECO final     +32.7   0       +8.9   --        0      16,532    rev3_1.rst
-rev3-so-0    rev3-1              sign-off      +42.2   0       +8.7   --        0      --        rev3_1.rst
-rev3-so-1    rev3-1              sign-off      +42.2   0       +8.7   --        0      9,376     rev3_1.rst
-release-3    three, clean clone  sign-off      +42.2   0       +8.7   --        0      9,376     rev3_1.rst
-release-4    three, clean clone  sign-off      +42.2   0       +8.7   --        0      9,376     rev3_1.rst
-tbp-0        RTL, release 1.2    bench 0.909   --      --      --     --        --     --        bench_periods_1.rst
-tbp-1        RTL, rev. 3         bench 0.909   --      --      --     --        --     --        bench_periods_1.rst
-tbp-2        RTL and netlists    bench, gates  --      --      --     --        --     --        bench_periods_1.rst
-tbp-3        rev. 3 synthesis    four-state    --      --      --     --        --     --        bench_periods_1.rst
-layouts-5    three, rebuilt      final         --      --      --     --        --     --        bench_periods_1.rst
-grade-1      56,807 cells        synthesis     -245    --      --     --        --     15,012    grade_1.rst
-grade-1      56,807 cells        placement     -30.4   -271    --     --        --     16,446    grade_1.rst
-grade-1      56,807 cells        final         +24.1   0       +9.0   0         0      16,764    grade_1.rst
-grade-so-1   grade-1             sign-off      +30.6   0       +8.3   --        0      9,608     grade_1.rst
-grade-so-2   grade-1, --record   sign-off      +30.6   0       +8.3   --        0      9,608     grade_1.rst
-layouts-6    four, clean clone   final         --      --      --     --        --     --        grade_1.rst
-release-5    four, clean clone   sign-off      +30.6   0       +8.3   --        0      9,608     grade_1.rst
-===========  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
+============  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
+Run           Netlist             Stage         WNS     TNS     Hold   Overflow  DRC    Area um2  Record
+============  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
+synth-1       55,519 cells        synthesis     +2      --      --     --        --     14,920    synth_counts.rst
+place-0       55,709 cells        placement     -29.7   -929    --     --        --     --        placement.rst
+place-1       55,519 cells        placement     0       0       --     --        --     16,218    placement.rst
+cts-1         55,513 cells        clock tree    +27.6   0       +10.0  --        --     --        cts_1.rst
+cts-2         55,513 cells        clock tree    +23.1   0       +10.0  --        --     --        cts_1.rst
+route-1       55,513 cells        detail route  --      --      --     0         1,307  --        route_1.rst
+route-2       55,513 cells        final         +32.6   0       +8.9   0         0      16,516    route_1.rst
+route-3       54,861 cells        final         +44.0   0       +8.7   0         0      16,442    signoff_full.rst
+trial-1       56,000 cells        placement     -20.1   --      --     --        --     15,039    cmul_trial.rst
+signoff-1     route-2             sign-off      --      --      --     --        0      --        signoff_full.rst
+signoff-2     route-2             sign-off      +32.6   0       +8.9   --        0      9,360     signoff_full.rst
+signoff-3     route-3             sign-off      +44.0   0       +8.7   --        0      9,286     signoff_full.rst
+signoff-4     route-3, rebuilt    sign-off      +44.0   0       +8.7   --        0      9,286     signoff_full.rst
+grid-1        54,861 cells        final         +24.2   0       +8.9   12        0      16,438    ir_drop.rst
+ir-1          grid-1              power, ir     --      --      --     --        --     --        ir_drop.rst
+grid-2        54,861 cells        final         +29.1   0       +8.6   1         0      16,439    ir_drop.rst
+ir-2          grid-2              power, ir     --      --      --     --        --     --        ir_drop.rst
+signoff-5     grid-2              sign-off      +39.9   0       +5.9   --        0      9,283     signoff_full.rst
+eco-1         route-3 + 50 cells  ECO final     +44.0   0       +8.7   --        0      --        eco_1.rst
+eco-2         grid-1 + 50 cells   ECO final     +28.6   0       +8.7   --        0      --        eco_1.rst
+eco-3         grid-2 + 50 cells   ECO final     +29.1   0       +8.6   --        0      16,445    eco_1.rst
+eco-so-1      eco-3               sign-off      +39.9   0       +5.9   --        0      9,289     eco_1.rst
+release-1     both, clean clone   sign-off      +39.9   0       +5.9   --        0      9,283     signoff_full.rst
+spares-1      54,861 + 720 spare  final         +32.7   0       +8.9   5         0      16,526    spares_1.rst
+spares-so-1   spares-1            sign-off      +42.2   0       +8.8   --        0      9,370     spares_1.rst
+eco-4         spares-1 + 50       ECO final     +32.7   0       +8.9   --        0      16,532    spares_1.rst
+eco-so-2      eco-4               sign-off      +42.2   0       +8.7   --        0      9,376     spares_1.rst
+release-2     both, clean clone   sign-off      +42.2   0       +8.8   --        0      9,370     spares_1.rst
+rev3-t1       eco-4 + 17 spares   ECO final     +32.7   0       +8.9   --        0      16,532    rev3_1.rst
+rev3-t2       eco-4 + 20 spares   ECO final     +32.7   0       +8.9   --        0      16,532    rev3_1.rst
+rev3-1        eco-4 + 20 spares   ECO final     +32.7   0       +8.9   --        0      16,532    rev3_1.rst
+rev3-so-0     rev3-1              sign-off      +42.2   0       +8.7   --        0      --        rev3_1.rst
+rev3-so-1     rev3-1              sign-off      +42.2   0       +8.7   --        0      9,376     rev3_1.rst
+release-3     three, clean clone  sign-off      +42.2   0       +8.7   --        0      9,376     rev3_1.rst
+release-4     three, clean clone  sign-off      +42.2   0       +8.7   --        0      9,376     rev3_1.rst
+tbp-0         RTL, release 1.2    bench 0.909   --      --      --     --        --     --        bench_periods_1.rst
+tbp-1         RTL, rev. 3         bench 0.909   --      --      --     --        --     --        bench_periods_1.rst
+tbp-2         RTL and netlists    bench, gates  --      --      --     --        --     --        bench_periods_1.rst
+tbp-3         rev. 3 synthesis    four-state    --      --      --     --        --     --        bench_periods_1.rst
+layouts-5     three, rebuilt      final         --      --      --     --        --     --        bench_periods_1.rst
+grade-1       56,807 cells        synthesis     -245    --      --     --        --     15,012    grade_1.rst
+grade-1       56,807 cells        placement     -30.4   -271    --     --        --     16,446    grade_1.rst
+grade-1       56,807 cells        final         +24.1   0       +9.0   0         0      16,764    grade_1.rst
+grade-so-1    grade-1             sign-off      +30.6   0       +8.3   --        0      9,608     grade_1.rst
+grade-so-2    grade-1, --record   sign-off      +30.6   0       +8.3   --        0      9,608     grade_1.rst
+layouts-6     four, clean clone   final         --      --      --     --        --     --        grade_1.rst
+release-5     four, clean clone   sign-off      +30.6   0       +8.3   --        0      9,608     grade_1.rst
+compact-1     54,679 cells        synthesis     +2      --      --     --        --     14,847    compact_1.rst
+compact-1     54,679 cells        placement     -6.2    -6      --     --        --     16,205    compact_1.rst
+compact-1     54,679 cells        final         +32.9   0       +9.3   0         0      16,517    compact_1.rst
+compact-0     54,679 cells        global route  +21.8   0       +10.0  0         --     --        compact_1.rst
+compact-1b    54,679 cells        global route  +26.4   0       +10.0  0         --     --        compact_1.rst
+compact-2     54,679 cells        final         +28.0   0       +9.0   0         0      16,517    compact_1.rst
+compact-3     54,679 cells        final         +34.1   0       +8.9   0         0      16,516    compact_1.rst
+compact-4     54,679 cells        placement     -5.0    -5      --     --        --     16,208    compact_1.rst
+compact-4     54,679 cells        final         +31.3   0       +8.1   0         0      16,482    compact_1.rst
+compact-so-4  compact-4           sign-off      +37.4   0       +4.9   --        0      9,342     compact_1.rst
+layouts-7     five, clean clone   final         --      --      --     --        --     --        compact_1.rst
+============  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The
 placed slack comes from the placed database with placement parasitics
@@ -71,3 +82,8 @@ Overflow is that of global routing at its end, and DRC the router's
 markers (route-1: pins with no access point) or the sign-off deck. Area is
 the cell area of the netlist (synthesis, macros included), the design
 area of the layout, or sign-off's standard-cell area.
+
+The netlist column gives the cell count of the synthesis log, which
+counts the 13 macros, except route-3, grid-1, grid-2 and spares-1, whose
+54,861 cells are the base's standard cells without them (54,874 with
+them, runs/synth_counts.rst section 6).

@@ -36,23 +36,35 @@ not changed, so this record has one attempt only.
 ============
 
 Synthesis at 909 ps kept the settings of the base (LVT first, flops held
-to LVT, high effort). Its counts are compared below with revision 3's
-synthesis at 1 GHz.
+to LVT, high effort). Its counts are compared below with the synthesis
+of the same patched RTL at 1 GHz (make rev3-synth, from release-5's
+build) and with the base's synthesis of rtl/ at 1 GHz (make synth).
+Each netlist holds the 13 macros. The cell and area rows say whether
+they count them, and the unit counts and Vt shares are of the standard
+cells alone.
 
-=====================  ==================  ==================
-Figure                 Revision 3, 1 GHz   Grade, 909 ps
-=====================  ==================  ==================
-cells                  54,874              56,807
-registers              10,918              10,920
-area (macros incl.)    14,850.3 um2        15,012.2 um2
-u_fft, u_ifft cells    21,619, 24,539      22,512, 25,504
-LVT / RVT / SLVT       39.1 / 49.7 / 11.2  35.9 / 55.0 / 9.1
-share of cells (%)
-estimate of layout     met, 4 ps           missed by 245 ps
-=====================  ==================  ==================
+=====================  ====================  ====================  =====================
+Figure                 Base synthesis        Revision 3 synthesis  Grade synthesis
+                       (rtl/), 1 GHz         (patched RTL), 1 GHz  (patched RTL), 909 ps
+=====================  ====================  ====================  =====================
+cells, macros          54,874                55,003                56,807
+included
+cells, macros          54,861                54,990                56,794
+excluded
+registers              10,918                10,920                10,920
+area, macros           14,850.3 um2          14,868.3 um2          15,012.2 um2
+included
+u_fft, u_ifft cells,   21,619, 24,539        21,672, 24,636        22,512, 25,504
+macros excluded
+LVT / RVT / SLVT       39.1 / 49.7 / 11.2    42.6 / 46.3 / 11.1    35.9 / 55.0 / 9.1
+share of standard
+cells (%)
+estimate of layout     met, 4 ps             met, 1 ps             missed by 245 ps
+=====================  ====================  ====================  =====================
 
-The two extra registers are out_clip and sticky[4], which revision 3
-added as spare flip-flops and which the grade synthesizes. Synthesis's
+Both syntheses of the patched RTL hold two registers more than the
+base's, u_ola.out_clip and u_regs.u_core.sticky[4]. Revision 3 took them
+from spare flip-flops, and the grade synthesizes them. Synthesis's
 estimate of the layout was 245 ps short, and its ideal-clock report put
 the worst path on the reset net srst_n (115 loads from one AO22), which
 the layout buffers. Layout timing decides (section 3).

@@ -31,6 +31,22 @@ bhangra_css_1100,setup_slack_ns,0.03062
 bhangra_css_1100,synth_cells,56794
 bhangra_css_1100,timed_endpoints,45865
 bhangra_css_1100,wire_length_um,282133
+bhangra_css_compact,bench_latency_cycles,4156
+bhangra_css_compact,bench_msps,500
+bhangra_css_compact,cell_area_um2,9342.31
+bhangra_css_compact,core_area_um2,25492.1
+bhangra_css_compact,die_area_um2,26206.2
+bhangra_css_compact,die_aspect,1.6
+bhangra_css_compact,excepted_endpoints,1396
+bhangra_css_compact,exceptions,16
+bhangra_css_compact,hold_slack_ns,0.004852
+bhangra_css_compact,max_delays_ns,11
+bhangra_css_compact,period_ns,1
+bhangra_css_compact,power_mw,108.688
+bhangra_css_compact,setup_slack_ns,0.037376
+bhangra_css_compact,synth_cells,54666
+bhangra_css_compact,timed_endpoints,45865
+bhangra_css_compact,wire_length_um,280388
 bhangra_css_eco,bench_latency_cycles,4156
 bhangra_css_eco,bench_msps,500
 bhangra_css_eco,cell_area_um2,9375.87

@@ -84,3 +84,58 @@ crossing check has not been run and may count them.
 
 Layout timing, hold, scan and power were not part of this run, and the
 N_LOG2 = 9 netlist was neither simulated nor proved.
+
+6. Synthesis of each level
+==========================
+
+The synthesis netlists of the base, revision 3, the grade and the
+compact derivative were counted again on 21 December 2026 by a short
+script over the netlist files, with no flow stage run. It counts the
+instances by master name, takes the masters fakeram* and fakeregfile*
+as the macros and the DFF masters as registers, and reads the Vt
+flavour of every other cell from its suffix (_ASAP7_75t_L, _R or _SL).
+Its counts of cells with the macros and of registers equal the counts
+line that synthesis wrote to counts.txt beside each netlist. On altered
+copies of the base's netlist it reported the difference of one removed
+flip-flop, and it stopped on an unreadable statement, on an unknown
+suffix and on a missing counts.txt.
+
+The netlists are listed below with the target that built them.
+
+==========================================  ====================================================
+Netlist                                     Built by
+==========================================  ====================================================
+base, rtl/ at 1 GHz                         make synth (build/synth)
+revision 3, patched RTL at 1 GHz            make rev3-synth in release-5's build
+                                            (/var/cache/bhangra-css/rel13_build/rev3/synth)
+grade, patched RTL at 909 ps                make grade-synth (build/grade/synth)
+compact, patched RTL at 1 GHz with          make compact-synth (build/compact/synth)
+revision 2's stream budgets
+==========================================  ====================================================
+
+The counts are compared below. Every netlist holds 13 macros. The first
+cell column and the area count them, and the second cell column and
+the Vt shares leave them out. The area is the one on the counts line,
+which includes the 13 macros' 6,840.3 um2 (cell usage report, the same
+in all four).
+
+==============  ========  ========  =========  ============  ======  ======  ======
+Netlist         Cells     Cells     Registers  Area, macros  LVT     RVT     SLVT
+                with      without              included      (%)     (%)     (%)
+                macros    macros               (um2)
+==============  ========  ========  =========  ============  ======  ======  ======
+base            54,874    54,861    10,918     14,850.3      39.1    49.7    11.2
+revision 3      55,003    54,990    10,920     14,868.3      42.6    46.3    11.1
+grade           56,807    56,794    10,920     15,012.2      35.9    55.0     9.1
+compact         54,679    54,666    10,920     14,846.6      39.2    48.6    12.2
+==============  ========  ========  =========  ============  ======  ======  ======
+
+The Vt shares are of the standard cells by count. The three syntheses of
+the patched RTL hold the same 10,920 registers, two more than the base's
+(u_ola.out_clip and u_regs.u_core.sticky[4]). At 1 GHz the compact
+derivative has 324 standard cells fewer than revision 3's synthesis and
+a higher SLVT share. The grade's synthesis at 909 ps has the most cells
+and the lowest SLVT share of the four.
+
+These are counts of the synthesis netlists only. Layout, clock tree,
+repair buffers and spare cells are not in them.
