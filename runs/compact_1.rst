@@ -43,22 +43,24 @@ layouts-7     make final eco rev3, make grade-gds and make compact-gds in a clea
 2. Synthesis
 ============
 
-Synthesis at 1 GHz kept the settings of the base. Its counts are compared
+Synthesis at 1 GHz kept the settings of the base, and the tool kept its
+build of effort 3, as for the base (the grade's kept effort 2). Its
+counts are compared
 below with the other syntheses (runs/synth_counts.rst section 6). Cells
 and registers are those of the synthesis log, which counts the 13
 macros; the Vt shares are of the standard cells alone.
 
-=====================  ==================  ==================  ==================
-Figure                 Base, rtl/, 1 GHz   Revision 3,         Compact, patched
-                                           patched, 1 GHz      RTL, 1 GHz
-=====================  ==================  ==================  ==================
-cells, macros in       54,874              55,003              54,679
-cells, macros out      54,861              54,990              54,666
-registers              10,918              10,920              10,920
-area, macros in        14,850.3 um2        14,868.3 um2        14,846.6 um2
-LVT / RVT / SLVT (%)   39.1 / 49.7 / 11.2  42.6 / 46.3 / 11.1  39.2 / 48.6 / 12.2
-estimate of layout     met, 4 ps           met, 1 ps           met, 2 ps
-=====================  ==================  ==================  ==================
+=====================  ==================  ==================  ==================  ==================
+Figure                 Base, rtl/, 1 GHz   Revision 3,         Grade, patched      Compact, patched
+                                           patched, 1 GHz      RTL, 909 ps         RTL, 1 GHz
+=====================  ==================  ==================  ==================  ==================
+cells, macros in       54,874              55,003              56,807              54,679
+cells, macros out      54,861              54,990              56,794              54,666
+registers              10,918              10,920              10,920              10,920
+area, macros in        14,850.3 um2        14,868.3 um2        15,012.2 um2        14,846.6 um2
+LVT / RVT / SLVT (%)   39.1 / 49.7 / 11.2  42.6 / 46.3 / 11.1  35.9 / 55.0 / 9.1   39.2 / 48.6 / 12.2
+estimate of layout     met, 4 ps           met, 1 ps           missed by 245 ps    met, 2 ps
+=====================  ==================  ==================  ==================  ==================
 
 The derivative's constraints differ from revision 3's synthesis only in
 the stream budgets (500 and 550 ps absolute against 40% and 42% of the
