@@ -107,17 +107,20 @@ of them in the IFFT's fourth rotator, as in the base::
     17.7       u_fft.g_stage[5].u_stage.g_twiddle.u_twiddle.c[10]$_DFF_P_/QN u_fft.g_stage[5].u_stage.g_twiddle.u_cmul.re_c_high[22]$_DFF_P_/D
 
 The router's per-layer figures of compact-4 after global routing are
-listed below::
+listed below, in tracks of the gcell grid. The tightest gcell, (133.4,
+35.3) to (135.7, 37.6) um, was filled to 81% of what detailed routing can
+fill, no gcell was over 100%, and the wire length was 392,088 um.
 
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    M2              408082         58149           14.25%             0 /  0 /  0
-    M3              661262        147846           22.36%             0 /  0 /  0
-    M4              495671        106403           21.47%             0 /  0 /  0
-    M5              616490         64905           10.53%             0 /  0 /  0
-    M6              408511         75502           18.48%             0 /  0 /  0
-    M7              356690         36917           10.35%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (133.4, 35.3) (135.7, 37.6) um: 81% of what detailed routing can fill; 0.0% of the die is above 100%.
-    [INFO GRT-0018] Total wirelength: 392088 um
+=====  ==========  ==========  ==========
+Layer  Supply      Demand      Usage
+=====  ==========  ==========  ==========
+M2     408,082     58,149      14.25%
+M3     661,262     147,846     22.36%
+M4     495,671     106,403     21.47%
+M5     616,490     64,905      10.53%
+M6     408,511     75,502      18.48%
+M7     356,690     36,917      10.35%
+=====  ==========  ==========  ==========
 
 doc/floorplan.rst section 16.8 compares them with the base's.
 Usage on M2 to M4 rose by 1.34 to 1.48 times, more than the 1.2 planned,

@@ -37,8 +37,8 @@ not changed, so this record has one attempt only.
 
 Synthesis at 909 ps kept the settings of the base (LVT first, flops held
 to LVT), but of the two builds that the script asks for, the tool kept
-the one of effort 2, which it rated 11.5% better than that of effort 3
-(FLOW-047), where the base kept effort 3. Its counts are compared below with the synthesis
+the one of effort 2, which it rated 11.5% better than that of effort 3,
+where the base kept effort 3. Its counts are compared below with the synthesis
 of the same patched RTL at 1 GHz (make rev3-synth, from release-5's
 build) and with the base's synthesis of rtl/ at 1 GHz (make synth).
 Each netlist holds the 13 macros. The cell and area rows say whether
