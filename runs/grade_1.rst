@@ -45,24 +45,18 @@ Each netlist holds the 13 macros. The cell and area rows say whether
 they count them, and the unit counts and Vt shares are of the standard
 cells alone.
 
-=====================  ====================  ====================  =====================
-Figure                 Base synthesis        Revision 3 synthesis  Grade synthesis
-                       (rtl/), 1 GHz         (patched RTL), 1 GHz  (patched RTL), 909 ps
-=====================  ====================  ====================  =====================
-cells, macros          54,874                55,003                56,807
-included
-cells, macros          54,861                54,990                56,794
-excluded
-registers              10,918                10,920                10,920
-area, macros           14,850.3 um2          14,868.3 um2          15,012.2 um2
-included
-u_fft, u_ifft cells,   21,619, 24,539        21,672, 24,636        22,512, 25,504
-macros excluded
-LVT / RVT / SLVT       39.1 / 49.7 / 11.2    42.6 / 46.3 / 11.1    35.9 / 55.0 / 9.1
-share of standard
-cells (%)
-estimate of layout     met, 4 ps             met, 1 ps             missed by 245 ps
-=====================  ====================  ====================  =====================
+===================================  ====================  ====================  =====================
+Figure                               Base synthesis        Revision 3 synthesis  Grade synthesis
+                                     (rtl/), 1 GHz         (patched RTL), 1 GHz  (patched RTL), 909 ps
+===================================  ====================  ====================  =====================
+cells, macros included               54,874                55,003                56,807
+cells, macros excluded               54,861                54,990                56,794
+registers                            10,918                10,920                10,920
+area, macros included                14,850.3 um2          14,868.3 um2          15,012.2 um2
+u_fft, u_ifft cells, no macros       21,619, 24,539        21,672, 24,636        22,512, 25,504
+LVT / RVT / SLVT of std. cells (%)   39.1 / 49.7 / 11.2    42.6 / 46.3 / 11.1    35.9 / 55.0 / 9.1
+estimate of layout                   met, 4 ps             met, 1 ps             missed by 245 ps
+===================================  ====================  ====================  =====================
 
 Both syntheses of the patched RTL hold two registers more than the
 base's, u_ola.out_clip and u_regs.u_core.sticky[4]. Revision 3 took them

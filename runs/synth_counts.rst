@@ -106,8 +106,8 @@ The netlists are listed below with the target that built them.
 Netlist                                     Built by
 ==========================================  ====================================================
 base, rtl/ at 1 GHz                         make synth (build/synth)
-revision 3, patched RTL at 1 GHz            make rev3-synth in release-5's build
-                                            (/var/cache/bhangra-css/rel13_build/rev3/synth)
+revision 3, patched RTL at 1 GHz            make rev3-synth, in the build of run
+                                            release-5 (build/rev3/synth there)
 grade, patched RTL at 909 ps                make grade-synth (build/grade/synth)
 compact, patched RTL at 1 GHz with          make compact-synth (build/compact/synth)
 revision 2's stream budgets
