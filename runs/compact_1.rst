@@ -96,7 +96,7 @@ compact-4   -5.0 / -5.0   +234.9          0         81% (133.4,      +24.7 / +10
 
 The placed slack lay within 7 ps of the period in every attempt, far
 inside the 50 ps allowed before routing. The ten worst placed paths of
-compact-4 all end in a product register of a twiddle multiplier, eight
+compact-4 all end in a product register of a twiddle multiplier, six
 of them in the IFFT's fourth rotator, as in the base::
 
     slack_ps   startpoint                                       endpoint
@@ -104,7 +104,12 @@ of them in the IFFT's fourth rotator, as in the base::
     3.7        u_ifft.u_rotate_4.u_twiddle.s[3]$_DFF_P_/QN      u_ifft.u_rotate_4.u_cmul.im_s_low[23]$_DFF_P_/D
     14.9       u_ifft.u_rotate_4.u_twiddle.c[1]$_DFF_P_/QN      u_ifft.u_rotate_4.u_cmul.im_c_low[22]$_DFF_P_/D
     16.4       u_ifft.u_rotate_4.u_twiddle.s[10]$_DFF_P_/QN     u_ifft.u_rotate_4.u_cmul.re_s_high[22]$_DFF_P_/D
+    17.0       u_ifft.u_rotate_4.u_twiddle.s[10]$_DFF_P_/QN     u_ifft.u_rotate_4.u_cmul.im_s_high[22]$_DFF_P_/D
+    17.4       u_ifft.u_stage_9.out_data[16]$_DFF_P_/QN         u_ifft.u_rotate_last.u_cmul.re_c_low[23]$_DFF_P_/D
     17.7       u_fft.g_stage[5].u_stage.g_twiddle.u_twiddle.c[10]$_DFF_P_/QN u_fft.g_stage[5].u_stage.g_twiddle.u_cmul.re_c_high[22]$_DFF_P_/D
+    19.2       u_ifft.u_rotate_3.u_twiddle.s[2]$_DFF_P_/QN      u_ifft.u_rotate_3.u_cmul.im_s_low[23]$_DFF_P_/D
+    19.6       u_ifft.u_rotate_4.u_twiddle.s[3]$_DFF_P_/QN      u_ifft.u_rotate_4.u_cmul.im_s_low[21]$_DFF_P_/D
+    22.3       u_ifft.u_stage_9.out_data[16]$_DFF_P_/QN         u_ifft.u_rotate_last.u_cmul.re_c_low[22]$_DFF_P_/D
 
 The router's per-layer figures of compact-4 after global routing are
 listed below, in tracks of the gcell grid. The tightest gcell, (133.4,
@@ -127,7 +132,8 @@ Usage on M2 to M4 rose by 1.34 to 1.48 times, more than the 1.2 planned,
 because the wire length did not fall with the area. The tightest gcell
 stayed at 79% to 84% in every attempt, against 80% in the base and 79%
 in the grade, and no attempt overflowed. The congestion map of compact-4
-is doc/bhangra_css_compact_congestion.png.
+is doc/bhangra_css_compact_congestion.png, and its placed layout
+doc/bhangra_css_compact_placed.png (routed: doc/bhangra_css_compact_routed.png).
 
 3.1 Centre stack and band (compact-0)
 -------------------------------------
