@@ -21,6 +21,8 @@ Release  Tag   Commit    Levels                               Run         Record
 1.2      v1.2  f6611b3   base, revision 2, revision 3         release-4   runs/rev3_1.rst
 1.3      v1.3  0bb37c1   base, revision 2, revision 3,        release-5   runs/grade_1.rst
                          grade 1100
+1.4      v1.4  df1f31c   base, revision 2, revision 3,        release-6   runs/compact_1.rst
+                         grade 1100, compact derivative
 =======  ====  ========  ===================================  ==========  =====================
 
 Release 1.0 has no tag.
@@ -320,7 +322,7 @@ sign-off notes.
 6.1 Contents
 ------------
 
-Release 1.4 is tagged v1.4. It adds the compact derivative
+Release 1.4 is commit df1f31c, tagged v1.4. It adds the compact derivative
 bhangra_css_compact, which carries revision 3's function at 1 GHz on a
 die of 204.768 x 127.980 um (26,206 um2, 80.0% of the base's area), for
 a chip whose spine is shorter (the specification, section 18, and the
@@ -349,3 +351,55 @@ The release also corrects records: the synthesis tables of the grade's
 record now say which netlist they count and whether the macros are in,
 and the floorplan's section 15.2 gives the measured places of the
 grade's port registers.
+
+6.2 Release run
+---------------
+
+release-6 ran ``make signoff`` in a clean checkout of df1f31c beside the
+lock in 63 minutes (3,766 s). It ended with all 53 own checks passing
+(9 for the base, 10 for revision 2, 12 for revision 3, 11 for the grade
+and 11 for the derivative) and the five verdicts below::
+
+    SIGNOFF PASS bhangra_css: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_rev3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock check and the record check passed for every level. The final
+DEFs of the base, revision 2, revision 3 and the grade are byte for byte
+those of release 1.3, and the derivative's is that of compact-4. CI
+(.ci/run in a clean clone with an empty HOME) passed on 0c914a1 in 12
+minutes 18 seconds, with the derivative's flow to placement, its
+floorplan check and demonstration and its early sign-off run. The
+commits between 0c914a1 and df1f31c change records only.
+
+The runs of this release are listed below with the record that holds
+them.
+
+=================================================  ==========================
+Runs                                               Record
+=================================================  ==========================
+compact-0 to compact-4, compact-so-1 to            runs/compact_1.rst
+compact-so-4, layouts-7, release-6
+=================================================  ==========================
+
+6.3 Open at release
+-------------------
+
+signoff/pending was empty. The items below stood open, each with its
+record.
+
+* Revision 3's routed netlist is proved against its RTL only through its
+  synthesis, and its two new flip-flops are not scanned.
+* The grade's output registers stand 125 to 150 um from their pins,
+  against the rule that every port is registered at its pin; its output
+  budget is met with +107.5 ps, and the grade is not changed.
+* The derivative's hold slack at FF is +4.9 ps, on a scan input into an
+  SI pin in the func mode, and its greatest spare distance is 35.8 um
+  against 36 um.
+* No test pattern set was generated for the chains of the grade or the
+  derivative.
+* The sign-off DRC deck samples windows (55 of 273 on the derivative).
+* The figures through the memories remain estimates.
+

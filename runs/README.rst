@@ -71,6 +71,7 @@ compact-4     54,679 cells        placement     -5.0    -5      --     --       
 compact-4     54,679 cells        final         +31.3   0       +8.1   0         0      16,482    compact_1.rst
 compact-so-4  compact-4           sign-off      +37.4   0       +4.9   --        0      9,342     compact_1.rst
 layouts-7     five, clean clone   final         --      --      --     --        --     --        compact_1.rst
+release-6     five, clean clone   sign-off      +37.4   0       +4.9   --        0      9,342     compact_1.rst
 ============  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

@@ -38,6 +38,9 @@ compact-so-3  signoff run on compact-3, stopped after 21 passed checks for
 compact-so-4  signoff run signoff/bhangra_css_compact.toml --record on compact-4
 layouts-7     make final eco rev3, make grade-gds and make compact-gds in a clean
               clone of commit 7e021ec (4 threads, 370, 148 and 145 s)
+release-6     make signoff in a clean checkout of the release commit df1f31c
+              (tag v1.4) beside the lock, which rebuilds and judges all five
+              levels (3,766 s)
 ============  =====================================================================
 
 2. Synthesis
@@ -342,3 +345,18 @@ record and fails, as it must (doc/design_review.rst, C4)::
   what was measured.
 * Figures through the memories rest on their typical-only views and are
   estimates.
+
+9. Release run
+==============
+
+release-6 ran ``make signoff`` in a clean checkout of df1f31c and exited
+0 after 3,766 s. Every level ended with SIGNOFF PASS, lock and record
+included, the derivative with::
+
+    SIGNOFF PASS bhangra_css_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+All 53 own checks passed, 11 of them the derivative's. The final DEFs of
+the base, revision 2, revision 3 and the grade have release 1.3's sums,
+and the derivative's equals compact-4's (ea914c25...). Its figures equal
+compact-so-4's.
+
