@@ -165,6 +165,64 @@ rev3-validate: rev3-src
 	signoff validate $(REV3_CFG)
 
 # ------------------------------------------------------------------
+# Low-power derivative: revision 3's copy with its own patch
+# ------------------------------------------------------------------
+
+.PHONY: lp-src lp-bench lp-mutants lp-coverage lp-validate
+
+LP_CFG     := signoff/$(TOP)_lp.toml
+LP_SRC     := $(BUILD)/lp/src
+LP_PATCHES := $(sort $(wildcard eco/lp/*.patch))
+
+# revision 3's copy, then the derivative's patches in name order
+$(LP_SRC)/stamp: $(REV3_SRC)/stamp $(LP_PATCHES)
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(REV3_SRC)/rtl $(REV3_SRC)/tb $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -p1 -s -d $(LP_SRC) < $$patch || exit 1; done
+	touch $@
+
+lp-src: $(LP_SRC)/stamp
+
+lp-bench: lp-src
+	signoff run $(LP_CFG) --only lock,design,bench --out $(BUILD)/signoff/lp_bench
+
+lp-mutants: lp-src
+	signoff run $(LP_CFG) --only mutants --out $(BUILD)/signoff/lp_mutants
+
+lp-coverage: lp-src
+	signoff run $(LP_CFG) --only coverage --out $(BUILD)/signoff/lp_coverage
+
+lp-validate: lp-src
+	signoff validate $(LP_CFG)
+
+# Power over the whole workload run and in the steady window, split by
+# unit and class, for revision 3 and the derivative. Each sign-off
+# power run takes about five minutes.
+.PHONY: power-split rev3-power rev3-steady-power lp-power lp-steady-power
+
+POWER_RUN ?= $(BUILD)/signoff/lp_power
+
+power-split:
+	python3 flow/power_split.py $(POWER_RUN)
+
+rev3-power: rev3-src
+	signoff run $(REV3_CFG) --only power --out $(BUILD)/signoff/rev3_power
+	python3 flow/power_split.py $(BUILD)/signoff/rev3_power --label "revision 3, whole run"
+
+rev3-steady-power: rev3-src
+	signoff run signoff/steady/$(TOP)_rev3_steady.toml --only power --out $(BUILD)/signoff/rev3_steady
+	python3 flow/power_split.py $(BUILD)/signoff/rev3_steady --label "revision 3, steady window"
+
+lp-power: lp-src
+	signoff run $(LP_CFG) --only power --out $(BUILD)/signoff/lp_power
+	python3 flow/power_split.py $(BUILD)/signoff/lp_power --label "derivative, whole run"
+
+lp-steady-power: lp-src
+	signoff run signoff/steady/$(TOP)_lp_steady.toml --only power --out $(BUILD)/signoff/lp_steady
+	python3 flow/power_split.py $(BUILD)/signoff/lp_steady --label "derivative, steady window"
+
+# ------------------------------------------------------------------
 # Mask list of revision 3
 # ------------------------------------------------------------------
 
