@@ -269,5 +269,48 @@ dict for {pin time} $macro_arrival {
         [format "%-28s %6.1f ps early, planned %.0f +- %.0f ps" $pin $offset $MACRO_OFFSET $MACRO_TOLERANCE]
 }
 
+# ------------------------------------------------------------------
+# Macro clock gates
+# ------------------------------------------------------------------
+
+# A clock gate in front of a macro clock pin, behind the pin's tap
+# buffer, hangs on a tap of its own rather than on a leaf of the tree.
+# Its clock pin must lead its macro pin, and the macro pin keeps the
+# offset above.
+proc driving_gate {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+dict for {pin time} $macro_arrival {
+    set gate [driving_gate [get_pins $pin]]
+    if {$gate eq ""} {
+        continue
+    }
+    set gate_time [arrival [get_pins [$gate getName]/CLK]]
+    set offset [expr {$register_mean - $time}]
+    if {$gate_time eq ""} {
+        result macro_clock_offset 0 "[$gate getName] has no clock arrival"
+        continue
+    }
+    result macro_clock_offset [expr {$gate_time < $time && abs($offset - $MACRO_OFFSET) <= $MACRO_TOLERANCE}] \
+        [format "%-34s %6.1f ps early, its %s %.1f ps early" [$gate getName] \
+             [expr {$register_mean - $gate_time}] $pin $offset]
+}
+
 puts "clock check: $failures failed"
 exit [expr {$failures > 0}]

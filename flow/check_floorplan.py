@@ -39,13 +39,19 @@ BAND_RAISE_MAX_UM = 1.89
 PORT_REGISTER_MAX_UM = 10.0
 CENTRE_PREFIXES = ("u_store.", "u_remap.")
 
-# The compact derivative keeps revision 2's pin order, and its level
-# settings are read over the base's.
+# The derivatives keep revision 2's pin order, and their level settings
+# are read over the base's. The compact one has a band of its own. The
+# low-power one keeps the base's die and corridor, and its pin record
+# must hold revision 2's places.
 PROFILES = {
     "base": {"utilization": UTILIZATION_PCT, "level_settings": None, "revision": 1,
              "macros": "flow/bhangra_css.macros", "pins": "flow/bhangra_css.pins"},
     "compact": {"utilization": 65.0, "level_settings": "flow/settings_compact.tcl", "revision": 2,
-                "macros": "flow/bhangra_css_compact.macros", "pins": "flow/bhangra_css_compact.pins"},
+                "macros": "flow/bhangra_css_compact.macros", "pins": "flow/bhangra_css_compact.pins",
+                "band": True, "port_registers": True},
+    "lp": {"utilization": UTILIZATION_PCT, "level_settings": "flow/settings_lp.tcl", "revision": 2,
+           "macros": "flow/bhangra_css_lp.macros", "pins": "flow/bhangra_css_lp.pins",
+           "port_registers": True, "die_in_sites": True, "reference_pins": "eco/bhangra_css.pins"},
 }
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
@@ -439,7 +445,7 @@ def south_west_blockages(design, core):
             if abs(blockage["box"][0] - core[0]) < 0.001 and abs(blockage["box"][1] - core[1]) < 0.001]
 
 
-def check_keepouts(results, design, masters, core, settings, boxes, revision, profile="base"):
+def check_keepouts(results, design, masters, core, settings, boxes, revision, band=False):
     halo_x = float(settings["MACRO_ROWS_HALO_X"])
     halo_y = float(settings["MACRO_ROWS_HALO_Y"])
     intruders = []
@@ -452,7 +458,7 @@ def check_keepouts(results, design, masters, core, settings, boxes, revision, pr
             if overlap(box, halo) > 1e-6:
                 intruders.append((plain(name), macro))
     results.check("keep-outs", not intruders, f"{len(intruders)} cells inside a macro halo {intruders[:3]}")
-    if profile == "compact":
+    if band:
         check_band(results, design, masters, core, settings, boxes)
         return
 
@@ -567,6 +573,26 @@ def check_port_registers(results, design, masters):
                                  for name in registers)
         results.check("registers", distance <= PORT_REGISTER_MAX_UM,
                       f"{port} to {plain(register)} {distance:.3f} um")
+
+
+# The die is the one that the settings fix in sites and rows.
+def check_die(results, design, settings):
+    die = design["die"]
+    margin = float(settings["CORE_MARGIN"])
+    width = int(settings["CORE_SITES"]) * float(settings["SITE_WIDTH"]) + 2 * margin
+    height = int(settings["CORE_ROWS"]) * float(settings["ROW_HEIGHT"]) + 2 * margin
+    results.check("outline", abs(die[2] - die[0] - width) < 0.0005 and abs(die[3] - die[1] - height) < 0.0005,
+                  f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {settings['CORE_SITES']} sites by"
+                  f" {settings['CORE_ROWS']} rows give {width:.3f} x {height:.3f} um")
+
+
+# A level's own pin record holds the places of an earlier record.
+def check_pin_records(results, record, reference, reference_path):
+    own = {row[2]: tuple(row[3:6]) for row in record}
+    earlier = {row[2]: tuple(row[3:6]) for row in reference}
+    differ = sorted(name for name in set(own) | set(earlier) if own.get(name) != earlier.get(name))
+    results.check("pins", not differ, f"{len(own)} pins recorded, {len(differ)} off the places of"
+                  f" {reference_path} {differ[:4]}")
 
 
 def check_pins(results, design, record, revision):
@@ -699,8 +725,8 @@ def main():
     arguments = parser.parse_args()
 
     profile = PROFILES[arguments.profile]
-    if arguments.profile == "compact" and arguments.revision == 1:
-        parser.error("the compact profile keeps revision 2's pin order")
+    if profile["revision"] == 2 and arguments.revision == 1:
+        parser.error(f"the {arguments.profile} profile keeps revision 2's pin order")
     revision = arguments.revision or profile["revision"]
     level_settings = arguments.level_settings or profile["level_settings"]
     pins = arguments.pins or profile["pins"]
@@ -709,6 +735,8 @@ def main():
     paths = [arguments.def_file, arguments.settings, pins, macros]
     if level_settings is not None:
         paths.insert(2, level_settings)
+    if "reference_pins" in profile:
+        paths.append(profile["reference_pins"])
     for path in paths:
         if not os.path.isfile(path):
             print(f"FAIL  input        {path} is missing")
@@ -735,10 +763,15 @@ def main():
                   f"rows fill the core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f}")
     check_settings(results, settings, profile["utilization"])
     check_outline(results, design, masters, core, profile["utilization"])
+    if profile.get("die_in_sites"):
+        check_die(results, design, settings)
     boxes = check_macros(results, design, masters, core, settings, read_records(macros))
-    check_keepouts(results, design, masters, core, settings, boxes, revision, arguments.profile)
+    check_keepouts(results, design, masters, core, settings, boxes, revision, profile.get("band", False))
     check_pins(results, design, read_records(pins), revision)
-    if arguments.profile == "compact":
+    if "reference_pins" in profile:
+        check_pin_records(results, read_records(pins), read_records(profile["reference_pins"]),
+                          profile["reference_pins"])
+    if profile.get("port_registers"):
         check_port_registers(results, design, masters)
     check_scan(results, design, masters)
     check_layers(results, design)

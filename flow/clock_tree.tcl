@@ -18,16 +18,57 @@ set db    [ord::get_db]
 # here and are hung on the register tree once it stands.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clock_pins {}
-foreach inst [find_macros *] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq $clock_net} {
-            dict lappend macro_clock_pins [$inst getName] [[$iterm getMTerm] getName]
-            $iterm disconnect
+if {!$MACRO_CLOCK_GATES} {
+    foreach inst [find_macros *] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq $clock_net} {
+                dict lappend macro_clock_pins [$inst getName] [[$iterm getMTerm] getName]
+                $iterm disconnect
+            }
         }
     }
-}
-puts "macro clock pins held: [llength [concat {*}[dict values $macro_clock_pins]]]\
+    if {[dict size $macro_clock_pins] == 0} {
+        stage_fail "no macro clock pin is on clk; a netlist with macro clock gates needs MACRO_CLOCK_GATES"
+    }
+    puts "macro clock pins held: [llength [concat {*}[dict values $macro_clock_pins]]]\
  on [dict size $macro_clock_pins] macros"
+}
+
+# With a clock gate in front of every macro clock pin, the gate's clock
+# pin leaves the net in place of the macro's, and the gate stands
+# between tap point and tap buffer. Left on the net, it would be
+# balanced as a leaf, at or after the register mean, and the macro would
+# lose its planned lead.
+set macro_gates {}
+if {$MACRO_CLOCK_GATES} {
+    set bare {}
+    foreach inst [find_macros *] {
+        foreach iterm [$inst getITerms] {
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || ![get_property [get_property $pin liberty_port] is_clock]} {
+                continue
+            }
+            set net [$iterm getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            set gate [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+            if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]
+                || [[$gate findITerm CLK] getNet] ne $clock_net} {
+                lappend bare [get_full_name $pin]
+                continue
+            }
+            dict lappend macro_clock_pins [$gate getName] [get_full_name $pin]
+            dict set macro_gates [$gate getName] [list $gate $inst $iterm]
+        }
+    }
+    if {[llength $bare] > 0} {
+        stage_fail "macro clock pins without a gate of their own on clk: $bare"
+    }
+    dict for {name gate} $macro_gates {
+        [[lindex $gate 0] findITerm CLK] disconnect
+    }
+    puts "macro clock gates held: [dict size $macro_gates] gates before\
+ [llength [concat {*}[dict values $macro_clock_pins]]] macro clock pins"
+}
 
 # ------------------------------------------------------------------
 # Trees
@@ -82,9 +123,10 @@ proc ungated {inst} {
     }
 }
 
-# net name, arrival in ps and place in um of every tap point
+# net name, arrival in ps and place in um of every tap point, and the
+# places of the cells on its net where a tap may hang along the net
 proc tap_points {} {
-    global CLOCK_BUFFERS
+    global CLOCK_BUFFERS MACRO_TAP_ALONG_NET
     set points {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ni $CLOCK_BUFFERS || [string match clk_tap_* [$inst getName]]
@@ -96,17 +138,46 @@ proc tap_points {} {
             continue
         }
         lassign [$inst getLocation] x y
-        dict set points [[[$inst findITerm Y] getNet] getName] \
-            [list [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}] [microns $x] [microns $y]]
+        set net [[$inst findITerm Y] getNet]
+        set point [list [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}] [microns $x] [microns $y]]
+        if {$MACRO_TAP_ALONG_NET} {
+            set places {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} {
+                    lappend places [lmap value [[$iterm getInst] getLocation] {microns $value}]
+                }
+            }
+            lappend point $places
+        }
+        dict set points [$net getName] $point
     }
     return $points
 }
 
-proc tap_distance {point name} {
-    global macro_pin_places
-    lassign $point arrival x y
+# Without a feed, a tap may hang on its net wherever the net passes,
+# which is measured to the nearest cell on it where that is allowed.
+proc tap_distance {point name feed} {
+    global macro_pin_places MACRO_TAP_ALONG_NET
+    lassign $point arrival x y places
     lassign [dict get $macro_pin_places $name] pin_x pin_y
-    return [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$MACRO_TAP_ALONG_NET && $feed eq ""} {
+        foreach place $places {
+            lassign $place place_x place_y
+            set distance [expr {min($distance, abs($place_x - $pin_x) + abs($place_y - $pin_y))}]
+        }
+    }
+    return $distance
+}
+
+# The pin that hangs on the tap point: the tap buffer's input, or the
+# clock pin of the gate in front of it.
+proc tap_input {name} {
+    global tap_buffers macro_gates
+    if {[dict exists $macro_gates $name]} {
+        return [[lindex [dict get $macro_gates $name] 0] findITerm CLK]
+    }
+    return [[dict get $tap_buffers $name] findITerm A]
 }
 
 proc reconnect {iterm net} {
@@ -129,7 +200,7 @@ proc connect_tap {name net_name feed master} {
     if {$feed ne ""} {
         reconnect [$buffer findITerm A] $net
         reconnect [$buffer findITerm Y] $feed_net
-        reconnect [$tap findITerm A] $feed_net
+        reconnect [tap_input $name] $feed_net
         if {[[$buffer getMaster] getName] ne $feed} {
             $buffer swapMaster [[ord::get_db] findMaster $feed]
         }
@@ -137,7 +208,7 @@ proc connect_tap {name net_name feed master} {
     } else {
         reconnect [$buffer findITerm A] NULL
         reconnect [$buffer findITerm Y] NULL
-        reconnect [$tap findITerm A] $net
+        reconnect [tap_input $name] $net
     }
     if {[[$tap getMaster] getName] ne $master} {
         $tap swapMaster [[ord::get_db] findMaster $master]
@@ -153,7 +224,7 @@ proc tap_setting {name} {
         return [list [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName] \
                     [[$tap getMaster] getName]]
     }
-    return [list [[[$tap findITerm A] getNet] getName] "" [[$tap getMaster] getName]]
+    return [list [[[tap_input $name] getNet] getName] "" [[$tap getMaster] getName]]
 }
 
 # Register mean less the planned lead, in ps.
@@ -163,6 +234,15 @@ proc macro_target {} {
     return [expr {[lindex [arrival_figures $registers clk SS] 3] - $MACRO_CLOCK_EARLY}]
 }
 
+# A macro's clock pin, named in full behind a gate.
+proc tap_pin {name pin} {
+    global MACRO_CLOCK_GATES
+    if {$MACRO_CLOCK_GATES} {
+        return [get_pins $pin]
+    }
+    return [get_pins $name/$pin]
+}
+
 # Arrival at each macro's pins. Every measurement is kept with the
 # distance from the tap point to the pins, the delay from there and
 # the setting.
@@ -170,13 +250,13 @@ proc measure_taps {points} {
     global tap_buffers macro_clock_pins tap_observations
     set arrivals {}
     foreach name [dict keys $tap_buffers] {
-        set pins [lmap pin [dict get $macro_clock_pins $name] {get_pins $name/$pin}]
+        set pins [lmap pin [dict get $macro_clock_pins $name] {tap_pin $name $pin}]
         set arrival [lindex [arrival_figures $pins clk SS] 3]
         lassign [tap_setting $name] net feed master
         set point [dict get $points $net]
         dict set arrivals $name $arrival
         dict lappend tap_observations $name \
-            [list [tap_distance $point $name] [expr {$arrival - [lindex $point 0]}] $feed $master]
+            [list [tap_distance $point $name $feed] [expr {$arrival - [lindex $point 0]}] $feed $master]
     }
     return $arrivals
 }
@@ -236,7 +316,7 @@ proc rank_taps {name points feed target} {
     set radius [expr {$feed ne "" ? $MACRO_TAP_RADIUS : $MACRO_TAP_NEAR}]
     set ranked {}
     dict for {net point} $points {
-        set distance [tap_distance $point $name]
+        set distance [tap_distance $point $name $feed]
         if {$distance <= $radius} {
             set predicted [expr {[lindex $point 0] + $delay + $slope * ($distance - $length)}]
             lappend ranked [list [expr {abs($predicted - $target)}] $net]
@@ -307,11 +387,15 @@ proc tune_macro_taps {rounds} {
 
 # Repair keeps its hands off the taps while they are held.
 proc hold_taps {hold} {
-    global tap_buffers feed_buffers
+    global tap_buffers feed_buffers macro_gates
     set objects {}
     foreach name [dict keys $tap_buffers] {
         set tap [dict get $tap_buffers $name]
         lappend objects [$tap getName] [[[$tap findITerm Y] getNet] getName]
+        if {[dict exists $macro_gates $name]} {
+            set gate [lindex [dict get $macro_gates $name] 0]
+            lappend objects [$gate getName] [[[$gate findITerm GCLK] getNet] getName]
+        }
         lassign [dict get $feed_buffers $name] buffer feed_net
         if {$buffer ne "NULL"} {
             lappend objects [$buffer getName] [$feed_net getName]
@@ -324,25 +408,40 @@ proc hold_taps {hold} {
     }
 }
 
-# a tap buffer and a feed buffer for each macro
+# a tap buffer and a feed buffer for each macro, or for each gate
 set tap_buffers {}
 set feed_buffers {}
 set macro_pin_places {}
 set tap_master [$db findMaster [lindex $MACRO_TAP_BUFFERS 0]]
 dict for {name pins} $macro_clock_pins {
-    set macro [$block findInst $name]
-    set pin_box [[$macro findITerm [lindex $pins 0]] getBBox]
+    if {$MACRO_CLOCK_GATES} {
+        lassign [dict get $macro_gates $name] gate macro pin_iterm
+        set label [regsub -all {[^A-Za-z0-9]+} [regsub {([./]u_clock_gate)?[./]u_icg$} $name {}] _]
+    } else {
+        set macro [$block findInst $name]
+        set pin_iterm [$macro findITerm [lindex $pins 0]]
+        set label [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_mem$} $name {}] _]
+    }
+    set pin_box [$pin_iterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     dict set macro_pin_places $name [list [microns $pin_x] [microns $pin_y]]
-    set label [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_mem$} $name {}] _]
 
     set tap [odb::dbInst_create $block $tap_master clk_tap_$label]
     set net [odb::dbNet_create $block clk_tap_${label}_net]
     $net setSigType CLOCK
     [$tap findITerm Y] connect $net
-    foreach pin $pins {
-        [$macro findITerm $pin] connect $net
+    if {$MACRO_CLOCK_GATES} {
+        # An ICGx1 drives the macro's 25 fF clock pin with a slew of
+        # several hundred ps, so the tap buffer stays behind the gate.
+        set gated_net [$pin_iterm getNet]
+        $pin_iterm disconnect
+        $pin_iterm connect $net
+        [$tap findITerm A] connect $gated_net
+    } else {
+        foreach pin $pins {
+            [$macro findITerm $pin] connect $net
+        }
     }
     set box [$macro getBBox]
     if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
@@ -353,6 +452,10 @@ dict for {name pins} $macro_clock_pins {
     $tap setLocation $x $pin_y
     $tap setPlacementStatus PLACED
     dict set tap_buffers $name $tap
+    if {$MACRO_CLOCK_GATES} {
+        $gate setLocation $x $pin_y
+        $gate setPlacementStatus PLACED
+    }
 
     set feed [odb::dbInst_create $block [$db findMaster [lindex $MACRO_FEED_BUFFERS 0]] clk_feed_$label]
     set feed_net [odb::dbNet_create $block clk_feed_${label}_net]
@@ -406,6 +509,84 @@ dict for {name feed} $feed_buffers {
 }
 hold_taps 1
 repair_timing -hold -hold_margin $HOLD_MARGIN
+
+# ------------------------------------------------------------------
+# Scan input hold
+# ------------------------------------------------------------------
+
+# A top that times the block flat can lose a few ps of the scan inputs'
+# hold, so each scan input that stays under its own margin at FF gets a
+# buffer in front of its SI pin, one at a time, since the hold repair
+# takes a single margin for every path.
+# The placement estimate gave a long scan input net 25 ps more delay
+# than its route had in a trial, so the signal wires are taken without
+# resistance or capacitance here (the least that the estimate takes),
+# which the routes can only improve on.
+proc scan_input_slack {port} {
+    set ends [find_timing_paths -from [get_ports $port] -path_delay min -scenes FF \
+                  -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+        stage_fail "scan input hold: no path from $port at FF"
+    }
+    set end [lindex $ends 0]
+    return [list [expr {[$end slack] * 1e12}] [$end endpoint]]
+}
+
+if {$SCAN_INPUT_HOLD_MARGIN > 0} {
+    set scan_ports [lmap bterm [$block getBTerms] {
+        expr {[string match {scan_in*} [$bterm getName]] ? [$bterm getName] : [continue]}}]
+    set hold_buffer [$db findMaster $SCAN_HOLD_BUFFER]
+    set added 0
+    set_wire_rc -signal -resistance 1e-10 -capacitance 1e-10
+    for {set round 1} {$round <= 8} {incr round} {
+        estimate_parasitics -placement
+        set short 0
+        foreach port $scan_ports {
+            lassign [scan_input_slack $port] slack pin
+            if {$slack >= $SCAN_INPUT_HOLD_MARGIN} {
+                continue
+            }
+            incr short
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL"} {
+                stage_fail "scan input hold: no instance of [get_full_name $pin]"
+            }
+            set iterm [$inst findITerm [regsub {.*/} [get_full_name $pin] {}]]
+            set label [regsub -all {[^A-Za-z0-9]+} $port _]
+            set buffer [odb::dbInst_create $block $hold_buffer scan_hold_${label}_$round]
+            set net [odb::dbNet_create $block scan_hold_${label}_${round}_net]
+            set source [$iterm getNet]
+            $iterm disconnect
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $net
+            $iterm connect $net
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            incr added
+        }
+        if {$short == 0} {
+            break
+        }
+    }
+    estimate_parasitics -placement
+    set bare_wires {}
+    foreach port $scan_ports {
+        dict set bare_wires $port [lindex [scan_input_slack $port] 0]
+    }
+    set short [llength [lsearch -all -inline -not -exact [lmap slack [dict values $bare_wires] {
+        expr {$slack < $SCAN_INPUT_HOLD_MARGIN}}] 0]]
+    set_wire_values
+    estimate_parasitics -placement
+    set report [open $REPORTS_DIR/cts_scan_hold.rpt w]
+    puts $report [format "%-14s %12s %12s  %s" port bare_wires_ps estimate_ps endpoint]
+    foreach port $scan_ports {
+        lassign [scan_input_slack $port] slack pin
+        puts $report [format "%-14s %12.1f %12.1f  %s" $port [dict get $bare_wires $port] $slack [get_full_name $pin]]
+    }
+    close $report
+    puts "scan input hold: $added buffers for a margin of $SCAN_INPUT_HOLD_MARGIN ps at FF, $short inputs under it"
+}
+
 detailed_placement
 global_connect
 
@@ -422,5 +603,31 @@ estimate_parasitics -placement
 write_timing_report cts
 write_clock_report cts
 report_cts -out_file $REPORTS_DIR/cts_tree.rpt
+
+# ------------------------------------------------------------------
+# Macro clock gates
+# ------------------------------------------------------------------
+
+# The enable of each gate is timed to the gate's own clock pin, which
+# leads the registers by the planned lead and the gate's own delay.
+if {$MACRO_CLOCK_GATES} {
+    set register_mean [expr {[macro_target] + $MACRO_CLOCK_EARLY}]
+    set report [open $REPORTS_DIR/cts_macro_gates.rpt w]
+    puts $report "register mean at SS: [format %.1f $register_mean] ps"
+    puts $report [format "\n%-34s %-18s %-20s %-20s %9s %9s %9s %9s" gate tap_point feed tap_buffer \
+        clock_ps macro_ps enable_ss enable_ff]
+    dict for {name tap} $tap_buffers {
+        lassign [tap_setting $name] net feed master
+        set gate_clock [lindex [arrival_figures [get_pins $name/CLK] clk SS] 3]
+        set macro [lindex [arrival_figures [lmap pin [dict get $macro_clock_pins $name] {get_pins $pin}] clk SS] 3]
+        set setup [find_timing_paths -to [get_pins $name/ENA] -path_delay max -scenes SS]
+        set hold [find_timing_paths -to [get_pins $name/ENA] -path_delay min -scenes FF]
+        puts $report [format "%-34s %-18s %-20s %-20s %+9.1f %+9.1f %9.1f %9.1f" $name $net $feed $master \
+            [expr {$gate_clock - $register_mean}] [expr {$macro - $register_mean}] \
+            [expr {[[lindex $setup 0] slack] * 1e12}] [expr {[[lindex $hold 0] slack] * 1e12}]]
+    }
+    close $report
+    puts [exec cat $REPORTS_DIR/cts_macro_gates.rpt]
+}
 
 save_stage cts

@@ -175,9 +175,21 @@ set MACRO_TAP_RADIUS       120
 set MACRO_TAP_CHOICES      2
 set MACRO_TAP_ROUNDS       2
 
+# The macro clock pins hang on the taps through tap buffers (0), or
+# through the netlist's clock gate in front of each pin, with the tap
+# buffer behind it (1).
+set MACRO_CLOCK_GATES      0
+# a tap without a feed measured from the tap point's buffer (0), or from
+# the nearest cell on its net (1)
+set MACRO_TAP_ALONG_NET    0
+
 # repair after the tree, in ps
 set SETUP_MARGIN           15
 set HOLD_MARGIN            10
+# hold margin of the scan input paths, none beyond HOLD_MARGIN with 0,
+# and the buffer put in front of an SI pin to reach it
+set SCAN_INPUT_HOLD_MARGIN 0
+set SCAN_HOLD_BUFFER       BUFx2_ASAP7_75t_R
 
 # ------------------------------------------------------------------
 # Routing
