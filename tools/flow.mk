@@ -135,8 +135,9 @@ views-base: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib) 
 	@ls $(VIEWS_OUT)
 
 # every level, each in its own folder (views-rev2 in eco.mk, views-rev3
-# in rev3.mk, views-grade in grade.mk, views-compact in compact.mk)
-views: views-base views-rev2 views-rev3 views-grade views-compact
+# in rev3.mk, views-grade in grade.mk, views-compact in compact.mk,
+# views-lp in lp.mk)
+views: views-base views-rev2 views-rev3 views-grade views-compact views-lp
 
 # ------------------------------------------------------------------
 # Sign-off between layouts

@@ -179,16 +179,16 @@ own-checks:
 	@cat $(OWN_DIR)/summary.txt
 	@! grep -q '^FAIL' $(OWN_DIR)/summary.txt
 
-# The base, both revisions, the grade and the compact derivative are
+# The base, both revisions, the grade and both derivatives are
 # rebuilt, then judged: the sign-off command on each configuration, then
 # the own checks of each. The runs and the checks
 # are kept on separate recipe lines, so that make -n prints the runs and
 # does not start them.
 ECO_CFG := signoff/$(TOP)_eco.toml
 
-signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) views rev3 views-rev3 grade-gds views-grade compact-gds views-compact
+signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) views rev3 views-rev3 grade-gds views-grade compact-gds views-compact lp-gds views-lp
 	@mkdir -p $(BUILD)/signoff $(OWN_DIR)
-	@for run in $(TOP):$(SIGNOFF_CFG) $(TOP)_eco:$(ECO_CFG) $(TOP)_rev3:$(REV3_CFG) $(TOP)_1100:$(GRADE_CFG) $(TOP)_compact:$(COMPACT_CFG); do \
+	@for run in $(TOP):$(SIGNOFF_CFG) $(TOP)_eco:$(ECO_CFG) $(TOP)_rev3:$(REV3_CFG) $(TOP)_1100:$(GRADE_CFG) $(TOP)_compact:$(COMPACT_CFG) $(TOP)_lp:$(LP_CFG); do \
 	    name=$${run%%:*}; config=$${run#*:}; \
 	    start=$$(date +%s); \
 	    signoff run $$config --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1; \
@@ -208,16 +208,18 @@ signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) vie
 	echo $$? > $(OWN_DIR)/own_1100.status
 	@$(MAKE) --no-print-directory own-checks $(COMPACT_OWN_ARGS) OWN_CHECKS="$(COMPACT_OWN_CHECKS)"; \
 	echo $$? > $(OWN_DIR)/own_compact.status
+	@$(MAKE) --no-print-directory own-checks $(LP_OWN_ARGS) OWN_CHECKS="$(LP_OWN_CHECKS)"; \
+	echo $$? > $(OWN_DIR)/own_lp.status
 	@echo "== summary"; \
 	sed 's/^/    /' $(OWN_DIR)/summary.txt $(BUILD)/own_rev2/summary.txt $(BUILD)/own_rev3/summary.txt \
-	    $(BUILD)/own_1100/summary.txt $(BUILD)/own_compact/summary.txt; \
-	for name in $(TOP) $(TOP)_eco $(TOP)_rev3 $(TOP)_1100 $(TOP)_compact; do \
+	    $(BUILD)/own_1100/summary.txt $(BUILD)/own_compact/summary.txt $(BUILD)/own_lp/summary.txt; \
+	for name in $(TOP) $(TOP)_eco $(TOP)_rev3 $(TOP)_1100 $(TOP)_compact $(TOP)_lp; do \
 	    echo "    $$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$$name.log | tail -1)"; \
 	done; \
-	for name in $(TOP) $(TOP)_eco $(TOP)_rev3 $(TOP)_1100 $(TOP)_compact; do \
+	for name in $(TOP) $(TOP)_eco $(TOP)_rev3 $(TOP)_1100 $(TOP)_compact $(TOP)_lp; do \
 	    status=$$(cat $(BUILD)/signoff/$$name.status); \
 	    if [ "$$status" != 0 ]; then exit $$status; fi; \
 	done; \
 	test "$$(cat $(OWN_DIR)/own.status)" = 0 && test "$$(cat $(OWN_DIR)/own_rev2.status)" = 0 && \
 	    test "$$(cat $(OWN_DIR)/own_rev3.status)" = 0 && test "$$(cat $(OWN_DIR)/own_1100.status)" = 0 && \
-	    test "$$(cat $(OWN_DIR)/own_compact.status)" = 0
+	    test "$$(cat $(OWN_DIR)/own_compact.status)" = 0 && test "$$(cat $(OWN_DIR)/own_lp.status)" = 0
