@@ -392,6 +392,34 @@ eco-check-demo: $(BUILD)/eco/final.def
 	test $$status -ne 0
 
 # ------------------------------------------------------------------
+# Continuous integration: the derivative's flow to placement
+# ------------------------------------------------------------------
+
+.PHONY: lp-floorplan-check lp-floorplan-check-demo lp-early lp-ci-flow
+
+# The derivative is held to the base's die and corridor, its own
+# records, revision 2's pin places and the port-register rule. The demo
+# gives it the grade's placed layout, whose output registers stand far
+# from their pins, and the check must fail on them.
+lp-floorplan-check: lp-place
+	python3 flow/check_floorplan.py $(LP_FLOW)/placed.def --profile lp
+
+lp-floorplan-check-demo: grade-place
+	@mkdir -p $(LP_FLOW)/demo
+	@python3 flow/check_floorplan.py $(GRADE_FLOW)/placed.def --profile lp > $(LP_FLOW)/demo/floorplan.log; \
+	status=$$?; \
+	grep -E '^FAIL' $(LP_FLOW)/demo/floorplan.log | head -4; \
+	grep '^floorplan check' $(LP_FLOW)/demo/floorplan.log; \
+	echo "check exit $$status on the grade's placed layout"; \
+	test $$status -ne 0 && grep -q '^FAIL  registers    out_q\[0\] to u_ola.out_q\[0\]' $(LP_FLOW)/demo/floorplan.log \
+	    && ! grep -E '^FAIL' $(LP_FLOW)/demo/floorplan.log | grep -qv '^FAIL  registers'
+
+lp-early: lp-place
+	signoff run $(LP_CFG) --early $(LP_FLOW)/placed.def --out $(BUILD)/signoff/lp_early
+
+lp-ci-flow: lp-floorplan-check lp-floorplan-check-demo lp-early
+
+# ------------------------------------------------------------------
 # Continuous integration: the README's test command
 # ------------------------------------------------------------------
 
@@ -401,4 +429,4 @@ eco-validate:
 	signoff validate signoff/$(TOP)_eco.toml
 
 ci: tools-check lint model cases-check unit bench rev3-bench rev3-clip-probe grade-bench mutants coverage synth equivalence ci-flow grade-ci-flow \
-    compact-ci-flow spares-check-placed spares-check-demo eco-validate rev3-validate grade-validate compact-validate
+    compact-ci-flow lp-bench lp-ci-flow spares-check-placed spares-check-demo eco-validate rev3-validate grade-validate compact-validate lp-validate
