@@ -71,11 +71,48 @@ def table(title, keys, sums, total):
     print()
 
 
+def sums_of(run):
+    rows = read_instances(f"{run}/power/instances.tsv")
+    macros = defaultdict(float)
+    classes = defaultdict(float)
+    for instance, cell, internal, switching, leakage, whole in rows:
+        kind = cell_class(instance, cell)
+        classes[kind] += whole
+        if kind == "macros":
+            macros[instance.rsplit(".", 1)[0]] += whole
+        elif kind != "clock buffers and gates":
+            classes[f"{kind}, {unit_of(instance)}"] += whole
+    return macros, classes
+
+
+def compare(before_run, after_run):
+    before_macros, before_classes = sums_of(before_run)
+    after_macros, after_classes = sums_of(after_run)
+    if sorted(before_macros) != sorted(after_macros):
+        fail(f"the runs have different macros: {sorted(before_macros)} and {sorted(after_macros)}")
+    print(f"power of {after_run} against {before_run} (mW, saving positive)")
+    print()
+    print(f"    {'':34s} {'before':>8s} {'after':>8s} {'saving':>8s}")
+    for name in sorted(before_macros):
+        before, after = before_macros[name] * 1e3, after_macros[name] * 1e3
+        print(f"    {name:34s} {before:8.2f} {after:8.2f} {before - after:8.2f}")
+    print()
+    keys = sorted(set(before_classes) | set(after_classes), key=lambda key: (", " in key, key))
+    for key in keys:
+        before, after = before_classes.get(key, 0.0) * 1e3, after_classes.get(key, 0.0) * 1e3
+        if before > 0.005 or after > 0.005:
+            print(f"    {key:34s} {before:8.2f} {after:8.2f} {before - after:8.2f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="power of a sign-off run by unit and class")
     parser.add_argument("run", help="folder of a sign-off run, with power/instances.tsv and report.json")
     parser.add_argument("--label", default="")
+    parser.add_argument("--against", help="an earlier run, compared macro by macro and class by class")
     args = parser.parse_args()
+    if args.against:
+        compare(args.against, args.run)
+        return
 
     rows = read_instances(f"{args.run}/power/instances.tsv")
     try:
