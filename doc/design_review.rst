@@ -545,3 +545,80 @@ of the derivative's first layout.
      - make compact-floorplan-check in CI; make
        compact-floorplan-check-demo, which must fail on the base's macro
        record
+
+8. Low-power derivative
+=======================
+
+The reading of the low-power derivative's plan found the cases below.
+The runs named lp-* and rev3-pw-* in the last column are described in
+the run record of the derivative's first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - A macro clock gate placed as a leaf of the tree loses the macros'
+       early clock. The base's tree takes the macro clock pins off the
+       clk net and hangs each macro on a tuned tap buffer. Behind a gate
+       the pins are no longer on that net, so the tree builder would
+       balance the gate with the registers (222.5 to 238.1 ps in the
+       grade). Every gated pin would then arrive at or after the
+       register mean and fail the offset of 20 to 60 ps early, and the
+       50 ps hold of the macro inputs would rest on launch and wire
+       alone (58 ps or more at FF on about 770 input pins), with hold
+       buffers that cost power.
+     - fault
+     - Each gate stands where the tap buffer stood, beside its macro's
+       clock pin. Its clock pin is taken off the clk net before the tree
+       is built, and it is hung on a tap point and tuned by the same tap
+       rounds. The gate's enable is timed as a period less the gate's
+       lead, its setup and the uncertainty, with no exception
+       (doc/floorplan.rst section 17).
+     - lp-0, whose gates alone at the taps left every macro pin 4 to
+       92 ps late, and lp-3: macro clock pins 32.2 to 47.9 ps early on
+       the final layout (own clock check, one line a gate), macro-input
+       hold at FF +12.2 ps against revision 3's +13.3 ps, 1,417 hold
+       buffers against the compact derivative's 1,498; a copy with one
+       gate on a register leaf failed the clock check
+   * - P2
+     - The whole-run power figure credits the bench's idle time. The
+       schedule starts at cycle 4,068 of about 18,000, and the banks,
+       slot table, overlap tail and input frame begin their steady
+       access up to S0 + 3,645. Gating them therefore saves about
+       2.6 mW more over the whole run than in steady traffic, and a
+       design that saves only about 10% in steady traffic would have met
+       a goal of 95.0 mW. The input frame's saving had also been
+       misread as 0.7 mW, where the frame is idle half of each block
+       (1.35 mW).
+     - fault
+     - The goal stays on the whole run, as every other level's power
+       figure, and is tightened by the idle credit to 92.5 mW, which
+       gating alone (about 95 mW) does not reach. Revision 3 and the
+       derivative are also measured in one steady window, from S0 +
+       3,645 to the end of output block 9, and both figures are
+       recorded (doc/spec.rst section 19).
+     - rev3-pw-1, rev3-pw-2, lp-pw-1 and lp-pw-2: 108.74 to 89.62 mW
+       over the whole run, 113.32 to 96.88 mW in the steady window, an
+       idle credit of 2.69 mW (runs/lp_1.rst section 6)
+   * - P3
+     - The lost-access check could not run where it was first planned. A
+       sign-off bench may not reach inside the design, and the locked
+       bench already has its twelve runs, so a check of the gated clocks
+       against the macros' enables in a new bench would either break the
+       bench rules or not count.
+     - fault
+     - Each memory wrapper drives its gate's enable and its macro's
+       enable, write and read inputs from the same register, and
+       carries an assertion that the gated clock runs in every cycle in
+       which the macro is accessed, so every run of the locked bench
+       checks it.
+     - the 12 runs of the locked bench on the derivative's RTL (make
+       lp-bench), with no assertion fired; the sign-off fault
+       gate_enable_dropped, caught by test=workload with "css_ram_64x28:
+       access without a macro clock edge"

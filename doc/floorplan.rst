@@ -1486,3 +1486,127 @@ compact-floorplan-check-demo runs it with the base's macro record, where
 it must fail on the macro places (C4). The other own checks of the base
 apply with the derivative's files (section 15.4), the spare check with
 its option of section 16.7.
+
+17. Low-power derivative
+========================
+
+The low-power derivative bhangra_css_lp (doc/spec.rst section 19) is
+laid out afresh in build/lp/flow from its own synthesis at 1 GHz.
+flow/settings_lp.tcl is read after flow/settings.tcl. The die, rows,
+macro plan, power grid, taps, spare plan and scan are the base's, and
+the items below differ.
+
+17.1 Die and pins
+-----------------
+
+The die is the base's, 228.960 x 143.100 um with a core of 4,200 sites
+by 522 rows, fixed in sites and rows as in the grade (section 15.2). The
+derivative's limits hold the width and height within 5 nm of these
+values, so the derivative drops into the base's site with the same
+supply straps and feed points (section 6). The stream pins stand at
+revision 2's places, with the output bus at the west end of the
+corridor (OUTPUT_BUS = west), as in the grade. The macro and pin records
+of the derivative, flow/bhangra_css_lp.macros and flow/bhangra_css_lp.pins,
+are written from its placed layout. They equal flow/bhangra_css.macros
+and the places of eco/bhangra_css.pins.
+
+17.2 Port registers
+-------------------
+
+Every stream port is registered at its pin. The grade left its output
+registers 125 to 150 um from their pins (section 15.2), so the derivative
+takes the compact derivative's method instead (PORT_REGISTERS_AT_PINS,
+section 16.4). After global placement each stream port's register is
+moved to the free site nearest its pin and fixed there. The output
+registers then stand in the corridor under the west column, whose
+density cap of 50% leaves room for them. The floorplan check holds every
+in_* and out_* register within 10 um of its pin (x plus y).
+
+17.3 Macro clock gates at the taps
+----------------------------------
+
+The base's tree takes each macro's clock pins off the clk net and hangs
+them on a tap buffer, tuned to arrive 40 ps before the register mean
+(section 9.3). In the derivative a clock gate stands in front of every
+macro clock pin. Left on the clk net, the gate would be balanced by the
+tree builder as a leaf, and the macro pin behind it would arrive after
+the register mean (doc/design_review.rst, P1). With MACRO_CLOCK_GATES set,
+the clock-tree stage therefore takes each gate's clock pin off the clk
+net before the tree is built and stands the gate beside its macro's
+clock pin, where the tap buffer stands in the base. The tap rounds then
+hang the gate's clock pin on a tap point, straight or through a feed
+buffer, and tune it so that the macro pin keeps its arrival of 40 ps
+early within 20 ps. A gate is never a leaf of the tree.
+
+An ICGx1 alone cannot drive a macro clock pin of about 25 fF. At SS it
+gave 180 ps of delay and a slew of 357 ps there, and an ICGx5 still gave
+66 ps and 79 ps. The tap buffer therefore stays behind the gate and
+drives the macro pin, and the gate keeps the only size that synthesis
+may use (ICGx1). Gate
+and tap buffer take about 40 ps more than a tap buffer alone, so the
+taps hang one level higher in the tree, where a tap point's buffer often
+stands far from the macro while its net passes close by. The tap rounds
+therefore measure a tap without a feed from the nearest cell on the tap
+point's net (MACRO_TAP_ALONG_NET).
+
+The gate's enable is launched by a register at the register mean and
+must be settled before the gate's own clock rises, which leads that mean
+by the macro's lead and the delay of gate and tap buffer. Its budget is
+derived below for the latest gate of the first layout.
+
+============================================  ==========
+Step                                          (ps)
+============================================  ==========
+clock period                                  1,000
+lead of the gate's clock pin over the         at most 131
+register mean
+setup uncertainty                             30
+left for the enable path and the gate's       at least 839
+setup, before the derate
+============================================  ==========
+
+The enable path is one register and a wire, so the check needs no
+exception. The gate's setup and the derate come from the library and the
+timer.
+
+17.4 Scan inputs
+----------------
+
+A top that times the block flat can take a few ps off the hold of the
+scan inputs, which were the thinnest hold paths of the compact
+derivative (+4.9 ps at FF). After the hold repair, the clock-tree stage
+puts a buffer in front of each scan input's first SI pin whose hold at
+FF is under 16 ps (SCAN_INPUT_HOLD_MARGIN), one at a time. The margin is
+measured with signal wires of no resistance and capacitance, because
+the placement estimate gave a long scan input net about 25 ps more delay
+than its route in a trial, and the routes can only add to it. The
+buffers stand on nets that are idle in the mission mode.
+
+17.5 Checks
+-----------
+
+The floorplan check takes the derivative's profile (check_floorplan.py
+--profile lp). It reads flow/settings_lp.tcl after flow/settings.tcl and
+holds the placed or final design to the items below, beside the base's
+keep-out, scan and layer rules.
+
+=========================  ==================================================
+Item                       Rule
+=========================  ==================================================
+die                        4,200 sites by 522 rows, the base's outline
+utilization                50% to 54%, every cell placed
+macros                     flow/bhangra_css_lp.macros
+pins                       flow/bhangra_css_lp.pins, which must hold the
+                           places of eco/bhangra_css.pins
+corridor                   revision 2's, with the output bus at its west end
+port registers             every in_* and out_* register within 10 um of its
+                           pin, x plus y
+=========================  ==================================================
+
+make lp-floorplan-check runs it on the placed design in CI, and make
+lp-floorplan-check-demo runs it on the grade's placed layout, whose
+output registers stand far from their pins, where it must fail on the
+port-register rule alone. The clock check adds one line a gate: the
+gate's clock pin must lead its macro pin, and the macro pin must keep
+the offset of 40 ps within 20 ps. The other own checks of the grade apply
+with the derivative's files.

@@ -296,3 +296,59 @@ loses some picoseconds of hold against the block alone, so the top's
 scan input paths to the derivative should keep that margin. The chains
 hold the derivative's own lengths and order, so its test patterns are
 its own.
+
+10. Low-power derivative for integration
+========================================
+
+The low-power derivative bhangra_css_lp is revision 3's function at
+1 GHz on the base's die with revision 2's pins, at lower power
+(doc/spec.rst section 19, doc/floorplan.rst section 17). It drops into
+the base's site. Bring-up, resets, register map and table switch are
+those of revision 3. The items that the top sees are compared below.
+
+=======================  ===========================  ===========================
+Item                     Revision 3                   Low-power derivative
+=======================  ===========================  ===========================
+outline                  228.960 x 143.100 um         the same
+clk, reg_clk             1.0 GHz, 100 MHz             the same
+in_*, blk_strobe         input 500 ps, 500 ps left    the same
+out_*                    output 550 ps, 450 ps left   the same
+reg_*, scan_*            4 ns each way                the same
+pin places               eco/bhangra_css.pins         the same, recorded in
+                                                      flow/bhangra_css_lp.pins
+port registers           inputs at their pins,        every stream register
+                         outputs east of the centre   within 10 um of its pin
+M7 supply straps         k = 0 to 41                  the same
+feed points, VDD / VSS   294 / 252                    the same
+power, whole workload    108.7 mW                     89.6 mW
+run, SS
+power, steady window     113.3 mW                     96.9 mW
+static drop, VDD / VSS   1.91% / 1.56%                1.21% / 1.01%
+scan                     CLIP's flip-flops on no      every flip-flop on the
+                         chain                        chains, own patterns
+views                    build/views/rev3             build/views/lp
+=======================  ===========================  ===========================
+
+The top places the derivative in the base's outline with the south edge
+on the spine, and needs no change of its own wiring, straps or budgets.
+The pins stand on M5 at the places of eco/bhangra_css.pins, which the
+views folder holds as bhangra_css.pins. The block's supply pins are its
+M7 straps, VDD at x = 3.08 + 5.4 k um and VSS at x = 3.88 + 5.4 k um for
+k = 0 to 41, and the drop assumes the top's M8 straps of section 2 with
+294 feed points on VDD and 252 on VSS, as for the base.
+
+The power figures are the sign-off command's at SS over the bench's
+workload run, with the specification's 33.0 mW of macro power included.
+They rest on the memories' typical-only views and are estimates. The
+block's current therefore falls by about 19 mW against revision 3 over
+the workload run and by about 16 mW in steady traffic. The macros are
+gated only while they are idle, so the saving depends on the traffic,
+and a top that budgets its supply for the worst case should take the
+steady figure.
+
+Every macro is clocked through a clock gate whose test input is
+scan_mode, so the macros are clocked in every shift cycle as before.
+The scan inputs keep at least 30 ps of hold at FF inside the block, so
+a top that times the block flat keeps margin on them. The chains hold
+the derivative's own lengths and order, so its test patterns are its
+own.

@@ -1131,3 +1131,222 @@ make signoff judges all five levels, the derivative by
 signoff/bhangra_css_compact.toml. make views writes the derivative's
 hand-off views into build/views/compact. rtl/ is not changed, and the
 base, revisions 2 and 3 and the grade keep their build folders.
+
+19. Low-power derivative
+========================
+
+19.1 Derivative
+---------------
+
+The outdoor unit is powered over the cable by the receiver, so the
+stackers' power comes out of a current budget that the chip shares with
+the front end. The low-power derivative bhangra_css_lp (release 1.5)
+carries revision 3's function at the base's clocks, on the base's die
+with revision 2's pins and budgets, and draws at most 92.5 mW at SS over
+the bench's whole workload run, against revision 3's 108.7 mW. Its RTL
+is revision 3's copy with eco/lp/rtl.patch applied after eco/rev3/rtl.patch,
+in build/lp/src. It is synthesized afresh at 1 GHz and laid out afresh in
+the build folder build/lp, with the configuration
+signoff/bhangra_css_lp.toml, which includes the locked limits
+signoff/bhangra_css_lp.limits.toml. rtl/ is not changed for it. The
+base, revisions 2 and 3, the grade and the compact derivative stay as
+released in 1.4 and rebuild to the same DEFs.
+
+19.2 Testbench
+--------------
+
+The derivative is tested with the locked bench of sections 17.2 and
+18.2, without any change: tb/ (its README aside), tests/cases/,
+eco/rev3/tb.patch and eco/rev3/fourstate.patch. At 1.0 ns it must
+measure 500 MS/s and a latency of 4,156 cycles. The assertions in the
+memory wrappers (section 19.6) run in every run of that bench. A further
+bench beside the locked files, tests/lp/, answers the mutants that the
+locked bench leaves alive on the derivative's RTL.
+
+19.3 Power target
+-----------------
+
+The power figure is the sign-off command's: the locked bench's workload
+run is simulated on the final netlist, every pin's activity is taken
+from it, and the power is computed at SS with extracted parasitics. The
+specification's macro powers (33.0 mW for the 13 macros, section 12) are
+added to the macros' own Liberty figures, as for every level. The
+memories' Liberty views are typical only, so the figure is an estimate.
+The targets are listed below.
+
+=============================  ==============================================
+Item                           Target
+=============================  ==============================================
+power, whole workload run      at most 92.5 mW at SS, 14.9% below revision 3
+power, steady window           recorded for revision 3 and the derivative,
+                               not bound
+every other limit              as revision 3 and the grade (section 17.3)
+=============================  ==============================================
+
+The workload run lasts about 18,048 cycles. It spends its first 4,068
+cycles on register writes before the schedule starts (S0), and its
+macros begin their steady access later still: the input frame at S0,
+the banks at about S0 + 1,570, the slot table at S0 + 2,584 and the
+overlap tail at about S0 + 3,640. A gated macro is idle until then, so
+the whole-run figure credits a saving that steady traffic never sees.
+The target is set on the whole run, so that it compares with the power
+figure of every other level, and was tightened by that credit from
+95.0 mW to 92.5 mW. The steady window runs from S0 + 3,645 to the end of
+output block 9 (the rising edges of cycles 7,713 to 17,951), and both
+levels are measured in it by signoff/steady/, so that the saving in
+steady traffic is stated as well.
+
+19.4 Where the power goes
+-------------------------
+
+Revision 3's measured power (run rev3-pw-1) is split below in mW. The
+memories' views charge 1.345 pJ on every edge of every macro clock pin,
+whether or not the macro is enabled, and 129 uW of leakage for each
+macro.
+
+==================================  ==========
+Part                                Power
+==================================  ==========
+17 macro clock pins                 45.87
+macro leakage                       1.68
+specification macro powers          33.00
+clock tree buffers                  5.20
+flip-flops                          14.15
+other standard cells                8.77
+total                               108.74
+==================================  ==========
+
+Each macro clock pin draws 2.70 mW at 1 GHz. All 13 macros are clocked
+in every cycle in revision 3, nine with one clock pin and the four 64x64
+register files with two, although most are accessed in only part of the
+cycles.
+
+19.5 Macro access and gating
+----------------------------
+
+Every macro clock pin has a clock gate of its own in the memory wrapper.
+The clock pulses of each macro in steady traffic are listed below, per
+block of 1,024 cycles. They were counted on the workload run of the RTL.
+
+=================  ==========  ============  ==============  =============
+Macro              Port        Accesses      Pulses,         Pulses,
+                                             revision 3      derivative
+=================  ==========  ============  ==============  =============
+u_frame/u_buf      single      512           1,024           512
+u_fft/u_d512       single      1,024         1,024           1,024
+u_fft/u_d256       single      1,024         1,024           1,024
+u_fft/u_d128       write       512           1,024           512
+                   read        512           1,024           512
+u_fft/u_d64        write       1,024 (512)   1,024           512
+                   read        1,024 (512)   1,024           512
+u_store/u_bank0    single      640           1,024           640
+u_store/u_bank1    single      640           1,024           640
+u_remap/u_slots    single      526 (a)       1,024           526
+u_ifft/u_d64       write       1,024 (512)   1,024           512
+                   read        1,024 (512)   1,024           512
+u_ifft/u_d128      write       512           1,024           512
+                   read        512           1,024           512
+u_ifft/u_d256      single      1,024         1,024           1,024
+u_ifft/u_d512      single      1,024         1,024           1,024
+u_ola/u_tail       single      512           1,024           512
+all 17 pins                                  17,408          11,022
+=================  ==========  ============  ==============  =============
+
+(a) The slot table's reads depend on the table. 526 is the figure of the
+workload's table. The figures in parentheses are those of the repacked
+u_d64 (section 19.7).
+
+The 256x64 and 128x64 delay macros of both transforms alternate reads
+and writes of two-point words and are accessed in every cycle, so their
+gates only stop them while the block is in reset.
+
+19.6 Gates, enables and assertions
+----------------------------------
+
+Each wrapper instantiates css_clock_gate (ICGx1) as u_clock_gate in
+front of the single-port macros, and as u_write_gate and u_read_gate in
+front of the register files' wclk and rclk. The rules below hold in
+every wrapper.
+
+* The gate's enable and the macro's enable (ce_in, or wen_in and ren_in
+  of a register file) are one wrapper input, driven straight from a
+  register of the unit. The delay macros of the transforms take a
+  register that is low in reset and high after it.
+* The bank enables of the store were an OR of a write and a read term.
+  They are registered one cycle earlier from the store's write of the
+  next cycle and the remap's read of the next cycle, which the remap now
+  gives out (rd_enable_next, rd_bank_next). Every access stays in its
+  cycle.
+* The gate's test enable is scan_mode, so every macro is clocked in
+  shift mode.
+* Each wrapper asserts, at every falling edge of clk, that the gated
+  clock is high when its enable was asserted at the rising edge before
+  (assert property with $past). A lost access therefore fails every run
+  of the locked bench. A patch that ties the slot table's gate enable
+  low (eco/lp/faults/drop_gate_enable.patch) is a sign-off fault of the
+  configuration, which the bench must catch.
+
+19.7 Repacked u_d64
+-------------------
+
+u_d64 of both transforms held one point a word and was written and read
+in every cycle. It now holds two points a word, as u_d128 already does:
+a staging register collects the even point, the pair is written in the
+cycle of the odd point, and a staging register behind the read port
+gives out the low point and then the high point. Each port then works in
+every second cycle, and the delay stays 64 cycles. The two stages add
+127 registers, and the block's registers rise from 10,920 to 11,048.
+
+19.8 Items kept from revision 3
+-------------------------------
+
+In every clk cycle and at every port the derivative behaves as revision
+3. The items of section 18.3 apply, with the targets of the layout
+listed there, the die and pins of the grade (section 17.3), and the
+budgets below. No port cycle, no latency, no register of the map and no
+map version changes.
+
+=============================  ============  ==================================
+Port or path                   Mode          Budget
+=============================  ============  ==================================
+in_* and blk_strobe, input     func          500 ps, leaving 500 ps in the
+                                             block
+out_*, output                  func          550 ps, leaving 450 ps
+reg_*, each way                func, shift   4 ns
+scan_*, each way               shift         4 ns
+every other port               func, shift   40% of the period in, 42% out
+crossing bound                 func, shift   1,000 ps
+=============================  ============  ==================================
+
+19.9 Build and sign-off
+-----------------------
+
+make lp-src applies the derivative's patch, and make lp-synth
+synthesizes the copy at 1,000 ps into build/lp/synth. That synthesis
+gave the netlist listed below.
+
+==========================  ===============
+Item                        Value
+==========================  ===============
+cells                       55,808
+of which macros             13
+standard cells              55,795
+registers                   11,048
+clock gates                 81 (64 of the remap, 17 of the macros)
+area, macros included       14,958.9 um2
+==========================  ===============
+
+The layout is built in build/lp/flow with constraints/func_lp.sdc in
+func and constraints/shift_lp.sdc in shift, which is the base's shift
+mode under the derivative's name. flow/settings_lp.tcl is read after
+flow/settings.tcl. The stages run by make lp-floorplan, lp-place,
+lp-cts, lp-groute, lp-route, lp-final and lp-gds. make
+lp-floorplan-check judges the placed layout against the derivative's
+macro and pin records, flow/bhangra_css_lp.macros and
+flow/bhangra_css_lp.pins. make lp-power and make lp-steady-power give
+the sign-off power of the routed layout over the whole run and in the
+steady window, split by unit and class.
+
+make signoff judges all six levels, the derivative by
+signoff/bhangra_css_lp.toml. make views writes its hand-off views into
+build/views/lp.
