@@ -23,6 +23,8 @@ Release  Tag   Commit    Levels                               Run         Record
                          grade 1100
 1.4      v1.4  df1f31c   base, revision 2, revision 3,        release-6   runs/compact_1.rst
                          grade 1100, compact derivative
+1.5      v1.5  REL_COMMIT   the levels of 1.4 and the            release-7   runs/lp_1.rst
+                         low-power derivative
 =======  ====  ========  ===================================  ==========  =====================
 
 Release 1.0 has no tag.
@@ -37,6 +39,8 @@ revision 2          signoff/bhangra_css_eco.toml
 revision 3          signoff/bhangra_css_rev3.toml
 grade 1100          signoff/bhangra_css_1100.toml
 compact derivative  signoff/bhangra_css_compact.toml
+low-power           signoff/bhangra_css_lp.toml
+derivative
 ==================  ===================================
 
 The table of runs in runs/README.rst lists every run named below with
@@ -403,3 +407,64 @@ record.
 * The sign-off DRC deck samples windows (55 of 273 on the derivative).
 * The figures through the memories remain estimates.
 
+7. Release 1.5
+==============
+
+7.1 Contents
+------------
+
+Release 1.5 is commit REL_COMMIT, tagged v1.5. It adds the low-power
+derivative bhangra_css_lp, which carries revision 3's function at 1 GHz
+on the base's die with revision 2's pins and budgets, and draws at most
+92.5 mW at SS over the bench's whole workload run, against revision 3's
+108.7 mW (the specification, section 19, and the floorplan, section 17).
+Its RTL is revision 3's with eco/lp/rtl.patch: a clock gate on each of
+the 17 macro clock pins, enabled from the register that drives the
+macro's access, with an assertion in each wrapper that no access loses
+its clock edge, and u_d64 of both transforms repacked to two points a
+word. Each gate stands at its macro's tap point and is tuned by the tap
+rounds, so the macro pins keep their early clock. The first layout with
+the derivative's netlist met every target. Its power is 89.6 mW over the
+whole run and 96.9 mW in the steady window, against revision 3's 108.7
+and 113.3 mW. Its whole sign-off run lp-so-2 (with --record) ended
+with::
+
+    LP_SO2_VERDICT
+
+and its eleven own checks passed. The locked testbench is unchanged. A
+bench beside it, tests/lp/, catches the one new survivor of the
+derivative's mutant draw. The derivative's constraints are
+constraints/func_lp.sdc and shift_lp.sdc, its settings
+flow/settings_lp.tcl, its records flow/bhangra_css_lp.macros and .pins,
+and its views are written by ``make views`` into build/views/lp.
+
+The base, revision 2, revision 3, the grade and the compact derivative
+are those of release 1.4, and their final DEFs are byte for byte those
+of release 1.4.
+
+7.2 Release run
+---------------
+
+RELEASE_RUN_TEXT
+
+7.3 Open at release
+-------------------
+
+signoff/pending was empty. The items below stood open, each with its
+record.
+
+* Revision 3's routed netlist is proved against its RTL only through its
+  synthesis, and its two new flip-flops are not scanned.
+* The grade's output registers stand 125 to 150 um from their pins; its
+  output budget is met, and the grade is not changed.
+* The compact derivative's hold slack at FF is +4.9 ps on a scan input,
+  and its greatest spare distance is 35.8 um against 36 um.
+* No test pattern set was generated for the chains of the grade or the
+  derivatives.
+* The sign-off DRC deck samples windows (69 of 345 on the low-power
+  derivative).
+* The power and the figures through the memories rest on their
+  typical-only views and remain estimates. The derivative's saving
+  depends on the traffic, because the macros are gated only while idle.
+* Mutants 29, 97 and 100 survive in the derivative's draw and change no
+  output (tests/lp/README.rst).

@@ -72,6 +72,18 @@ compact-4     54,679 cells        final         +31.3   0       +8.1   0        
 compact-so-4  compact-4           sign-off      +37.4   0       +4.9   --        0      9,342     compact_1.rst
 layouts-7     five, clean clone   final         --      --      --     --        --     --        compact_1.rst
 release-6     five, clean clone   sign-off      +37.4   0       +4.9   --        0      9,342     compact_1.rst
+rev3-pw-1     rev3-1              power         --      --      --     --        --     --        lp_1.rst
+rev3-pw-2     rev3-1, steady      power         --      --      --     --        --     --        lp_1.rst
+lp-rtl-1      55,808 cells        synthesis     +2      --      --     --        --     14,959    lp_1.rst
+lp-0          hand-made gates     final         +25.3   0       +8.6   0         0      --        lp_1.rst
+lp-1          55,808 cells        placement     0       0       --     --        --     16,341    lp_1.rst
+lp-1          55,808 cells        final         +26.3   0       +8.5   0         0      --        lp_1.rst
+lp-3          55,808 cells        clock tree    +19.2   0       +10.0  --        --     --        lp_1.rst
+lp-3          55,808 cells        final         +26.0   0       +8.6   0         0      16,590    lp_1.rst
+lp-pw-1       lp-3                power         --      --      --     --        --     --        lp_1.rst
+lp-pw-2       lp-3, steady        power         --      --      --     --        --     --        lp_1.rst
+lp-so-1       lp-3                sign-off      +36.0   0       +8.7   --        0      9,434     lp_1.rst
+lp-so-2       lp-3, --record      sign-off      +36.0   0       +8.7   --        0      9,434     lp_1.rst
 ============  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

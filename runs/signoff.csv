@@ -64,6 +64,22 @@ bhangra_css_eco,setup_slack_ns,0.042225
 bhangra_css_eco,synth_cells,54861
 bhangra_css_eco,timed_endpoints,45857
 bhangra_css_eco,wire_length_um,276601
+bhangra_css_lp,bench_latency_cycles,4156
+bhangra_css_lp,bench_msps,500
+bhangra_css_lp,cell_area_um2,9434.32
+bhangra_css_lp,core_area_um2,31965.2
+bhangra_css_lp,die_area_um2,32764.2
+bhangra_css_lp,die_aspect,1.6
+bhangra_css_lp,excepted_endpoints,1408
+bhangra_css_lp,exceptions,16
+bhangra_css_lp,hold_slack_ns,0.008718
+bhangra_css_lp,max_delays_ns,11
+bhangra_css_lp,period_ns,1
+bhangra_css_lp,power_mw,89.6242
+bhangra_css_lp,setup_slack_ns,0.036036
+bhangra_css_lp,synth_cells,55795
+bhangra_css_lp,timed_endpoints,46545
+bhangra_css_lp,wire_length_um,283816
 bhangra_css_rev3,bench_latency_cycles,4156
 bhangra_css_rev3,bench_msps,500
 bhangra_css_rev3,cell_area_um2,9375.87
