@@ -23,7 +23,7 @@ Release  Tag   Commit    Levels                               Run         Record
                          grade 1100
 1.4      v1.4  df1f31c   base, revision 2, revision 3,        release-6   runs/compact_1.rst
                          grade 1100, compact derivative
-1.5      v1.5  REL_COMMIT   the levels of 1.4 and the            release-7   runs/lp_1.rst
+1.5      v1.5  --        the levels of 1.4 and the            release-7   runs/lp_1.rst
                          low-power derivative
 =======  ====  ========  ===================================  ==========  =====================
 
@@ -413,7 +413,7 @@ record.
 7.1 Contents
 ------------
 
-Release 1.5 is commit REL_COMMIT, tagged v1.5. It adds the low-power
+Release 1.5 is the commit tagged v1.5. It adds the low-power
 derivative bhangra_css_lp, which carries revision 3's function at 1 GHz
 on the base's die with revision 2's pins and budgets, and draws at most
 92.5 mW at SS over the bench's whole workload run, against revision 3's
@@ -429,7 +429,7 @@ whole run and 96.9 mW in the steady window, against revision 3's 108.7
 and 113.3 mW. Its whole sign-off run lp-so-2 (with --record) ended
 with::
 
-    LP_SO2_VERDICT
+    SIGNOFF PASS bhangra_css_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 and its eleven own checks passed. The locked testbench is unchanged. A
 bench beside it, tests/lp/, catches the one new survivor of the
@@ -445,7 +445,10 @@ of release 1.4.
 7.2 Release run
 ---------------
 
-RELEASE_RUN_TEXT
+The release run, ``make signoff`` in a clean checkout of the tagged
+commit beside the lock, had not been made when the commit was tagged.
+Its result is recorded in the run record of the derivative
+(runs/lp_1.rst).
 
 7.3 Open at release
 -------------------
