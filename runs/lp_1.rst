@@ -438,6 +438,20 @@ runs/signoff.csv with --record and ended with::
 
     SIGNOFF PASS bhangra_css_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+Some lines of its report are given below::
+
+    PASS  power        4 of 4 items passed, 409 s
+          total: 89.62 mW on the run test=workload, mode func, corner SS
+          annotated: 100 % (at least 95), of 251572 pins
+    PASS  ir           2 of 2 items passed, 533 s
+          drop/VDD: 1.2057 % (at most 3), 7.6 mV at u_remap.u_slots.u_mem (114.451, 39.84)
+          drop/VSS: 1.0073 % (at most 3), 6.35 mV at clk_tap_u_fft_u_d512 (19.494, 54)
+    PASS  goals        10 of 10 items passed, 0 s
+          power_mw: 89.624 (at most 92.5)
+          die_width_um/min: 228.96 (at least 228.96)
+          die_height_um/max: 143.1 (at most 143.1)
+    PASS  faults       1 of 1 items passed, 97 s
+
 Its figures are listed below beside revision 3's (rev3-so-1). All are
 the sign-off command's, except the stream input slack and the scan-input
 hold, which were read by an own query on the final database with the
