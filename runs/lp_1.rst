@@ -365,7 +365,7 @@ u_d64 repacked and gated                5.4         5.35        5.34
 gates on both banks                     2.0         3.22        2.02
 gate on the input frame                 1.35        1.66        1.34
 gate on the overlap tail                1.3         1.92        1.35
-gate on the slot table                  1.2 or more 1.82        1.32
+gate on the slot table                  >= 1.2      1.82        1.32
 gates on the four 256x64 and 128x64     --          0.04        0.00
 delay macros
 macros, sum                             16.7        19.38       16.75
