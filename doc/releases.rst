@@ -23,7 +23,7 @@ Release  Tag   Commit    Levels                               Run         Record
                          grade 1100
 1.4      v1.4  df1f31c   base, revision 2, revision 3,        release-6   runs/compact_1.rst
                          grade 1100, compact derivative
-1.5      v1.5  --        the levels of 1.4 and the            release-7   runs/lp_1.rst
+1.5      v1.5  302f50e   the levels of 1.4 and the            release-7   runs/lp_1.rst
                          low-power derivative
 =======  ====  ========  ===================================  ==========  =====================
 
@@ -413,7 +413,7 @@ record.
 7.1 Contents
 ------------
 
-Release 1.5 is the commit tagged v1.5. It adds the low-power
+Release 1.5 is commit 302f50e, tagged v1.5. It adds the low-power
 derivative bhangra_css_lp, which carries revision 3's function at 1 GHz
 on the base's die with revision 2's pins and budgets, and draws at most
 92.5 mW at SS over the bench's whole workload run, against revision 3's
@@ -445,10 +445,37 @@ of release 1.4.
 7.2 Release run
 ---------------
 
-The release run, ``make signoff`` in a clean checkout of the tagged
-commit beside the lock, had not been made when the commit was tagged.
-Its result is recorded in the run record of the derivative
-(runs/lp_1.rst).
+release-7 ran ``make signoff`` in a clean checkout of 302f50e beside the
+lock in 73 minutes (4,394 s). It ended with all 64 own checks passing
+(9 for the base, 10 for revision 2, 12 for revision 3 and 11 for each of
+the grade and both derivatives) and the six verdicts below::
+
+    SIGNOFF PASS bhangra_css: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_rev3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The lock check and the record check passed for every level, and the
+derivative's fault was caught. The final DEFs of the base, revision 2,
+revision 3, the grade and the compact derivative are byte for byte those
+of release 1.4, and the derivative's is that of lp-3. CI (.ci/run in a
+clean clone with an empty HOME) passed on ed91cb1 in 814 s, with the
+derivative's bench, flow to placement, floorplan check and demonstration
+and early sign-off run. The commits between ed91cb1 and 302f50e change
+records only.
+
+The runs of this release are listed below with the record that holds
+them.
+
+=================================================  ==========================
+Runs                                               Record
+=================================================  ==========================
+rev3-pw-1, rev3-pw-2, lp-rtl-1, lp-0 to lp-3,      runs/lp_1.rst
+lp-pw-1, lp-pw-2, lp-xb-1, lp-so-1, lp-so-2,
+release-7
+=================================================  ==========================
 
 7.3 Open at release
 -------------------

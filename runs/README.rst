@@ -84,6 +84,7 @@ lp-pw-1       lp-3                power         --      --      --     --       
 lp-pw-2       lp-3, steady        power         --      --      --     --        --     --        lp_1.rst
 lp-so-1       lp-3                sign-off      +36.0   0       +8.7   --        0      9,434     lp_1.rst
 lp-so-2       lp-3, --record      sign-off      +36.0   0       +8.7   --        0      9,434     lp_1.rst
+release-7     six, clean clone    sign-off      +36.0   0       +8.7   --        0      9,434     lp_1.rst
 ============  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

@@ -38,6 +38,9 @@ lp-xb-1         signoff run --only mutants,coverage with the extra bench of
                 tests/lp (commit a056d32)
 lp-so-2         signoff run signoff/bhangra_css_lp.toml --record on lp-3, with the
                 extra bench
+release-7       make signoff in a clean checkout of the release commit 302f50e
+                (tag v1.5) beside the lock, which rebuilds and judges all six
+                levels (4,394 s)
 ==============  =====================================================================
 
 2. Where revision 3's power goes
@@ -558,3 +561,43 @@ The items below stay open. None of them is on signoff/pending.
   to 25 against 31 (section 5.2).
 * No scan test patterns were generated for the derivative's chains.
 * The sign-off DRC deck judged 69 of the die's 345 windows.
+
+10. Release run
+===============
+
+release-7 ran ``make signoff`` in a clean checkout of commit 302f50e
+(tag v1.5) beside the lock, with an empty build folder and 8 threads. In
+4,394 s (73 minutes) it rebuilt the six levels from synthesis to GDS with
+their views, ran the whole sign-off command on each configuration and
+then the own checks of each. It exited 0 with all 64 own checks passing
+(9 for the base, 10 for revision 2, 12 for revision 3 and 11 for each of
+the grade and both derivatives) and the verdicts below::
+
+    SIGNOFF PASS bhangra_css: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_rev3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The lock and record checks passed for every level, the derivative's
+record with 18 figures within 2% of runs/signoff.csv, and its fault was
+caught. The final DEFs have the SHA-256 sums listed below. The five
+released levels keep those of release 1.4, and the derivative's is that
+of lp-3.
+
+====================  ============
+Level                 final.def
+====================  ============
+base                  661b1a5e...
+revision 2            579fecf4...
+revision 3            b40e425e...
+grade 1100            b66bdd4d...
+compact derivative    ea914c25...
+low-power derivative  906e9dcf...
+====================  ============
+
+CI (.ci/run in a clean clone with an empty HOME) passed on ed91cb1 in
+814 s, with the derivative's bench, synthesis, flow to placement,
+floorplan check and demonstration and early sign-off run. The commits
+from ed91cb1 to 302f50e change records only.
