@@ -1350,3 +1350,156 @@ steady window, split by unit and class.
 make signoff judges all six levels, the derivative by
 signoff/bhangra_css_lp.toml. make views writes its hand-off views into
 build/views/lp.
+
+20. Eleven-macro derivative
+===========================
+
+20.1 Derivative
+---------------
+
+A second outdoor-unit chip has a memory set with a 128x64 two-clock
+register file (fakeregfile_128x64) and no 64x64 one, and its test plan
+counts every macro that needs a test collar. The eleven-macro derivative
+bhangra_css_m11 (release 1.6) carries the low-power derivative's
+function and RTL with each transform's 128 and 64 delay lines in one
+128x64 register file, so it has eleven macros instead of thirteen. Its
+RTL is the low-power copy of section 19 with eco/m11/rtl.patch applied
+after eco/lp/rtl.patch, in build/m11/src. It runs the base's clocks
+(clk at 1.0 GHz in func, 100 MHz in shift, reg_clk at 100 MHz), keeps
+map version 0x02 with STATUS.CLIP, every port cycle and the latency of
+4,156 cycles, and is tested with the locked bench of section 19.2
+without change. It is synthesized and laid out afresh in build/m11, on
+the base's die with revision 2's pins and budgets, with the
+configuration signoff/bhangra_css_m11.toml, which includes the locked
+limits signoff/bhangra_css_m11.limits.toml. The six released levels stay
+as released in 1.5.
+
+20.2 Memories
+-------------
+
+The derivative's memories are listed below.
+
+=====================  ===================  =====================================
+Instance               Macro                Contents
+=====================  ===================  =====================================
+u_frame/u_buf          fakeram7_128x64      input frame
+u_fft/u_d512           fakeram_256x64       FFT delay of 512
+u_fft/u_d256           fakeram7_128x64      FFT delay of 256
+u_fft/u_d128_64        fakeregfile_128x64   FFT delays of 128 (words 0 to 63)
+                                            and 64 (words 64 to 95)
+u_store/u_bank0        fakeram_256x128      bin store, bank 0
+u_store/u_bank1        fakeram_256x128      bin store, bank 1
+u_remap/u_slots        fakeram7_64x28       slot table
+u_ifft/u_d128_64       fakeregfile_128x64   IFFT delays of 128 (words 0 to 63)
+                                            and 64 (words 64 to 95)
+u_ifft/u_d256          fakeram7_128x64      IFFT delay of 256
+u_ifft/u_d512          fakeram_256x64       IFFT delay of 512
+u_ola/u_tail           fakeram_256x64       overlap tail
+=====================  ===================  =====================================
+
+Words 96 to 127 of each register file are never used. The 128 line
+addresses word w of its line as {0, w[5:0]}, the 64 line as
+{1, 0, w[4:0]}.
+
+20.3 Port schedule
+------------------
+
+In the low-power derivative each line writes one two-point word and
+reads one in every second cycle, so the four ports of a transform's two
+register files are half busy. The shared file gives each line the edges
+that the other leaves free. The write and read edges of all four lines
+are listed below. Edge e of a line is the rising edge that ends the
+cycle in which the line's own position is e, and word w holds the points
+at positions 2w and 2w + 1 of the block. The word read is kept by the
+line at the edge given in the last column.
+
+==============  ===========  ========  ===========  ===========  ===========
+Line            Position     Delay     Write of     Read of      Word kept
+                                       word w       word w       at edge
+==============  ===========  ========  ===========  ===========  ===========
+u_fft 128       p            128       2w + 2       2w + 126     2w + 127
+u_fft 64        p - 129      64        2w + 2       2w + 62      2w + 63
+u_ifft 64       q - 73       64        2w + 2       2w + 61      2w + 62
+u_ifft 128      q - 141      128       2w + 3       2w + 126     2w + 127
+==============  ===========  ========  ===========  ===========  ===========
+
+p is the position of u_fft's stage 2 (the 128 stage, realigned by
+in_first), and q the IFFT's input position. In the FFT the two lines are
+129 positions apart, so their even edges alternate and both keep the
+low-power derivative's edges. In the IFFT they are 68 positions apart,
+so both would write on odd edges of their own positions and read on
+even ones. The 64 line therefore writes each word at 2w + 2, one edge
+after it is complete, from the word register it already has, and reads
+at 2w + 61, one edge earlier than before. No register delays a request
+or a write, each delay stays exactly 128 and 64 samples, and the latency
+stays 4,156 cycles.
+
+The rules below hold the schedule together.
+
+1. With a port busy in every cycle, a read word stays on the macro's
+   output for one cycle only. Each line loads the word it read into its
+   own register at the first edge after the read and takes both points
+   from there: a 32-bit register of the high point in u_fft's lines and
+   of the low point in u_ifft's 128 line, and a 64-bit word register in
+   u_ifft's 64 line, which reads one edge earlier.
+2. One owner bit a transform decides which line has each port at the
+   next edge. In u_fft it is the complement of bit 0 of the 128 stage's
+   count, and the 64 stage takes its position bit 0 as the complement of
+   the 128 stage's, since the two lines are an odd distance apart. In
+   u_ifft it is bit 0 of the 64 line's position, and the 128 line takes
+   its position bit 0 from it, since the two are an even distance apart.
+   Reset, scan shift and the realignment at the first block therefore
+   change both lines' parity together. The 64 stage's count in u_fft
+   resets to 895, 129 behind the 128 stage's 0, so that the two counts
+   keep their distance from reset on, as they do after every in_first.
+3. Each line gives out its write and read requests as position bits,
+   with no register. The file's wrapper registers each port's enable
+   once, from the request of the line that the owner selects, and that
+   register drives both the gate's enable and the macro's enable. The
+   enables reset low. The owner is registered beside the enables and
+   selects the address and write data at the macro edge.
+
+20.4 Gates and assertions
+-------------------------
+
+css_rf_128x64 is the shared file's wrapper. It keeps the two clock
+gates of the low-power derivative, u_write_gate on wclk and u_read_gate
+on rclk, with scan_mode as their test enable, and the assertions that no
+write or read loses its clock edge (section 19.6). It adds one assertion
+for each port that the port is never asked for by both lines in one
+cycle. That assertion is disabled while srst_n is low. A four-state
+simulator also sees srst_n unknown at power-up, before the reset
+synchronizer's first edges, and the assertion is disabled then too,
+since the lines' counts are unknown until reset. A patch that gives the
+FFT's 64 line the 128 line's parity instead of its complement
+(eco/m11/faults/break_owner_parity.patch) is a sign-off fault of the
+configuration, which the locked bench must catch through that assertion.
+
+20.5 Power target
+-----------------
+
+The power figure is measured as in section 19.3. The specification
+gives the 128x64 register file 2 mW, as every other macro that it does
+not name, so the specification's macro powers add 29.0 mW for the eleven
+macros. The target is at most 86.5 mW at SS over the whole workload run,
+3.5% below the low-power derivative's 89.6 mW. The memories' Liberty
+views are typical only, so the figure is an estimate. Every other limit
+is the low-power derivative's.
+
+20.6 Build and sign-off
+-----------------------
+
+make m11-src applies the derivative's patch, and make m11-synth
+synthesizes the copy at 1,000 ps into build/m11/synth. The layout is
+built in build/m11/flow with constraints/func_m11.sdc in func and
+constraints/shift_m11.sdc in shift, which take the low-power
+derivative's modes under the derivative's name. flow/settings_m11.tcl is
+read after flow/settings.tcl. The stages run by make m11-floorplan,
+m11-place, m11-cts, m11-groute, m11-route, m11-final and m11-gds. make
+m11-floorplan-check judges the placed layout against the derivative's
+macro and pin records, flow/bhangra_css_m11.macros and
+flow/bhangra_css_m11.pins. make m11-power and make m11-steady-power give
+the sign-off power of the routed layout over the whole run and in the
+steady window. make signoff judges all seven levels, the derivative by
+signoff/bhangra_css_m11.toml, and make views writes its hand-off views
+into build/views/m11.
