@@ -1,0 +1,31 @@
+// ------------------------------------------------------------------
+// fakeregfile_128x64.sv   behavioural model with the macro's LEF pins
+// ------------------------------------------------------------------
+
+module fakeregfile_128x64 (
+    input  logic        wclk,
+    input  logic        wen_in,
+    input  logic [6:0]  waddr_in,
+    input  logic [63:0] wdata_in,
+    input  logic [63:0] wmask_in,
+    input  logic        rclk,
+    input  logic        ren_in,
+    input  logic [6:0]  raddr_in,
+    output logic [63:0] rdata_out
+);
+
+    logic [63:0] mem [0:127];
+
+    // write port, bit mask 1 writes the bit
+    always_ff @(posedge wclk) begin
+        if (wen_in)
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+
+    // read port; a read and a write of one address in one cycle return the old word
+    always_ff @(posedge rclk) begin
+        if (ren_in)
+            rdata_out <= mem[raddr_in];
+    end
+
+endmodule
