@@ -1467,9 +1467,12 @@ gates of the low-power derivative, u_write_gate on wclk and u_read_gate
 on rclk, with scan_mode as their test enable, and the assertions that no
 write or read loses its clock edge (section 19.6). It adds one assertion
 for each port that the port is never asked for by both lines in one
-cycle. That assertion is disabled while srst_n is low. A four-state
+cycle, and one that the line without the port at the next edge makes no
+request, since an owner that picks the wrong line would drop the other
+line's access without losing a clock edge. These assertions are disabled
+while srst_n is low. A four-state
 simulator also sees srst_n unknown at power-up, before the reset
-synchronizer's first edges, and the assertion is disabled then too,
+synchronizer's first edges, and the assertions are disabled then too,
 since the lines' counts are unknown until reset. A patch that gives the
 FFT's 64 line the 128 line's parity instead of its complement
 (eco/m11/faults/break_owner_parity.patch) is a sign-off fault of the

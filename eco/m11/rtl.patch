@@ -1,6 +1,6 @@
 diff -ruN a/rtl/css_fft.sv b/rtl/css_fft.sv
 --- a/rtl/css_fft.sv	2026-12-22 03:44:06.934461398 +0000
-+++ b/rtl/css_fft.sv	2026-12-22 03:44:06.939930415 +0000
++++ b/rtl/css_fft.sv	2026-12-22 03:53:10.584474005 +0000
 @@ -35,6 +35,13 @@
          return N_LOG2 - 1 - $clog2(delay);
      endfunction
@@ -108,7 +108,7 @@ diff -ruN a/rtl/css_fft.sv b/rtl/css_fft.sv
      // ------------------------------------------------------------------
 diff -ruN a/rtl/css_fft_stage.sv b/rtl/css_fft_stage.sv
 --- a/rtl/css_fft_stage.sv	2026-12-22 03:44:06.932996066 +0000
-+++ b/rtl/css_fft_stage.sv	2026-12-22 03:44:06.938019598 +0000
++++ b/rtl/css_fft_stage.sv	2026-12-22 03:53:10.583438527 +0000
 @@ -8,11 +8,16 @@
      parameter bit HALVE   = 1'b1,
      parameter bit ROTATE  = 1'b0,
@@ -234,7 +234,7 @@ diff -ruN a/rtl/css_fft_stage.sv b/rtl/css_fft_stage.sv
                  else
 diff -ruN a/rtl/css_ifft.sv b/rtl/css_ifft.sv
 --- a/rtl/css_ifft.sv	2026-12-22 03:44:06.933114096 +0000
-+++ b/rtl/css_ifft.sv	2026-12-22 03:44:06.938133111 +0000
++++ b/rtl/css_ifft.sv	2026-12-22 03:53:10.583509820 +0000
 @@ -198,7 +198,7 @@
      logic        d64_read;
      logic [7:0]  d64_address;
@@ -344,7 +344,7 @@ diff -ruN a/rtl/css_ifft.sv b/rtl/css_ifft.sv
      css_ifft_stage #(
 diff -ruN a/rtl/css_ifft_stage.sv b/rtl/css_ifft_stage.sv
 --- a/rtl/css_ifft_stage.sv	2026-12-22 03:44:06.933189568 +0000
-+++ b/rtl/css_ifft_stage.sv	2026-12-22 03:44:06.938215255 +0000
++++ b/rtl/css_ifft_stage.sv	2026-12-22 03:53:10.583567949 +0000
 @@ -6,7 +6,9 @@
      parameter int DELAY_LOG2  = 1,
      parameter bit PLUS_J      = 1'b0,
@@ -451,8 +451,8 @@ diff -ruN a/rtl/css_ifft_stage.sv b/rtl/css_ifft_stage.sv
  endmodule
 diff -ruN a/rtl/css_rf_128x64.sv b/rtl/css_rf_128x64.sv
 --- a/rtl/css_rf_128x64.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/css_rf_128x64.sv	2026-12-22 03:44:06.937800528 +0000
-@@ -0,0 +1,118 @@
++++ b/rtl/css_rf_128x64.sv	2026-12-22 03:53:10.583282004 +0000
+@@ -0,0 +1,128 @@
 +// ------------------------------------------------------------------
 +// css_rf_128x64.sv   shared fakeregfile_128x64 of two delay lines
 +// ------------------------------------------------------------------
@@ -569,6 +569,16 @@ diff -ruN a/rtl/css_rf_128x64.sv b/rtl/css_rf_128x64.sv
 +
 +    assert property (@(posedge clk) disable iff (srst_n !== 1'b1) !(d128_read && d64_read))
 +        else $error("css_rf_128x64: read port asked for by both lines");
++
++    // An owner that picks the line without a request would drop the
++    // other line's access without a lost clock edge.
++    assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
++                     !(write_owner ? d128_write : d64_write))
++        else $error("css_rf_128x64: write request of a line that does not own the port");
++
++    assert property (@(posedge clk) disable iff (srst_n !== 1'b1)
++                     !(read_owner ? d128_read : d64_read))
++        else $error("css_rf_128x64: read request of a line that does not own the port");
 +
 +endmodule
 diff -ruN a/rtl/css_rf_64x64.sv b/rtl/css_rf_64x64.sv
