@@ -196,10 +196,42 @@ lp-coverage: lp-src
 lp-validate: lp-src
 	signoff validate $(LP_CFG)
 
+# ------------------------------------------------------------------
+# Eleven-macro derivative: the low-power copy with its own patch
+# ------------------------------------------------------------------
+
+.PHONY: m11-src m11-bench m11-mutants m11-coverage m11-validate
+
+M11_CFG     := signoff/$(TOP)_m11.toml
+M11_SRC     := $(BUILD)/m11/src
+M11_PATCHES := $(sort $(wildcard eco/m11/*.patch))
+
+# the low-power derivative's copy, then this derivative's patches
+$(M11_SRC)/stamp: $(LP_SRC)/stamp $(M11_PATCHES)
+	rm -rf $(M11_SRC)
+	mkdir -p $(M11_SRC)
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(M11_SRC)/
+	for patch in $(M11_PATCHES); do patch -p1 -s -d $(M11_SRC) < $$patch || exit 1; done
+	touch $@
+
+m11-src: $(M11_SRC)/stamp
+
+m11-bench: m11-src
+	signoff run $(M11_CFG) --only lock,design,bench --out $(BUILD)/signoff/m11_bench
+
+m11-mutants: m11-src
+	signoff run $(M11_CFG) --only mutants --out $(BUILD)/signoff/m11_mutants
+
+m11-coverage: m11-src
+	signoff run $(M11_CFG) --only coverage --out $(BUILD)/signoff/m11_coverage
+
+m11-validate: m11-src
+	signoff validate $(M11_CFG)
+
 # Power over the whole workload run and in the steady window, split by
 # unit and class, for revision 3 and the derivative. Each sign-off
 # power run takes about five minutes.
-.PHONY: power-split rev3-power rev3-steady-power lp-power lp-steady-power
+.PHONY: power-split rev3-power rev3-steady-power lp-power lp-steady-power m11-power m11-steady-power
 
 POWER_RUN ?= $(BUILD)/signoff/lp_power
 
@@ -221,6 +253,14 @@ lp-power: lp-src
 lp-steady-power: lp-src
 	signoff run signoff/steady/$(TOP)_lp_steady.toml --only power --out $(BUILD)/signoff/lp_steady
 	python3 flow/power_split.py $(BUILD)/signoff/lp_steady --label "derivative, steady window"
+
+m11-power: m11-src
+	signoff run $(M11_CFG) --only power --out $(BUILD)/signoff/m11_power
+	python3 flow/power_split.py $(BUILD)/signoff/m11_power --label "eleven-macro derivative, whole run"
+
+m11-steady-power: m11-src
+	signoff run signoff/steady/$(TOP)_m11_steady.toml --only power --out $(BUILD)/signoff/m11_steady
+	python3 flow/power_split.py $(BUILD)/signoff/m11_steady --label "eleven-macro derivative, steady window"
 
 # ------------------------------------------------------------------
 # Mask list of revision 3
@@ -419,6 +459,28 @@ lp-early: lp-place
 
 lp-ci-flow: lp-floorplan-check lp-floorplan-check-demo lp-early
 
+.PHONY: m11-floorplan-check m11-floorplan-check-demo m11-early m11-ci-flow
+
+# The eleven-macro derivative is held to the same rules with its own
+# records. The demo gives it the low-power derivative's placed layout,
+# whose thirteen macros must fail the macro count.
+m11-floorplan-check: m11-place
+	python3 flow/check_floorplan.py $(M11_FLOW)/placed.def --profile m11
+
+m11-floorplan-check-demo: lp-place
+	@mkdir -p $(M11_FLOW)/demo
+	@python3 flow/check_floorplan.py $(LP_FLOW)/placed.def --profile m11 > $(M11_FLOW)/demo/floorplan.log; \
+	status=$$?; \
+	grep -E '^FAIL' $(M11_FLOW)/demo/floorplan.log | head -4; \
+	grep '^floorplan check' $(M11_FLOW)/demo/floorplan.log; \
+	echo "check exit $$status on the low-power derivative's placed layout"; \
+	test $$status -ne 0 && grep -q '^FAIL  macros       13 macros placed, 11 recorded, 11 planned' $(M11_FLOW)/demo/floorplan.log
+
+m11-early: m11-place
+	signoff run $(M11_CFG) --early $(M11_FLOW)/placed.def --out $(BUILD)/signoff/m11_early
+
+m11-ci-flow: m11-floorplan-check m11-floorplan-check-demo m11-early
+
 # ------------------------------------------------------------------
 # Continuous integration: the README's test command
 # ------------------------------------------------------------------
@@ -429,4 +491,5 @@ eco-validate:
 	signoff validate signoff/$(TOP)_eco.toml
 
 ci: tools-check lint model cases-check unit bench rev3-bench rev3-clip-probe grade-bench mutants coverage synth equivalence ci-flow grade-ci-flow \
-    compact-ci-flow lp-bench lp-ci-flow spares-check-placed spares-check-demo eco-validate rev3-validate grade-validate compact-validate lp-validate
+    compact-ci-flow lp-bench lp-ci-flow m11-bench m11-ci-flow spares-check-placed spares-check-demo eco-validate rev3-validate grade-validate \
+    compact-validate lp-validate m11-validate

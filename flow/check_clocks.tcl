@@ -261,8 +261,9 @@ foreach {clock patterns} $port_groups {
 # The macros' clock pins are planned to arrive early against the mean
 # of the clk registers, to give the read path more of the cycle.
 set register_mean [mean [dict values [dict get $register_arrival clk]]]
-result macro_clock_offset [expr {$macro_count == 13 && [dict size $macro_arrival] > 0}] \
-    "$macro_count macros, [dict size $macro_arrival] macro clock pins"
+set macro_expected [expr {[info exists MACRO_COUNT] ? $MACRO_COUNT : 13}]
+result macro_clock_offset [expr {$macro_count == $macro_expected && [dict size $macro_arrival] > 0}] \
+    "$macro_count macros of $macro_expected, [dict size $macro_arrival] macro clock pins"
 dict for {pin time} $macro_arrival {
     set offset [expr {$register_mean - $time}]
     result macro_clock_offset [expr {abs($offset - $MACRO_OFFSET) <= $MACRO_TOLERANCE}] \

@@ -41,8 +41,8 @@ CENTRE_PREFIXES = ("u_store.", "u_remap.")
 
 # The derivatives keep revision 2's pin order, and their level settings
 # are read over the base's. The compact one has a band of its own. The
-# low-power one keeps the base's die and corridor, and its pin record
-# must hold revision 2's places.
+# low-power and eleven-macro ones keep the base's die and corridor, and
+# their pin records must hold revision 2's places.
 PROFILES = {
     "base": {"utilization": UTILIZATION_PCT, "level_settings": None, "revision": 1,
              "macros": "flow/bhangra_css.macros", "pins": "flow/bhangra_css.pins"},
@@ -52,6 +52,10 @@ PROFILES = {
     "lp": {"utilization": UTILIZATION_PCT, "level_settings": "flow/settings_lp.tcl", "revision": 2,
            "macros": "flow/bhangra_css_lp.macros", "pins": "flow/bhangra_css_lp.pins",
            "port_registers": True, "die_in_sites": True, "reference_pins": "eco/bhangra_css.pins"},
+    "m11": {"utilization": UTILIZATION_PCT, "level_settings": "flow/settings_m11.tcl", "revision": 2,
+            "macros": "flow/bhangra_css_m11.macros", "pins": "flow/bhangra_css_m11.pins",
+            "port_registers": True, "die_in_sites": True, "reference_pins": "eco/bhangra_css.pins",
+            "macro_count": 11},
 }
 
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
@@ -385,14 +389,14 @@ def check_outline(results, design, masters, core, target=UTILIZATION_PCT):
     results.check("utilization", not unplaced, f"{len(unplaced)} unplaced cells {unplaced[:3]}")
 
 
-def check_macros(results, design, masters, core, settings, record):
+def check_macros(results, design, masters, core, settings, record, count=13):
     macros = {name: component for name, component in design["components"].items()
               if masters[component["master"]]["class"] == "BLOCK"}
     boxes = {plain(name): component_box(component, masters) for name, component in macros.items()}
     places = [row for row in record if len(row) == 6]
     gaps = [row for row in record if len(row) == 4]
-    results.check("macros", len(boxes) == len(places) == 13,
-                  f"{len(boxes)} macros placed, {len(places)} recorded")
+    results.check("macros", len(boxes) == len(places) == count,
+                  f"{len(boxes)} macros placed, {len(places)} recorded, {count} planned")
 
     site = float(settings["SITE_WIDTH"])
     row_height = float(settings["ROW_HEIGHT"])
@@ -750,12 +754,19 @@ def main():
     for master in settings["MACRO_MASTERS"].strip("{}").split():
         read_lef(f"{lef_dir}/{master}.lef", masters)
     design = read_def(arguments.def_file)
+    # A master outside the level's macro set is read from the kit, so
+    # that the checks below can measure it, and fails here.
+    foreign = sorted({component["master"] for component in design["components"].values()} - set(masters))
+    for master in foreign:
+        if os.path.isfile(f"{lef_dir}/{master}.lef"):
+            read_lef(f"{lef_dir}/{master}.lef", masters)
     margin = float(settings["CORE_MARGIN"])
     die = design["die"]
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     rows = design["rows"]
 
     results = Results()
+    results.check("masters", not foreign, f"{len(foreign)} masters outside the level's cells and macros {foreign[:3]}")
     results.check("rows", rows and abs(min(r[0] for r in rows) - core[0]) < 0.001
                   and abs(min(r[1] for r in rows) - core[1]) < 0.001
                   and abs(max(r[2] for r in rows) - core[2]) < 0.001
@@ -765,7 +776,8 @@ def main():
     check_outline(results, design, masters, core, profile["utilization"])
     if profile.get("die_in_sites"):
         check_die(results, design, settings)
-    boxes = check_macros(results, design, masters, core, settings, read_records(macros))
+    boxes = check_macros(results, design, masters, core, settings, read_records(macros),
+                         profile.get("macro_count", 13))
     check_keepouts(results, design, masters, core, settings, boxes, revision, profile.get("band", False))
     check_pins(results, design, read_records(pins), revision)
     if "reference_pins" in profile:

@@ -80,17 +80,51 @@ proc pin_track_offset {inst} {
     return 0
 }
 
+# Whether an M5 track crosses a macro's pin edge off the pins' centre
+# line, which makes the router drop a via there with a stub of M4
+# towards the macro's own power stripe.
+proc pin_edge_track {inst} {
+    set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+    lassign [$grid getGridPatternX 0] origin count step
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            set box [$iterm getBBox]
+            set first [expr {$origin + (([$box xMin] - $origin + $step - 1) / $step) * $step}]
+            return [expr {$first <= [$box xMax] && 2 * $first != [$box xMin] + [$box xMax]}]
+        }
+    }
+    return 0
+}
+
 # The router reaches a macro pin only along a track, and rows and M4
 # tracks meet every 8 rows, so each macro is raised by whole rows until
 # its pins lie on tracks. Returns the y it was placed at.
 proc place_one {inst x y orientation} {
-    global ROW_HEIGHT
+    global ROW_HEIGHT SITE_WIDTH
     for {set rows 0} {$rows < 8} {incr rows} {
         set row_y [expr {$y + $rows * $ROW_HEIGHT}]
         $inst setPlacementStatus PLACED
         place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation $orientation -exact
         if {[pin_track_offset $inst] == 0} {
             break
+        }
+    }
+
+    # The 128x64 register file's pins stand 24 nm from its own M4 power
+    # stripes, so the stub of such a via breaks their spacing. A level
+    # that names the master moves it by a few sites until no M5 track
+    # crosses its pins off their centre.
+    if {[info exists ::MACRO_PIN_EDGE_CLEAR] && [[$inst getMaster] getName] in $::MACRO_PIN_EDGE_CLEAR} {
+        foreach sites {0 -1 1 -2 2 -3 3 -4 4} {
+            $inst setPlacementStatus PLACED
+            place_macro -macro_name [$inst getName] -orientation $orientation -exact \
+                -location [list [expr {$x + $sites * $SITE_WIDTH}] $row_y]
+            if {![pin_edge_track $inst]} {
+                break
+            }
+        }
+        if {[pin_edge_track $inst]} {
+            stage_fail "no place within four sites keeps M5 tracks off the pins of [$inst getName]"
         }
     }
     $inst setPlacementStatus FIRM
