@@ -11,6 +11,7 @@ EQCHECK_FROM := $(BUILD)/synth
 EQCHECK_RTL  ?= $(RTL_FILES)
 EQCHECK_WALL ?= 1800
 EQCHECK_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQCHECK_MACROS ?= fakeram7_128x64 fakeram_256x64 fakeram_256x128 fakeram7_64x28 fakeregfile_64x64
 EQCHECK_LIBERTY := \
     $(foreach vt,LVT RVT SLVT, \
         $(EQCHECK_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -18,8 +19,7 @@ EQCHECK_LIBERTY := \
         $(EQCHECK_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
         $(EQCHECK_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
         $(EQCHECK_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
-    $(foreach macro,fakeram7_128x64 fakeram_256x64 fakeram_256x128 fakeram7_64x28 fakeregfile_64x64, \
-        $(EQCHECK_LIB)/$(macro).lib)
+    $(foreach macro,$(EQCHECK_MACROS),$(EQCHECK_LIB)/$(macro).lib)
 
 # the libraries as a quoted list for the job file
 EQCHECK_EMPTY  :=

@@ -46,7 +46,7 @@ POWER_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 POWER_ENV         = FLOW_OUT=$(POWER_OUT) FLOW_SDC=$(STAGE_SDC) FLOW_LEVEL_SETTINGS=$(STAGE_SETTINGS) \
                     STAGE_DB=$(STAGE_DB)
 
-.PHONY: stage-power stage-power-report stage-power-demo lp-power-placed lp-power-cts \
+.PHONY: stage-power stage-power-report stage-power-demo lp-power-placed lp-power-cts m11-power-placed m11-power-cts \
         rev3-power-final base-power-placed base-power-cts base-power-final
 
 # ------------------------------------------------------------------
@@ -128,6 +128,17 @@ lp-power-placed: lp-place lp-src
 lp-power-cts: lp-cts lp-src
 	@$(MAKE) --no-print-directory stage-power $(LP_POWER_VARS) STAGE_DB=$(LP_FLOW)/cts.odb \
 	    POWER_OUT=$(LP_OUT)/power/cts$(POWER_WINDOW_TAG)
+
+M11_POWER_VARS := STAGE_SDC=$(M11_SDC) STAGE_TB=$(M11_SRC)/tb/$(TOP)_tb.sv STAGE_SETTINGS=$(M11_SETTINGS) \
+                  STAGE_LIMITS=signoff/$(TOP)_m11.limits.toml
+
+m11-power-placed: m11-place m11-src
+	@$(MAKE) --no-print-directory stage-power $(M11_POWER_VARS) STAGE_DB=$(M11_FLOW)/placed.odb \
+	    POWER_OUT=$(M11_OUT)/power/placed$(POWER_WINDOW_TAG)
+
+m11-power-cts: m11-cts m11-src
+	@$(MAKE) --no-print-directory stage-power $(M11_POWER_VARS) STAGE_DB=$(M11_FLOW)/cts.odb \
+	    POWER_OUT=$(M11_OUT)/power/cts$(POWER_WINDOW_TAG)
 
 # Revision 3's routed layout, against which the method was judged, and
 # the base's stages as the stand-in for its placement and clock tree.

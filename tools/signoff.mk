@@ -32,6 +32,8 @@ OWN_KEY_SUFFIX  ?=
 FLOOR_ARGS      ?=
 CLOCK_FLOW_OUT  ?= $(FLOW_OUT)
 CLOCK_SDC       ?= $(FLOW_SDC)
+# a level whose macros differ from the base's names its settings
+CLOCK_SETTINGS  ?=
 
 # Revision 2 keeps the base's synthesis and scan chains, so the
 # four-state run is the base's. Its routed netlist is also proved equal
@@ -117,6 +119,7 @@ clock-check:
 	@mkdir -p $(OWN_DIR)/clocks
 	@start=$$(date +%s); \
 	CLOCK_CHECK_DB=$(CLOCK_DB) CLOCK_CHECK_OUT=$(OWN_DIR)/clocks FLOW_OUT=$(CLOCK_FLOW_OUT) FLOW_SDC=$(CLOCK_SDC) \
+	    FLOW_LEVEL_SETTINGS=$(CLOCK_SETTINGS) \
 	    $(OWN_PNR) -log $(OWN_DIR)/clocks/run.log \
 	    flow/check_clocks.tcl > /dev/null 2>&1; \
 	status=$$?; \
@@ -179,16 +182,18 @@ own-checks:
 	@cat $(OWN_DIR)/summary.txt
 	@! grep -q '^FAIL' $(OWN_DIR)/summary.txt
 
-# The base, both revisions, the grade and both derivatives are
+# The base, both revisions, the grade and the three derivatives are
 # rebuilt, then judged: the sign-off command on each configuration, then
 # the own checks of each. The runs and the checks
 # are kept on separate recipe lines, so that make -n prints the runs and
 # does not start them.
 ECO_CFG := signoff/$(TOP)_eco.toml
 
-signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) views rev3 views-rev3 grade-gds views-grade compact-gds views-compact lp-gds views-lp
+signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) views rev3 views-rev3 grade-gds views-grade compact-gds views-compact lp-gds views-lp \
+         m11-gds views-m11
 	@mkdir -p $(BUILD)/signoff $(OWN_DIR)
-	@for run in $(TOP):$(SIGNOFF_CFG) $(TOP)_eco:$(ECO_CFG) $(TOP)_rev3:$(REV3_CFG) $(TOP)_1100:$(GRADE_CFG) $(TOP)_compact:$(COMPACT_CFG) $(TOP)_lp:$(LP_CFG); do \
+	@for run in $(TOP):$(SIGNOFF_CFG) $(TOP)_eco:$(ECO_CFG) $(TOP)_rev3:$(REV3_CFG) $(TOP)_1100:$(GRADE_CFG) $(TOP)_compact:$(COMPACT_CFG) $(TOP)_lp:$(LP_CFG) \
+	           $(TOP)_m11:$(M11_CFG); do \
 	    name=$${run%%:*}; config=$${run#*:}; \
 	    start=$$(date +%s); \
 	    signoff run $$config --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1; \
@@ -210,16 +215,20 @@ signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) vie
 	echo $$? > $(OWN_DIR)/own_compact.status
 	@$(MAKE) --no-print-directory own-checks $(LP_OWN_ARGS) OWN_CHECKS="$(LP_OWN_CHECKS)"; \
 	echo $$? > $(OWN_DIR)/own_lp.status
+	@$(MAKE) --no-print-directory own-checks $(M11_OWN_ARGS) OWN_CHECKS="$(M11_OWN_CHECKS)"; \
+	echo $$? > $(OWN_DIR)/own_m11.status
 	@echo "== summary"; \
 	sed 's/^/    /' $(OWN_DIR)/summary.txt $(BUILD)/own_rev2/summary.txt $(BUILD)/own_rev3/summary.txt \
-	    $(BUILD)/own_1100/summary.txt $(BUILD)/own_compact/summary.txt $(BUILD)/own_lp/summary.txt; \
-	for name in $(TOP) $(TOP)_eco $(TOP)_rev3 $(TOP)_1100 $(TOP)_compact $(TOP)_lp; do \
+	    $(BUILD)/own_1100/summary.txt $(BUILD)/own_compact/summary.txt $(BUILD)/own_lp/summary.txt \
+	    $(BUILD)/own_m11/summary.txt; \
+	for name in $(TOP) $(TOP)_eco $(TOP)_rev3 $(TOP)_1100 $(TOP)_compact $(TOP)_lp $(TOP)_m11; do \
 	    echo "    $$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$$name.log | tail -1)"; \
 	done; \
-	for name in $(TOP) $(TOP)_eco $(TOP)_rev3 $(TOP)_1100 $(TOP)_compact $(TOP)_lp; do \
+	for name in $(TOP) $(TOP)_eco $(TOP)_rev3 $(TOP)_1100 $(TOP)_compact $(TOP)_lp $(TOP)_m11; do \
 	    status=$$(cat $(BUILD)/signoff/$$name.status); \
 	    if [ "$$status" != 0 ]; then exit $$status; fi; \
 	done; \
 	test "$$(cat $(OWN_DIR)/own.status)" = 0 && test "$$(cat $(OWN_DIR)/own_rev2.status)" = 0 && \
 	    test "$$(cat $(OWN_DIR)/own_rev3.status)" = 0 && test "$$(cat $(OWN_DIR)/own_1100.status)" = 0 && \
-	    test "$$(cat $(OWN_DIR)/own_compact.status)" = 0 && test "$$(cat $(OWN_DIR)/own_lp.status)" = 0
+	    test "$$(cat $(OWN_DIR)/own_compact.status)" = 0 && test "$$(cat $(OWN_DIR)/own_lp.status)" = 0 && \
+	    test "$$(cat $(OWN_DIR)/own_m11.status)" = 0

@@ -20,7 +20,12 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
 
+# A level with another memory set names its extra masters in
+# SYNTH_MACROS_EXTRA; the released levels leave it unset.
 set macros {fakeram7_128x64 fakeram_256x64 fakeram_256x128 fakeram7_64x28 fakeregfile_64x64}
+if {[info exists ::env(SYNTH_MACROS_EXTRA)]} {
+    lappend macros {*}$::env(SYNTH_MACROS_EXTRA)
+}
 foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
