@@ -315,17 +315,19 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--stage", choices=["placed", "final"], default="final")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--level-settings", help="a level's settings, read after --settings")
     parser.add_argument("--list", help="spare list to write when every item passes")
     parser.add_argument("--table", help="ECO table of a metal-only change that uses spares")
     parser.add_argument("--port-registers-apart", action="store_true",
                         help="leave the output registers at their pins out of u_ola's register box")
     arguments = parser.parse_args()
 
-    for path in [arguments.def_file, arguments.settings] + ([arguments.table] if arguments.table else []):
+    inputs = [arguments.def_file, arguments.settings] + ([arguments.table] if arguments.table else [])
+    for path in inputs + ([arguments.level_settings] if arguments.level_settings else []):
         if not os.path.isfile(path):
             print(f"FAIL  input        {path} is missing")
             return 1
-    settings = read_settings(arguments.settings)
+    settings = read_settings(arguments.settings, arguments.level_settings)
     masters = {}
     lef_dir = settings["PLATFORM_DIR"] + "/lef"
     for vt in ("L", "R", "SL"):
