@@ -94,7 +94,7 @@ M11_OWN_ARGS    = OWN_DIR=$(BUILD)/own_m11 OWN_KEY_SUFFIX=_m11 \
                  FOURSTATE_TB=$(M11_SRC)/tb/fourstate/$(TOP)_fourstate_tb.sv \
                  FLOOR_ARGS="--profile m11" \
                  FEED_LAYOUT=$(M11_FLOW)/final.def FEED_CONFIG=$(M11_CFG) \
-                 SPARE_DEF=$(M11_FLOW)/final.def SPARE_ARGS=--port-registers-apart \
+                 SPARE_DEF=$(M11_FLOW)/final.def SPARE_ARGS="--port-registers-apart --level-settings $(M11_SETTINGS)" \
                  EQCHECK_RTL="$(M11_RTL)" EQCHECK_FROM=$(M11_OUT)/synth EQCHECK_DIR=$(M11_OUT)/eqcheck_synth \
                  EQCHECK_LAYOUT_DIR=$(M11_OUT)/eqcheck_layout EQCHECK_MACROS="$(M11_MACROS)" \
                  CLOCK_SETTINGS=$(M11_SETTINGS)
@@ -130,7 +130,7 @@ views-m11: m11-gds
 	cp $(M11_FLOW)/final.gds $(M11_VIEWS)/$(TOP).gds
 	cp $(M11_FLOW)/final.v $(M11_VIEWS)/$(TOP).v
 	cp $(M11_SDC) constraints/func_lp.sdc constraints/shift_m11.sdc constraints/shift.sdc $(M11_VIEWS)/
-	python3 flow/check_spares.py $(M11_FLOW)/final.def --port-registers-apart --list $(M11_VIEWS)/$(TOP).spares
+	python3 flow/check_spares.py $(M11_FLOW)/final.def --port-registers-apart --level-settings $(M11_SETTINGS) --list $(M11_VIEWS)/$(TOP).spares
 	@ls $(M11_VIEWS)
 
 # ------------------------------------------------------------------
