@@ -231,7 +231,8 @@ m11-validate: m11-src
 # Power over the whole workload run and in the steady window, split by
 # unit and class, for revision 3 and the derivative. Each sign-off
 # power run takes about five minutes.
-.PHONY: power-split rev3-power rev3-steady-power lp-power lp-steady-power m11-power m11-steady-power
+.PHONY: power-split rev3-power rev3-steady-power lp-power lp-steady-power m11-power m11-steady-power \
+        m11-power-against m11-steady-power-against
 
 POWER_RUN ?= $(BUILD)/signoff/lp_power
 
@@ -261,6 +262,17 @@ m11-power: m11-src
 m11-steady-power: m11-src
 	signoff run signoff/steady/$(TOP)_m11_steady.toml --only power --out $(BUILD)/signoff/m11_steady
 	python3 flow/power_split.py $(BUILD)/signoff/m11_steady --label "eleven-macro derivative, steady window"
+
+# The derivative against the low-power one, each shared file against
+# the two register files it replaces, from runs already made.
+M11_MACRO_MAP := --macro-map u_fft.u_d128+u_fft.u_d64=u_fft.u_d128_64 \
+                 --macro-map u_ifft.u_d128+u_ifft.u_d64=u_ifft.u_d128_64
+
+m11-power-against:
+	python3 flow/power_split.py $(BUILD)/signoff/m11_power --against $(BUILD)/signoff/lp_power $(M11_MACRO_MAP)
+
+m11-steady-power-against:
+	python3 flow/power_split.py $(BUILD)/signoff/m11_steady --against $(BUILD)/signoff/lp_steady $(M11_MACRO_MAP)
 
 # ------------------------------------------------------------------
 # Mask list of revision 3

@@ -19,18 +19,20 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--level-settings", help="a level's settings, read after --settings")
+    parser.add_argument("--macros", type=int, default=13, help="macros the layout must hold")
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    settings = read_settings(arguments.settings, arguments.level_settings)
     masters = {}
     for master in settings["MACRO_MASTERS"].strip("{}").split():
         read_lef(f"{settings['PLATFORM_DIR']}/lef/{master}.lef", masters)
     design = read_def(arguments.def_file)
     macros = [component_box(component, masters) for component in design["components"].values()
               if component["master"] in masters and component["place"] is not None]
-    if len(macros) != 13:
-        sys.exit(f"FAIL  {len(macros)} macros in {arguments.def_file}, 13 expected")
+    if len(macros) != arguments.macros:
+        sys.exit(f"FAIL  {len(macros)} macros in {arguments.def_file}, {arguments.macros} expected")
 
     header = open(arguments.heatmap).readline().strip()
     if header != "x0,y0,x1,y1,value (%)":

@@ -85,9 +85,16 @@ def sums_of(run):
     return macros, classes
 
 
-def compare(before_run, after_run):
+def compare(before_run, after_run, macro_map=()):
     before_macros, before_classes = sums_of(before_run)
     after_macros, after_classes = sums_of(after_run)
+    # Macros merged in the later run are summed under the later name.
+    for entry in macro_map:
+        parts, _, merged = entry.partition("=")
+        names = parts.split("+")
+        if not merged or any(name not in before_macros for name in names):
+            fail(f"macro map {entry} does not name macros of {before_run}")
+        before_macros[merged] = sum(before_macros.pop(name) for name in names)
     if sorted(before_macros) != sorted(after_macros):
         fail(f"the runs have different macros: {sorted(before_macros)} and {sorted(after_macros)}")
     print(f"power of {after_run} against {before_run} (mW, saving positive)")
@@ -109,9 +116,13 @@ def main():
     parser.add_argument("run", help="folder of a sign-off run, with power/instances.tsv and report.json")
     parser.add_argument("--label", default="")
     parser.add_argument("--against", help="an earlier run, compared macro by macro and class by class")
+    parser.add_argument("--macro-map", action="append", default=[],
+                        help="A+B=C: macros A and B of the earlier run compared as C of this one")
     args = parser.parse_args()
+    if args.macro_map and not args.against:
+        fail("--macro-map needs --against")
     if args.against:
-        compare(args.against, args.run)
+        compare(args.against, args.run, args.macro_map)
         return
 
     rows = read_instances(f"{args.run}/power/instances.tsv")
