@@ -165,6 +165,7 @@ M11_CONGESTION := doc/$(TOP)_m11_congestion.png
 $(M11_CONGESTION): $(M11_FLOW)/groute.def flow/congestion_map.tcl flow/congestion_map.py
 	$(M11_VIEWER_ENV) $(M11_VIEWER) flow/congestion_map.tcl > $(M11_FLOW)/logs/congestion.log 2>&1
 	python3 flow/congestion_map.py --heatmap $(M11_FLOW)/reports/groute_heatmap.csv \
-	    --def $(M11_FLOW)/groute.def --png $@ --report $(M11_FLOW)/reports/groute_heatmap.rpt
+	    --def $(M11_FLOW)/groute.def --png $@ --report $(M11_FLOW)/reports/groute_heatmap.rpt \
+	    --level-settings $(M11_SETTINGS) --macros 11
 
 m11-picture: $(M11_CONGESTION)
