@@ -622,3 +622,79 @@ the run record of the derivative's first layout.
        lp-bench), with no assertion fired; the sign-off fault
        gate_enable_dropped, caught by test=workload with "css_ram_64x28:
        access without a macro clock edge"
+
+9. Eleven-macro derivative
+==========================
+
+The reading of the eleven-macro derivative's plan found the cases below.
+The runs named m11-* in the last column are described in the run record
+of the derivative's first layout (runs/m11_1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - M1
+     - A read port busy in every cycle overwrites each line's second
+       point. In the low-power RTL each paired line reads one word and
+       takes its two points from the macro's read data at two successive
+       edges (read_point in css_fft_stage's g_paired, read_data in
+       css_ifft_stage's two-point branch), which holds only because the
+       port is idle on the edge between. In the shared file the other
+       line reads on that edge, so every second point of all four lines
+       would be the other line's.
+     - fault
+     - Each line keeps the word it read at the first edge after the read
+       and takes both points from there: a 32-bit register of the high
+       point in u_fft's lines and of the low point in u_ifft's 128 line,
+       and a 64-bit word register in u_ifft's 64 line, which reads one
+       edge earlier (doc/spec.rst section 20.3). The synthesis has 158
+       registers more than the low-power derivative's.
+     - the 12 runs of the locked bench on the patched RTL (make
+       m11-bench, 16 of 16 items); a scratch copy whose u_fft lines took
+       the high point from the read data at the second edge failed the
+       workload run with 5,130 errors from output block 0
+   * - M2
+     - Moving one line to the other parity by a staging register
+       lengthens it. In the IFFT both lines write on odd edges of their
+       own positions and read on even ones (their starts are 68 cycles
+       apart). Staging u_stage_6's write and read by one edge lets its
+       first point leave no earlier than 2w + 65, so the line would hold
+       65 points, every IFFT output would be wrong, and the latency would
+       become 4,157 cycles.
+     - fault
+     - u_stage_6 writes each word at 2w + 2 from the completed word
+       register it already has and reads it at 2w + 61, one edge earlier
+       than before, into its word register. No register delays a request
+       or a write, and the specification lists the write and read edges
+       of all four lines (doc/spec.rst section 20.3).
+     - the locked bench, whose latency (4,156 cycles) and every output
+       sample are checked in each of its runs; the staged variant itself
+       was not simulated
+   * - M3
+     - Both lines ask for one port from reset to the first block. The
+       count registers of u_fft's 128 and 64 stages both reset to 0 and
+       are realigned only by in_first at the first FFT block, and the
+       IFFT stages' request registers have no reset. A one-requester
+       assertion would fire in every bench run and see unknown values in
+       the first cycles.
+     - fault
+     - One owner bit a transform (doc/spec.rst section 20.3, rule 2),
+       with the 64 line's parity in u_fft and the 128 line's in u_ifft
+       taken from it, the 64 stage's count reset 129 behind the 128
+       stage's, requests given out as position bits and each port's
+       enable registered once after the owner's choice, reset low. The
+       wrapper asserts that no port is asked for by both lines and that
+       the line without the port makes no request, disabled while
+       srst_n is low or unknown.
+     - every run of the locked bench, with no assertion fired; the own
+       bench tests/m11 (clk_reset, first_even, first_odd), which takes a
+       clk-domain reset alone in output block 4 and a first in_first at
+       both jump parities of the IFFT position; the sign-off fault
+       owner_parity_broken, caught by the locked bench through the
+       wrapper's assertion (run m11-so-2)

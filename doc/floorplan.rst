@@ -1610,3 +1610,85 @@ port-register rule alone. The clock check adds one line a gate: the
 gate's clock pin must lead its macro pin, and the macro pin must keep
 the offset of 40 ps within 20 ps. The other own checks of the grade apply
 with the derivative's files.
+
+18. Eleven-macro derivative
+===========================
+
+The eleven-macro derivative bhangra_css_m11 (doc/spec.rst section 20) is
+laid out afresh in build/m11/flow from its own synthesis at 1 GHz.
+flow/settings_m11.tcl is read after flow/settings.tcl and carries every
+setting of the low-power derivative (section 17): the base's die, rows,
+grid, taps, spare plan and scan, revision 2's pins, port registers at
+their pins, the macro clock gates at the taps and the scan-input hold
+margin. The items below differ.
+
+18.1 Register files
+-------------------
+
+Each transform holds its 128 and 64 lines in one fakeregfile_128x64
+(8.36 x 33.6 um), which takes the place of the two 64x64 files. The
+macro query places the register-file column as before, so the file
+stands at the foot of that column, on the corridor's top edge (y =
+12.960 um), with its 212 pins facing the core: u_fft.u_d128_64 on the
+west side with its pins east, u_ifft.u_d128_64 on the east side with its
+pins west. The file is 22.4 um shorter than the two files it replaces,
+so the rows from y = 46.56 um to 69.04 um, where u_d64 stood, are free.
+They widen the channel between the 256 delay and the core, where the
+low-power derivative's open-router heat map had its only full gcells
+(x = 194.1 um, up to y = 53.3 um).
+
+The file's signal pins stand 24 nm from its own M4 power stripes, and
+the pin that shares a row with the lowest stripe (rdata_out[0]) failed
+in the first route of the derivative (run m11-1). At x = 26.460 um an M5
+track crossed u_fft's pins 4 nm off their centre, the router put a via
+there, and the via's M4 stub came within end-of-line and metal spacing
+of the VSS stripe (three markers, which a reroute of the net alone left
+as they were). The floorplan therefore moves a master named in
+MACRO_PIN_EDGE_CLEAR by up to four sites until no M5 track crosses its
+pins off their centre. u_fft.u_d128_64 moved two sites west, to x =
+26.352 um, which widens its own pin channel to 8.76 um and leaves
+u_fft.u_d512's at 8.55 um. u_ifft.u_d128_64 kept its place, where no M5
+track crosses its pins. The other macros keep their places, because
+they route cleanly there in every level.
+
+The macro and pin records of the derivative, flow/bhangra_css_m11.macros
+and flow/bhangra_css_m11.pins, are written from its placed layout. The
+pin record holds revision 2's places, and the macro record lists the
+eleven macros below.
+
+=========================  ===================  ==========  ==========  ======
+Instance                   Master               x (um)      y (um)      Pins
+=========================  ===================  ==========  ==========  ======
+u_fft.u_d512.u_mem         fakeram_256x64       1.080       12.960      east
+u_fft.u_d256.u_mem         fakeram7_128x64      1.080       56.160      east
+u_fft.u_d128_64.u_mem      fakeregfile_128x64   26.352      12.960      east
+u_frame.u_buf.u_mem        fakeram7_128x64      43.470      12.960      east
+u_store.u_bank0.u_mem      fakeram_256x128      97.740      45.360      west
+u_remap.u_slots.u_mem      fakeram7_64x28       107.136     36.720      west
+u_store.u_bank1.u_mem      fakeram_256x128      114.534     45.360      east
+u_ola.u_tail.u_mem         fakeram_256x64       168.750     12.960      west
+u_ifft.u_d128_64.u_mem     fakeregfile_128x64   194.130     12.960      west
+u_ifft.u_d512.u_mem        fakeram_256x64       211.140     12.960      west
+u_ifft.u_d256.u_mem        fakeram7_128x64      211.140     56.160      west
+=========================  ===================  ==========  ==========  ======
+
+18.2 Utilization
+----------------
+
+The two files take 374.5 um2 of macro area out of the core. The
+low-power derivative's 51.90% therefore falls to 51.05% on the final
+layout (cells, taps and macros over the core of 31,965.2 um2), inside
+50% to 54%. The placed layout holds 50.10%. The clock tree, the hold
+buffers and the scan-input buffers add the rest.
+
+18.3 Checks
+-----------
+
+The floorplan check takes the derivative's profile (check_floorplan.py
+--profile m11). It reads flow/settings_m11.tcl after flow/settings.tcl
+and holds the design to the rules of section 17.5 with the derivative's
+records and exactly eleven macros. A master outside the level's macro
+set fails the check. make m11-floorplan-check-demo runs it on the
+low-power derivative's placed layout, which must fail on its thirteen
+macros. The clock check reads the level's settings and expects eleven
+macros, with one line for each of the 13 gates.
