@@ -219,6 +219,46 @@ foreach {check side selection} $checks {
     puts [format "%-6s %-13s %10.3f  %-14s %s" $corner $check $slack $port $pin]
 }
 
+# ------------------------------------------------------------------
+# Hold on the macro inputs
+# ------------------------------------------------------------------
+
+# Every data, address and enable pin of a macro that has a timed hold
+# check, which the macros' early clock is there to keep.
+if {$corner eq "FF"} {
+    set slacks {}
+    set pins 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/[$mterm getName]"]
+            if {$pin eq "" || [sta::is_clock $pin]} {
+                continue
+            }
+            incr pins
+            # in the libraries' unit, ps
+            set slack [get_property $pin slack_min]
+            if {[string is double -strict $slack] && $slack < 1e9} {
+                lappend slacks $slack
+            }
+        }
+    }
+    if {[llength $slacks] < 10} {
+        port_fail "only [llength $slacks] of $pins macro input pins have a hold check"
+    }
+    set slacks [lsort -real $slacks]
+    set under [llength [lmap slack $slacks {expr {$slack < 15.0 ? $slack : [continue]}}]]
+    puts [format "%-6s %-13s %10.3f  tenth %.3f  median %.3f  under 15 ps %d  timed %d of %d pins" \
+              $corner macro_in_hold [lindex $slacks 0] [lindex $slacks 9] \
+              [lindex $slacks [expr {[llength $slacks] / 2}]] $under [llength $slacks] $pins]
+}
+
 } message]} {
     port_fail $message
 }
