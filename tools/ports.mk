@@ -16,7 +16,7 @@ LP_PORT_SIGNOFF      ?= $(BUILD)/signoff/lp_so2
 COMPACT_PORT_SIGNOFF ?= $(BUILD)/signoff/compact_so4
 M11_PORT_SIGNOFF     ?= $(BUILD)/signoff/m11_so2
 
-PORT_ROWS := SS input_setup SS output_setup FF input_hold FF output_hold FF scan_in_hold
+PORT_ROWS := SS input_setup SS output_setup FF input_hold FF output_hold FF scan_in_hold FF macro_in_hold
 
 .PHONY: port-slacks-lp port-slacks-compact port-slacks-m11
 
@@ -37,7 +37,7 @@ define port_slacks
 	   echo "parasitics $(5)/parasitics/{SS,FF}.spef"; echo "SDC        $(3)"; \
 	   echo; printf '%-6s %-13s %10s  %-14s %s\n' corner check slack_ps port pin; \
 	   for corner in SS FF; do \
-	       grep -E "^$$corner +(input|output|scan_in)_(setup|hold) " $(BUILD)/own_$(1)/port_slacks/$$corner.log; \
+	       grep -E "^$$corner +(input|output|scan_in|macro_in)_(setup|hold) " $(BUILD)/own_$(1)/port_slacks/$$corner.log; \
 	   done; } > $(BUILD)/own_$(1)/port-slacks.tmp
 	@missing=0; \
 	set -- $(PORT_ROWS); \
