@@ -85,6 +85,15 @@ lp-pw-2       lp-3, steady        power         --      --      --     --       
 lp-so-1       lp-3                sign-off      +36.0   0       +8.7   --        0      9,434     lp_1.rst
 lp-so-2       lp-3, --record      sign-off      +36.0   0       +8.7   --        0      9,434     lp_1.rst
 release-7     six, clean clone    sign-off      +36.0   0       +8.7   --        0      9,434     lp_1.rst
+m11-rtl-1     55,603 cells        synthesis     0       --      --     --        --     14,649    m11_1.rst
+m11-1         55,603 cells        placement     0       0       --     --        --     16,014    m11_1.rst
+m11-1         55,603 cells        detail route  --      --      --     0         3      --        m11_1.rst
+m11-2         55,603 cells        placement     0       0       --     --        --     16,012    m11_1.rst
+m11-2         55,603 cells        clock tree    +20.3   0       +10.0  --        --     --        m11_1.rst
+m11-2         55,603 cells        final         +19.6   0       +7.4   0         0      16,319    m11_1.rst
+m11-pw-2      m11-2, steady       power         --      --      --     --        --     --        m11_1.rst
+m11-so-1      m11-2               sign-off      +30.3   0       +7.4   --        0      9,546     m11_1.rst
+m11-so-2      m11-2, --record     sign-off      +30.3   0       +7.4   --        0      9,546     m11_1.rst
 ============  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

@@ -80,6 +80,22 @@ bhangra_css_lp,setup_slack_ns,0.036036
 bhangra_css_lp,synth_cells,55795
 bhangra_css_lp,timed_endpoints,46545
 bhangra_css_lp,wire_length_um,283816
+bhangra_css_m11,bench_latency_cycles,4156
+bhangra_css_m11,bench_msps,500
+bhangra_css_m11,cell_area_um2,9545.56
+bhangra_css_m11,core_area_um2,31965.2
+bhangra_css_m11,die_area_um2,32764.2
+bhangra_css_m11,die_aspect,1.6
+bhangra_css_m11,excepted_endpoints,1406
+bhangra_css_m11,exceptions,16
+bhangra_css_m11,hold_slack_ns,0.007441
+bhangra_css_m11,max_delays_ns,11
+bhangra_css_m11,period_ns,1
+bhangra_css_m11,power_mw,85.7961
+bhangra_css_m11,setup_slack_ns,0.030306
+bhangra_css_m11,synth_cells,55592
+bhangra_css_m11,timed_endpoints,46871
+bhangra_css_m11,wire_length_um,283097
 bhangra_css_rev3,bench_latency_cycles,4156
 bhangra_css_rev3,bench_msps,500
 bhangra_css_rev3,cell_area_um2,9375.87
