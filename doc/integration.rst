@@ -352,3 +352,67 @@ The scan inputs keep at least 30 ps of hold at FF inside the block, so
 a top that times the block flat keeps margin on them. The chains hold
 the derivative's own lengths and order, so its test patterns are its
 own.
+
+11. Eleven-macro derivative for integration
+===========================================
+
+The eleven-macro derivative bhangra_css_m11 is the low-power derivative's
+function with each transform's two short delay lines in one 128x64
+register file (doc/spec.rst section 20, doc/floorplan.rst section 18).
+It suits a chip whose memory set has fakeregfile_128x64 and no 64x64
+register file. It drops into the base's site as the low-power derivative
+does. Bring-up, resets, register map and table switch are those of
+revision 3. The items that the top sees are compared below.
+
+=======================  ===========================  ===========================
+Item                     Low-power derivative         Eleven-macro derivative
+=======================  ===========================  ===========================
+outline                  228.960 x 143.100 um         the same
+clk, reg_clk             1.0 GHz, 100 MHz             the same
+in_*, blk_strobe         input 500 ps, 500 ps left    the same
+out_*                    output 550 ps, 450 ps left   the same
+reg_*, scan_*            4 ns each way                the same
+pin places               eco/bhangra_css.pins         the same, recorded in
+                                                      flow/bhangra_css_m11.pins
+port registers           within 10 um of their pins   the same
+M7 supply straps         k = 0 to 41                  the same
+feed points, VDD / VSS   294 / 252                    the same
+macros                   13: four fakeregfile_64x64   11: two fakeregfile_128x64
+                         and nine RAMs                and the same nine RAMs
+power, whole workload    89.6 mW                      85.8 mW
+run, SS
+power, steady window     96.9 mW                      93.1 mW
+static drop, VDD / VSS   1.21% / 1.01%                1.21% / 0.98%
+scan                     every flip-flop on the       the same, the derivative's
+                         chains                       own lengths and order
+views                    build/views/lp               build/views/m11
+=======================  ===========================  ===========================
+
+The top places the derivative in the base's outline with the south edge
+on the spine, and needs no change of its own wiring, straps, feed points
+or budgets. The pins stand on M5 at the places of eco/bhangra_css.pins,
+which the views folder holds as bhangra_css.pins.
+
+The block has no memory test of its own. A top that puts a test collar
+on each macro sees the eleven instances of doc/spec.rst section 20.2, two
+fewer than in the low-power derivative. Each register file
+(u_fft.u_d128_64.u_mem and u_ifft.u_d128_64.u_mem) is wrapped by
+css_rf_128x64, which drives wclk and rclk through two clock gates whose
+test input is scan_mode, so both are clocked in every shift cycle. Its
+words 0 to 95 hold the two delay lines in mission mode and words 96 to
+127 are never used by the function, so a memory test covers all 128
+words as for any other macro. The collar must leave the wrapper's
+enables and the gates' test input as they are, because each port's
+enable drives both its gate and the macro.
+
+The power figures are the sign-off command's at SS over the bench's
+workload run, with the specification's 29.0 mW of macro power for eleven
+macros included. They rest on the memories' typical-only views and are
+estimates. The two register files are clocked in every cycle of steady
+traffic, so the figures hold for any traffic that the low-power
+derivative's steady figure holds for, less about 3.8 mW.
+
+The scan inputs keep at least 27 ps of hold at FF inside the block, and
+the stream ports the margins of runs/m11_1.rst section 6. The chains hold
+the derivative's own lengths and order, so its test patterns are its
+own.

@@ -1493,7 +1493,21 @@ is the low-power derivative's.
 -----------------------
 
 make m11-src applies the derivative's patch, and make m11-synth
-synthesizes the copy at 1,000 ps into build/m11/synth. The layout is
+synthesizes the copy at 1,000 ps into build/m11/synth. That synthesis
+gave the netlist listed below.
+
+==========================  ===============
+Item                        Value
+==========================  ===============
+cells                       55,603
+of which macros             11
+standard cells              55,592
+registers                   11,206
+clock gates                 77 (64 of the remap, 13 of the macros)
+area, macros included       14,649.0 um2
+==========================  ===============
+
+The layout is
 built in build/m11/flow with constraints/func_m11.sdc in func and
 constraints/shift_m11.sdc in shift, which take the low-power
 derivative's modes under the derivative's name. flow/settings_m11.tcl is

@@ -240,9 +240,12 @@ compact-so-4 wrote the derivative's 16 rows of runs/signoff.csv with
 
 Its figures are listed below, in the func mode, beside the grade's
 (grade-so-2). Both are the sign-off command's, except the stream input
-slack, which was read by an own query on the run's database and SS
-parasitics (its output slack read 234.9 ps there, 2.8 ps above the
-command's figure).
+slack, which is read by the own port query (flow/port_slacks.tcl, make
+port-slacks-compact) on the final layout with compact-so-4's extraction.
+The first records gave +254.2 ps from an earlier query in the router's
+timer, whose output slack read 234.9 ps, 2.8 ps off the command's. The
+current query equals the command's port figures within 1 ps, and the
+input figure was corrected from it in release 1.6.
 
 ==============================  ============================  ============================
 Figure                          Grade, 909 ps                 Compact, 1 GHz
@@ -254,7 +257,7 @@ setup, FF                       +208.5 ps                     +370.5 ps (in_vali
 hold, FF                        +8.3 ps                       +4.9 ps (scan_in[13] to an
                                                               SI pin)
 hold, SS                        +23.7 ps                      +21.6 ps
-stream inputs, setup SS         +162.8 ps (in_q[7])           +254.2 ps (in_valid), own
+stream inputs, setup SS         +162.8 ps (in_q[7])           +257.0 ps (in_valid), own
                                                               query
 stream outputs, setup SS        +107.5 ps (out_q[5])          +232.1 ps (out_i[3])
 port skew, clk                  3.9 ps                        7.5 ps (limit 50 ps)

@@ -457,11 +457,18 @@ Some lines of its report are given below::
 
 Its figures are listed below beside revision 3's (rev3-so-1). All are
 the sign-off command's, except the stream input slack and the scan-input
-hold, which were read by an own query on the final database with the
-flow's extracted parasitics. That query's mean arrival at the port
-registers was 35.7 ps earlier than the command's, since its output slack
-read 184.4 ps against the command's 220.1 ps, so its input slack of
-258.8 ps stands at about 223.1 ps by the command's reckoning.
+hold, which are read by the own port query (flow/port_slacks.tcl, make
+port-slacks-lp) on the final layout with lp-so-2's extraction. The
+query equals every port figure that the command reports within 1 ps
+(runs/m11_1.rst section 6.1).
+
+The first records of this run gave the input slack as +223.1 ps: an own
+query in the router's timer read +258.8 ps in and 184.4 ps out, and the
+35.7 ps by which its output fell short of the command's 220.1 ps was
+taken off the input as well. That timer counts an output delay's
+reference pin as a capture clock, which the sign-off timer does not, so
+only its output figure was short, and the input needed no adjustment.
+The figures below were corrected in release 1.6 from the current query.
 
 ==============================  ============================  ============================
 Figure                          Revision 3                    Low-power derivative
@@ -473,12 +480,13 @@ setup, FF                       --                            +320.6 ps
 hold, FF                        +8.7 ps                       +8.7 ps (u_fft stage 2
                                                               word[32] to word[3], SI)
 hold, SS                        --                            +20.2 ps
-stream inputs, setup SS         +262.2 ps                     +223.1 ps (in_q[1] to
+stream inputs, setup SS         +262.2 ps                     +258.9 ps (in_q[1] to
                                                               u_frame.sample_pin[1]), own
                                                               query
 stream outputs, setup SS        +183.1 ps                     +220.1 ps (out_q[6])
-scan inputs, hold FF            --                            +34.9 ps (to an SI pin in
-                                                              u_fft stage 5), own query
+scan inputs, hold FF            --                            +35.7 ps (scan_in[15] to
+                                                              u_rst_hs_reg.aligned SI),
+                                                              own query
 clock skew, clk                 --                            17.5 ps
 mean clock latency, SS          --                            237.2 ps
 power, SS, whole run            108.7 mW                      89.6 mW
@@ -552,9 +560,11 @@ The items below stay open. None of them is on signoff/pending.
 * Mutants 29, 97 and 100 survive and change no output. Their evidence
   (a tone sweep, a model check and a monitor over the runs) was run in
   scratch and is quoted in tests/lp/README.rst, not committed.
-* The stream input slack and the scan-input hold were read by an own
-  query whose port-register mean differs from the command's by 35.7 ps
-  (section 7).
+* The stream input slack and the scan-input hold are read by an own
+  query. Its first version ran in the router's timer and was 35.7 ps
+  short on the outputs alone. The current one equals the command's port
+  figures within 1 ps, and the figures of section 7 were corrected from
+  it in release 1.6.
 * The macro input hold was compared on 1,063 timed pins, not the 770 of
   the plan. After the tree the placement estimate put 69 of them under
   15 ps at FF against revision 3's 15, which the routed layout brought
