@@ -25,6 +25,8 @@ Release  Tag   Commit    Levels                               Run         Record
                          grade 1100, compact derivative
 1.5      v1.5  302f50e   the levels of 1.4 and the            release-7   runs/lp_1.rst
                          low-power derivative
+1.6      v1.6  6eb8871   the levels of 1.5 and the            release-8   runs/m11_1.rst
+                         eleven-macro derivative
 =======  ====  ========  ===================================  ==========  =====================
 
 Release 1.0 has no tag.
@@ -40,6 +42,8 @@ revision 3          signoff/bhangra_css_rev3.toml
 grade 1100          signoff/bhangra_css_1100.toml
 compact derivative  signoff/bhangra_css_compact.toml
 low-power           signoff/bhangra_css_lp.toml
+derivative
+eleven-macro        signoff/bhangra_css_m11.toml
 derivative
 ==================  ===================================
 
@@ -498,3 +502,107 @@ record.
   depends on the traffic, because the macros are gated only while idle.
 * Mutants 29, 97 and 100 survive in the derivative's draw and change no
   output (tests/lp/README.rst).
+
+8. Release 1.6
+==============
+
+8.1 Contents
+------------
+
+Release 1.6 is commit 6eb8871, tagged v1.6. It adds the eleven-macro
+derivative bhangra_css_m11, which carries the low-power derivative's
+function at 1 GHz on the base's die with revision 2's pins and budgets,
+with each transform's 128 and 64 delay lines in one fakeregfile_128x64,
+so eleven macros instead of thirteen (the specification, section 20,
+and the floorplan, section 18). Its RTL is the low-power copy with
+eco/m11/rtl.patch: one owner bit a transform shares the file's two
+ports, the IFFT's 64 line writes and reads one edge earlier, each line
+keeps the word it read at the first edge after the read, and the
+wrapper asserts that no port is asked for by both lines and that the
+line without the port makes no request. It draws 85.8 mW over the
+bench's whole workload run and 93.1 mW in the steady window, against
+the low-power derivative's 89.6 and 96.9 mW and a goal of 86.5 mW. The
+second layout met every target, after the first routed with three
+markers at a register-file pin. Its whole sign-off run m11-so-2 (with
+--record) ended with::
+
+    SIGNOFF PASS bhangra_css_m11: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+and its eleven own checks passed. The locked testbench is unchanged. A
+bench beside it, tests/m11/, takes a clk-domain reset alone in
+mid-traffic and a first block start at both parities of the IFFT's jump.
+The derivative's constraints are constraints/func_m11.sdc and
+shift_m11.sdc, its settings flow/settings_m11.tcl, its records
+flow/bhangra_css_m11.macros and .pins, and its views are written by
+``make views`` into build/views/m11.
+
+The own port query (flow/port_slacks.tcl) now runs in openroad on the
+sign-off run's extraction and equals the command's port figures within
+1 ps. The records of the low-power and compact derivatives give their
+stream input slacks from it (+258.9 and +257.0 ps) in place of release
+1.5's +223.1 and +254.2 ps. The surviving mutants 29, 97 and 100 of both
+later derivatives have committed patches and output comparisons
+(tests/mutants/). The base, revision 2, revision 3, the grade, the
+compact derivative and the low-power derivative are those of release
+1.5, and their final DEFs are byte for byte those of release 1.5.
+
+8.2 Release run
+---------------
+
+release-8 ran ``make signoff`` in a clean checkout of 6eb8871 beside the
+lock in 84 minutes (5,027 s). It ended with all 75 own checks passing
+(9 for the base, 10 for revision 2, 12 for revision 3 and 11 for each of
+the grade and the three derivatives) and the seven verdicts below::
+
+    SIGNOFF PASS bhangra_css: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_rev3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bhangra_css_m11: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The lock check and the record check passed for every level, and both
+derivatives' faults were caught. The SHA-256 sums of the final DEFs are
+listed below.
+
+====================  ==========  ==================================
+Level                 Sum         Against release 1.5
+====================  ==========  ==================================
+base                  661b1a5e    the same
+revision 2            579fecf4    the same
+revision 3            b40e425e    the same
+grade 1100            b66bdd4d    the same
+compact derivative    ea914c25    the same
+low-power derivative  906e9dcf    the same
+eleven-macro          9eb153e1    new, equal to m11-2's
+derivative
+====================  ==========  ==================================
+
+CI (.ci/run in a clean clone with an empty HOME) passed on 6eb8871 in
+985 s, with the eleven-macro derivative's bench, flow to placement,
+floorplan check and its demonstration on the low-power derivative's
+layout, and early sign-off run.
+
+8.3 Open at release
+-------------------
+
+signoff/pending was empty. The items below stood open, each with its
+record.
+
+* Revision 3's routed netlist is proved against its RTL only through its
+  synthesis, and its two new flip-flops are not scanned.
+* The grade's output registers stand 125 to 150 um from their pins; its
+  output budget is met, and the grade is not changed.
+* The compact derivative's hold slack at FF is +4.9 ps on a scan input,
+  and its greatest spare distance is 35.8 um against 36 um.
+* The eleven-macro derivative's hold at FF is +7.4 ps on an internal scan
+  path, and the layout flow's stages read the stream outputs about 35 ps
+  short at SS in the router's timer.
+* No test pattern set was generated for the chains of the grade or the
+  derivatives.
+* The sign-off DRC deck samples windows of the die.
+* The power and the figures through the memories rest on their
+  typical-only views and remain estimates.
+* Mutants 29, 97 and 100 survive in both later derivatives. They stand on
+  output comparisons over every bench run, not on proofs.

@@ -94,6 +94,7 @@ m11-2         55,603 cells        final         +19.6   0       +7.4   0        
 m11-pw-2      m11-2, steady       power         --      --      --     --        --     --        m11_1.rst
 m11-so-1      m11-2               sign-off      +30.3   0       +7.4   --        0      9,546     m11_1.rst
 m11-so-2      m11-2, --record     sign-off      +30.3   0       +7.4   --        0      9,546     m11_1.rst
+release-8     seven, clean clone  sign-off      +30.3   0       +7.4   --        0      9,546     m11_1.rst
 ============  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

@@ -29,6 +29,9 @@ m11-pw-2        make m11-steady-power, the sign-off power of m11-2 in the steady
                 window
 m11-so-1        signoff run signoff/bhangra_css_m11.toml on m11-2
 m11-so-2        signoff run signoff/bhangra_css_m11.toml --record on m11-2
+release-8       make signoff in a clean checkout of the release commit 6eb8871
+                (tag v1.6) beside the lock, which rebuilds and judges all seven
+                levels (5,027 s, doc/releases.rst section 8.2)
 ==============  =====================================================================
 
 Run lp-so-2 and lp-pw-2 of runs/lp_1.rst are the low-power derivative's
