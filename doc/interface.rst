@@ -262,6 +262,30 @@ STATUS bit 4    reads 0, writes ignored    CLIP, RW1C, reset 0: an output sample
                                            by reg_rst_n
 ==============  =========================  =======================================
 
+3.5 Map of revision 4
+---------------------
+
+Revision 4 (doc/spec.rst section 21) adds two registers to revision 3's
+map and changes the version. The addresses that revision 3 leaves
+unmapped, other than 0x08 and 0x09, stay unmapped. The fields that
+differ are listed below.
+
+==============  =========================  =======================================
+Field           Revision 3                 Revision 4
+==============  =========================  =======================================
+ID.VERSION      0x02                       0x03
+SLOT_MODE       0x08 unmapped              bit 0 INVERT of the staged half, RW,
+                                           reset 0 by rst_n, kept by reg_rst_n
+ACTIVE_MODE     0x09 unmapped              bit 0 INVERT of the active half, RO,
+                                           reset 0 by rst_n, kept by reg_rst_n
+==============  =========================  =======================================
+
+Bits 31:1 of both registers read 0 and ignore writes. Both are table
+accesses: they are held with reg_ack low while a switch is pending and
+carried out after the pass boundary, so a commit switches the slots and
+their INVERT together, and after the switch SLOT_MODE shows the half
+that was active before it.
+
 4. Outcomes where requests meet
 ===============================
 
@@ -283,6 +307,8 @@ read of the active table across a switch       held while the switch is pending;
                                                the strobe cycle sees is free
 COMMIT naming the active half                  ignored
 COMMIT repeated (same half)                    no effect beyond the first
+SLOT_MODE write after an accepted strobe,      held with reg_ack low until the pass boundary,
+before the pass boundary (revision 4)          then written to the new staged half
 strobe with nothing armed                      no effect
 strobe off the grid                            ignored, STATUS.OFFGRID set
 port access and remap read of the slot macro   the remap always wins; the port access waits

@@ -1520,3 +1520,198 @@ the sign-off power of the routed layout over the whole run and in the
 steady window. make signoff judges all seven levels, the derivative by
 signoff/bhangra_css_m11.toml, and make views writes its hand-off views
 into build/views/m11.
+
+21. Revision 4
+==============
+
+21.1 Change
+-----------
+
+Revision 4 serves a chip whose LNB has its local oscillator above the
+band, so each input sub-band arrives with its spectrum inverted and
+every moved transponder must be mirrored about its own slot's centre.
+The inversion is a property of a table half, set by software beside the
+slots and switched with them by a commit. With INVERT clear in both
+halves every output is that of revision 3, bit for bit. Ports, pins,
+revision 2's budgets, schedule, latency (4,156 cycles), D_SWITCH,
+throughput, clocks, resets, modes and every other field of the map are
+those of revision 3. The change is made on revision 3's routed layout
+with new cells in every layer (section 21.6). The base, revision 2,
+revision 3, the grade and the three derivatives stay as released.
+
+The fields that change are listed below.
+
+=====================  ===========================  ===========================
+Item                   Revision 3                   Revision 4
+=====================  ===========================  ===========================
+SLOT_MODE (0x08)       unmapped                     bit 0 INVERT of the staged
+                                                    half, RW
+ACTIVE_MODE (0x09)     unmapped                     bit 0 INVERT of the active
+                                                    half, RO
+ID.VERSION (15:8)      0x02                         0x03
+=====================  ===========================  ===========================
+
+The addresses that the released testbenches probe as unmapped (0x04,
+0x05, 0x20, 0x3F, 0xC0, 0xC3, 0xE1, 0xFE and 0xFF) stay unmapped.
+
+21.2 Inverted slots
+-------------------
+
+Each half of the table has one INVERT bit. A remap pass uses the INVERT
+of the half that it reads, so the whole output block is either inverted
+or not. For output bin k of output block m inside enabled slot j of an
+inverted half, with D_j = start_j + end_j + offset_j, steps 3 and 6 of
+section 3.3 are replaced as follows.
+
+1. The source bin is s = (D_j - k) mod N, read from input block m. The
+   slot's source band is read in mirrored order: k = start_j reads
+   end_j + offset_j and k = end_j reads start_j + offset_j.
+2. The slot search, the end test, the taper distance, TRIM and the
+   magnitude (steps 1, 2, 4 and 5) are unchanged. The taper distance is
+   symmetric in the slot, so the mirrored band keeps its edges.
+3. The rotation is r = (k + 2 (D_j m mod 2)) mod 4, and the weighted
+   values I' and Q' (sat16 of step 5) leave the rotation select as in
+   the table below, where neg is the saturating negation of step 6.
+
+The outputs of the rotation select are listed below for both states of
+INVERT.
+
+=====  ========================  ========================
+r      INVERT clear              INVERT set
+=====  ========================  ========================
+0      (I', Q')                  (I', neg(Q'))
+1      (Q', neg(I'))             (neg(Q'), neg(I'))
+2      (neg(I'), neg(Q'))        (neg(I'), Q')
+3      (neg(Q'), I')             (Q', I')
+=====  ========================  ========================
+
+With INVERT set the select gives the conjugate of the weighted bin,
+then (-j)\ :sup:`r`, except where Q' = -32,768 and r is 2 or 3. There
+the table gives Q' itself in place of -32,767, because the four outputs
+are taken from the four values that the select already holds. The
+table is the definition, and the reference model follows it.
+
+A conjugated input conj(x) has the block spectrum conj(X\ :sub:`m`\ (-k)).
+Moved by D_j bins with a hop of N/2 it becomes
+conj(X\ :sub:`m`\ (D_j - k)) (-1)\ :sup:`D_j m`, so the block-phase term
+takes the parity of D_j in place of that of offset_j, and the moved
+transponder stays continuous across blocks.
+
+21.3 Registers
+--------------
+
+SLOT_MODE and ACTIVE_MODE are table accesses, like SLOT_START and the
+other table registers. They pass to the remap over the table bus, are
+held with reg_ack low while a switch is pending, and are carried out
+after the pass boundary. A commit therefore switches the slots and
+their inversion together. After the switch SLOT_MODE shows the new
+staged half, which was active before it. The two registers need no
+cycle of the slot macro.
+
+=========  =================  ========  ========  ================================
+Address    Register           Bits      Access    Meaning
+=========  =================  ========  ========  ================================
+0x08       SLOT_MODE          0         RW        INVERT of the staged half
+0x09       ACTIVE_MODE        0         RO        INVERT of the active half
+=========  =================  ========  ========  ================================
+
+Bits 31:1 of both read 0 and ignore writes, and a write of ACTIVE_MODE
+is acknowledged with no effect. rst_n clears the INVERT of both halves.
+reg_rst_n alone leaves them, and a write of SLOT_MODE that a handshake
+reset cuts off is carried out after it, as every other write
+(section 10.2).
+
+21.4 RTL
+--------
+
+rtl/ stays the RTL of the base and revision 2. Revision 4's RTL is rtl/
+with eco/rev3/rtl.patch and then eco/rev4/rtl.patch applied to a copy in
+the build folder (build/rev4/src/rtl). The second patch changes the
+files listed below.
+
+==================  =====================================================
+File                Change
+==================  =====================================================
+css_regs_core.sv    0x08 and 0x09 are table accesses; ID_VALUE version
+                    0x03
+css_remap.sv        invert[1:0], one bit a half, written by SLOT_MODE to
+                    the staged half and read by both addresses; the
+                    held flag pass_invert; the mirrored source address
+                    and the parity of D_j in the source stage;
+                    s6_conjugate and the output weight_conjugate beside
+                    the rotation
+css_weight.sv       conjugate_1 to conjugate_3 beside rotation_1 to
+                    rotation_3, and the rotation table of section 21.2
+bhangra_css.sv      weight_conjugate from u_remap to u_weight
+==================  =====================================================
+
+The inversion needs eight registers. invert[0] and invert[1] hold the
+two halves' bits. pass_invert is loaded with the active half's bit as
+the first bin of a pass enters the source stage (s5), and holds it for
+the pass, since the bit is constant through a pass. Bins of two passes
+are in flight only behind that stage, so one bit travels beside the
+rotation through its five registers, s6_conjugate, weight_conjugate and
+conjugate_1 to conjugate_3. conjugate_1 is cleared for a muted bin, as
+rotation_1 is, so that an entry never written leaves no unknown select.
+
+In the source stage the mirrored address is end + offset - from_start,
+a sum of three registers that the stage already holds (slot_word and
+s5_from_start), and pass_invert selects it in place of bin + offset.
+The parity term of the rotation is start[0] ^ end[0] ^ offset[0] for an
+inverted pass and offset[0] otherwise. The register port's read of
+0x08 and 0x09 is formed in the cycle after the access is taken, from
+invert and tbl_addr, which the table bus holds until the acknowledge.
+The write of SLOT_MODE lands in the same cycle, before the acknowledge.
+
+21.5 Frozen items
+-----------------
+
+The change is made on revision 3's routed layout, so that its placement,
+clock tree and sign-off carry over. The items held from revision 3 are
+listed below.
+
+=====================  =======================================================
+Item                   Revision 4
+=====================  =======================================================
+clock tree             every tap, gate, feed and tree buffer in place, with
+                       the same sinks
+macros                 in place and orientation
+ports, pins, pin       as in revision 3
+order, outline
+power grid             as in revision 3
+latency                L = 4,156 cycles, O = 3,645 cycles
+throughput             500 MS/s
+scan                   the 16 chains of revision 3, in order, with flip-flops
+                       appended after the last one of a clk chain
+                       (section 21.6)
+RTL of the released    unchanged; revision 4 is a patch on a copy
+levels
+=====================  =======================================================
+
+21.6 Layout change
+------------------
+
+Every register of the change is a spare flip-flop (SDFHx1), which the
+clock tree already reaches. After revision 3, 70 of the 72 spare
+flip-flops are free, two a cluster. The change takes at most one from a
+cluster, so every cluster keeps a free flip-flop and a later metal-only
+change finds a register within 36 um of every standard cell. The logic
+in front of them is new standard cells in free sites of their own cone.
+At most 1,500 standard cells are added, removed, resized or moved in
+all.
+
+Revision 3's two functional spare flip-flops (u_ola.out_clip and
+u_regs.u_core.sticky[4]) and the eight that revision 4 takes into use
+join the nearest clk chain. Each is appended after that chain's last
+flip-flop, ahead of scan_out, with its scan enable from the nearest
+scan_en buffer, so no earlier flip-flop changes its chain, its position
+or its scan neighbour. The method and the figures of the change are in
+doc/floorplan.rst section 19 and runs/rev4_1.rst.
+
+21.7 Build and sign-off
+-----------------------
+
+make rev4-src applies the patches, make rev4-synth synthesizes the copy
+into build/rev4/synth, and make rev4 runs the ECO on build/rev3 into
+build/rev4. make signoff judges the level by signoff/bhangra_css_rev4.toml,
+and make views writes its hand-off views into build/views/rev4.
