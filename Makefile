@@ -165,6 +165,38 @@ rev3-validate: rev3-src
 	signoff validate $(REV3_CFG)
 
 # ------------------------------------------------------------------
+# Revision 4: revision 3's copy with the inversion patches
+# ------------------------------------------------------------------
+
+.PHONY: rev4-src rev4-bench rev4-mutants rev4-coverage rev4-validate
+
+REV4_CFG     := signoff/$(TOP)_rev4.toml
+REV4_SRC     := $(BUILD)/rev4/src
+REV4_PATCHES := eco/rev4/rtl.patch eco/rev4/tb.patch eco/rev4/fourstate.patch
+
+# revision 3's copy, then the RTL, bench and four-state patches
+$(REV4_SRC)/stamp: $(REV3_SRC)/stamp $(wildcard $(REV4_PATCHES))
+	rm -rf $(REV4_SRC)
+	mkdir -p $(REV4_SRC)
+	cp -r $(REV3_SRC)/rtl $(REV3_SRC)/tb $(REV4_SRC)/
+	for patch in $(REV4_PATCHES); do patch -p1 -s -d $(REV4_SRC) < $$patch || exit 1; done
+	touch $@
+
+rev4-src: $(REV4_SRC)/stamp
+
+rev4-bench: rev4-src
+	signoff run $(REV4_CFG) --only lock,design,bench --out $(BUILD)/signoff/rev4_bench
+
+rev4-mutants: rev4-src
+	signoff run $(REV4_CFG) --only mutants --out $(BUILD)/signoff/rev4_mutants
+
+rev4-coverage: rev4-src
+	signoff run $(REV4_CFG) --only coverage --out $(BUILD)/signoff/rev4_coverage
+
+rev4-validate: rev4-src
+	signoff validate $(REV4_CFG)
+
+# ------------------------------------------------------------------
 # Low-power derivative: revision 3's copy with its own patch
 # ------------------------------------------------------------------
 
