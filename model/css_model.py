@@ -19,9 +19,11 @@ BR2 = np.array([0, 2, 1, 3], dtype=np.int64)
 
 # Revisions 1 (the base) and 2 share one function. Revision 3 adds
 # STATUS.CLIP, so the model then also flags every saturated output sample.
-REVISIONS = (1, 2, 3)
+# Revision 4 adds the INVERT bit of each table half.
+REVISIONS = (1, 2, 3, 4)
 BASE_REVISION = 1
 CLIP_REVISION = 3
+INVERT_REVISION = 4
 
 # Saturation events per operator tag, summed over every call since the last
 # clear. The case generator reads them to prove that a case stays in range.
@@ -228,14 +230,16 @@ def store_read(words, n_log2=N_LOG2):
 # ------------------------------------------------------------------
 
 class SlotTable:
-    """One half of the slot table: START, END, OFFSET, TRIM, ENABLE per entry."""
+    """One half of the slot table: START, END, OFFSET, TRIM, ENABLE per entry,
+    and the half's INVERT bit (revision 4)."""
 
-    def __init__(self, slots=()):
+    def __init__(self, slots=(), invert=False):
         self.start = np.zeros(SLOTS, dtype=np.int64)
         self.end = np.zeros(SLOTS, dtype=np.int64)
         self.offset = np.zeros(SLOTS, dtype=np.int64)
         self.trim = np.zeros(SLOTS, dtype=np.int64)
         self.enable = np.zeros(SLOTS, dtype=bool)
+        self.invert = bool(invert)
         for entry, slot in enumerate(slots):
             self.set(entry, *slot)
 
@@ -258,9 +262,13 @@ class SlotTable:
                          | (int(self.offset[entry]) << 10) | int(self.end[entry]))
         return words
 
+    def mode_word(self):
+        """SLOT_MODE value of the half."""
+        return int(self.invert)
+
     @classmethod
-    def from_registers(cls, words):
-        table = cls()
+    def from_registers(cls, words, mode=0):
+        table = cls(invert=mode & 1)
         for entry in range(SLOTS):
             word = words[2 * entry + 1]
             table.set(entry, words[2 * entry] & 0x3FF, word & 0x3FF, (word >> 10) & 0x3FF,
@@ -274,6 +282,7 @@ def slot_map(table, n_log2=N_LOG2):
     bins = np.arange(size)
     result = SimpleNamespace(slot=np.full(size, -1), inside=np.zeros(size, dtype=bool),
                              offset=np.zeros(size, dtype=np.int64),
+                             mirror=np.zeros(size, dtype=np.int64),
                              distance=np.zeros(size, dtype=np.int64),
                              gain=np.zeros(size, dtype=np.int64))
     if not table.enable.any():
@@ -294,6 +303,7 @@ def slot_map(table, n_log2=N_LOG2):
     result.slot = slot
     result.inside = inside
     result.offset = table.offset[slot]
+    result.mirror = start + end + table.offset[slot]
     result.distance = distance
     result.gain = np.where(inside, table.trim[slot] * taper, 0)
     return result
@@ -303,29 +313,67 @@ def slot_map(table, n_log2=N_LOG2):
 # Remap and weight
 # ------------------------------------------------------------------
 
-def remap(bin_re, bin_im, table, blocks, n_log2=N_LOG2):
-    """Output bins (natural order) of the given output block numbers."""
+# Outputs (I, Q) of the rotation select for r = 0 to 3, each taken from
+# the weighted I' (0) or Q' (1), negated or not. An inverted half has its
+# own column. It is not the conjugate followed by the plain column: with
+# Q' = -32768 at r = 2 and 3 it passes Q' itself, not neg(neg(Q')).
+ROTATE_SELECT = {
+    False: (((0, False), (1, False)),
+            ((1, False), (0, True)),
+            ((0, True), (1, True)),
+            ((1, True), (0, False))),
+    True: (((0, False), (1, True)),
+           ((1, True), (0, True)),
+           ((0, True), (1, False)),
+           ((1, False), (0, False))),
+}
+
+
+def remap_terms(table, blocks, n_log2=N_LOG2):
+    """Source bin, magnitude, rotation and inside test of every output bin."""
     size = 1 << n_log2
     bins = np.arange(size)
     blocks = np.asarray(blocks, dtype=np.int64).reshape(-1, 1)
     slots = slot_map(table, n_log2)
 
-    source = (bins + slots.offset) % size
-    gain = slots.gain
-    w_re = sat16((bin_re[:, source] * gain + 16384) >> 15, "weight")
-    w_im = sat16((bin_im[:, source] * gain + 16384) >> 15, "weight")
+    # an inverted half reads its slots mirrored and takes the parity of D
+    if table.invert:
+        source = (slots.mirror - bins) % size
+        parity = slots.mirror % 2
+    else:
+        source = (bins + slots.offset) % size
+        parity = slots.offset % 2
+    rotation = (bins + 2 * ((parity * blocks) % 2)) % 4
+    return SimpleNamespace(source=source, gain=slots.gain, rotation=rotation, inside=slots.inside)
 
-    # (-j)^r with the block phase
-    rotation = (bins + 2 * ((slots.offset * blocks) % 2)) % 4
-    swap = rotation % 2 == 1
-    out_re = np.where(swap, w_im, w_re)
-    out_im = np.where(swap, w_re, w_im)
-    negate_re = rotation >= 2
-    negate_im = (rotation == 1) | (rotation == 2)
-    out_re[negate_re] = neg(out_re[negate_re], "rotate")
-    out_im[negate_im] = neg(out_im[negate_im], "rotate")
 
-    muted = ~slots.inside
+def weigh(bin_re, bin_im, terms):
+    """I' and Q' of every output bin, ahead of the rotation."""
+    w_re = sat16((bin_re[:, terms.source] * terms.gain + 16384) >> 15, "weight")
+    w_im = sat16((bin_im[:, terms.source] * terms.gain + 16384) >> 15, "weight")
+    return w_re, w_im
+
+
+def rotate_select(w_re, w_im, rotation, invert=False):
+    weighted = (w_re, w_im)
+    out_re = np.zeros_like(w_re)
+    out_im = np.zeros_like(w_im)
+    for r, ((re_from, re_negate), (im_from, im_negate)) in enumerate(ROTATE_SELECT[bool(invert)]):
+        pick = np.broadcast_to(rotation == r, w_re.shape)
+        value = weighted[re_from][pick]
+        out_re[pick] = neg(value, "rotate") if re_negate else value
+        value = weighted[im_from][pick]
+        out_im[pick] = neg(value, "rotate") if im_negate else value
+    return out_re, out_im
+
+
+def remap(bin_re, bin_im, table, blocks, n_log2=N_LOG2):
+    """Output bins (natural order) of the given output block numbers."""
+    terms = remap_terms(table, blocks, n_log2)
+    w_re, w_im = weigh(bin_re, bin_im, terms)
+    out_re, out_im = rotate_select(w_re, w_im, terms.rotation, table.invert)
+
+    muted = ~terms.inside
     out_re[:, muted] = 0
     out_im[:, muted] = 0
     return out_re, out_im
@@ -473,6 +521,8 @@ def simulate(samples, tables, n_log2=N_LOG2, revision=BASE_REVISION):
     samples = np.array(samples, dtype=complex, ndmin=2)
     blocks = samples.shape[0]
     schedule = tables_per_block(tables, blocks)
+    if revision < INVERT_REVISION and any(table.invert for table in schedule):
+        raise ValueError("INVERT needs revision %d" % INVERT_REVISION)
     counts_before = dict(saturation_counts)
 
     x_re, x_im = frame(samples, n_log2)
@@ -755,6 +805,88 @@ def _self_test_clip(test):
     test.check("no CLIP flags before revision 3", simulate(samples, table).clip_i is None)
 
 
+def _self_test_invert(test):
+    # INVERT clear: revision 3's output, saturations and flags included
+    rng = np.random.default_rng(40)
+    samples = _random_complex(rng, (5, 512), 1900)
+    table = SlotTable([(3, 40, 517, 255), (60, 300, 7, 200), (301, 301, 1000, 255),
+                       (400, 700, 333, 128), (990, 20, 61, 255)])
+    plain = simulate(samples, table, revision=CLIP_REVISION)
+    clear = simulate(samples, table, revision=INVERT_REVISION)
+    test.check("INVERT clear gives revision 3's output",
+               np.array_equal(plain.out, clear.out) and np.array_equal(plain.clip_i, clear.clip_i)
+               and np.array_equal(plain.clip_q, clear.clip_q) and plain.saturation == clear.saturation,
+               "saturations %s" % clear.saturation)
+
+    # mirrored source: k = start reads end + offset, k = end reads start + offset
+    ramp = np.arange(1024, dtype=np.int64)[None, :]
+    table = SlotTable([(100, 163, 200, 128), (990, 9, 50, 128)], invert=True)
+    out = remap(ramp * 16, np.zeros_like(ramp), table, [0])
+    terms = remap_terms(table, [0])
+    test.check("mirrored source bins", list(terms.source[[100, 101, 163, 990, 1023, 0, 9]])
+               == [363, 362, 300, 59, 26, 25, 16])
+    test.check("mirrored source read", abs(int(out[0][0, 104])) == 16 * 359 or abs(int(out[1][0, 104])) == 16 * 359)
+
+    # rotation of an inverted half on a flat spectrum, D even
+    bins = np.full((1, 1024), 1000, dtype=np.int64)
+    table = SlotTable([(0, 1023, 3, 128)], invert=True)
+    even = remap(bins, bins * 3 // 10, table, [0])
+    test.check("inverted rotation select", list(even[0][0, 12:16]) == [1000, -300, -1000, 300]
+               and list(even[1][0, 12:16]) == [-300, -1000, 300, 1000])
+
+    # block phase from D: offset 4 is even, D = 1027 is odd
+    table = SlotTable([(0, 1023, 4, 128)], invert=True)
+    blocks = remap(np.repeat(bins, 2, axis=0), np.repeat(bins * 3 // 10, 2, axis=0), table, [0, 1])
+    plain = remap(np.repeat(bins, 2, axis=0), np.repeat(bins * 3 // 10, 2, axis=0),
+                  SlotTable([(0, 1023, 4, 128)]), [0, 1])
+    test.check("block phase with odd D", np.array_equal(blocks[0][1], -blocks[0][0])
+               and np.array_equal(plain[0][1], plain[0][0]))
+
+    # Q' = -32768: the table passes Q' at r = 2 and 3, where the conjugate
+    # followed by (-j)^r would give -32767
+    clear_saturation_counts()
+    low = np.full((1, 1024), -32768, dtype=np.int64)
+    table = SlotTable([(0, 1023, 3, 255)], invert=True)
+    inverted = remap(bins, low, table, [0])
+    plain = remap(bins, low, SlotTable([(0, 1023, 3, 255)]), [0])
+    test.check("weight saturates Q' to -32768", saturation_counts.get("weight", 0) == 1024)
+    test.check("inverted select at Q' = -32768",
+               list(inverted[0][0, 12:16]) == [1992, 32767, -1992, -32768]
+               and list(inverted[1][0, 12:16]) == [32767, -1992, -32768, 1992],
+               "I %s, Q %s" % (list(inverted[0][0, 12:16]), list(inverted[1][0, 12:16])))
+    test.check("plain select at Q' = -32768",
+               list(plain[0][0, 12:16]) == [1992, -32768, -1992, 32767]
+               and list(plain[1][0, 12:16]) == [-32768, -1992, 32767, 1992])
+    terms = remap_terms(table, [0])
+    w_re, w_im = weigh(bins, low, terms)
+    formula = rotate_select(w_re, neg(w_im), terms.rotation)
+    differ = [int(k) for k in range(12, 16) if formula[0][0, k] != inverted[0][0, k]
+              or formula[1][0, k] != inverted[1][0, k]]
+    test.check("table differs from conj then (-j)^r at r = 2, 3 only", differ == [14, 15], str(differ))
+
+    # a tone through an inverted slot lands at D - f, with odd and even D
+    result = simulate(tone(331.37, 1024, 10, phase=0.1), SlotTable([(100, 163, 200, 128)], invert=True),
+                      revision=INVERT_REVISION)
+    mirrored = moved_tone_db(result.out, 463 - 331.37)[0]
+    straight = moved_tone_db(result.out, 331.37 - 200)[0]
+    test.check("inverted tone at its mirrored bin, D odd", mirrored >= 55.0 and straight < 10.0,
+               "%.1f dB at 131.63, %.1f dB at 131.37" % (mirrored, straight))
+    result = simulate(tone(332.37, 1024, 8, phase=0.3), SlotTable([(100, 163, 201, 128)], invert=True),
+                      revision=INVERT_REVISION)
+    mirrored = moved_tone_db(result.out, 464 - 332.37)[0]
+    test.check("inverted tone at its mirrored bin, D even", mirrored >= 55.0, "%.1f dB" % mirrored)
+
+    words = table.registers()
+    test.check("SLOT_MODE word round trip", SlotTable.from_registers(words, table.mode_word()).invert
+               and not SlotTable.from_registers(words).invert)
+    try:
+        simulate(np.zeros((2, 512)), table, revision=CLIP_REVISION)
+        refused = False
+    except ValueError:
+        refused = True
+    test.check("no INVERT before revision 4", refused)
+
+
 def self_test(revision=BASE_REVISION):
     test = SelfTest()
     _self_test_operators(test)
@@ -764,6 +896,8 @@ def self_test(revision=BASE_REVISION):
     _self_test_chain(test)
     if revision >= CLIP_REVISION:
         _self_test_clip(test)
+    if revision >= INVERT_REVISION:
+        _self_test_invert(test)
     print("self-test: %d failure(s)" % test.failures)
     return 1 if test.failures else 0
 
@@ -784,7 +918,9 @@ def replay_case(folder, revision):
     tables = {}
     for name in meta["tables"].split():
         words = read_words((folder / name).read_text().splitlines())
-        tables[int(meta[name.replace(".hex", "_from_output_block")])] = SlotTable.from_registers(words)
+        mode = folder / name.replace("table", "mode")
+        mode = read_words(mode.read_text().splitlines())[0] if mode.exists() else 0
+        tables[int(meta[name.replace(".hex", "_from_output_block")])] = SlotTable.from_registers(words, mode)
     result = simulate(samples, tables, revision=revision)
 
     test = SelfTest()
@@ -804,7 +940,8 @@ def main():
     parser = argparse.ArgumentParser(description="bhangra-css reference model")
     parser.add_argument("--self-test", action="store_true", help="run the model's own checks")
     parser.add_argument("--revision", type=int, choices=REVISIONS, default=BASE_REVISION,
-                        help="1 for the base (default), 3 adds the saturation flags of STATUS.CLIP")
+                        help="1 for the base (default), 3 adds the saturation flags of STATUS.CLIP, "
+                             "4 the INVERT bit of each table half")
     parser.add_argument("--case", help="case folder whose vectors are computed again and compared")
     options = parser.parse_args()
     if options.self_test:
