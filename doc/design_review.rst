@@ -698,3 +698,87 @@ of the derivative's first layout (runs/m11_1.rst).
        both jump parities of the IFFT position; the sign-off fault
        owner_parity_broken, caught by the locked bench through the
        wrapper's assertion (run m11-so-2)
+
+10. Revision 4
+==============
+
+The reading of revision 4's plan found the cases below. Revision 4's
+bench, ECO and sign-off run do not exist yet, so the last column names
+the test or run that must show each fix and says which of them has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - V1
+     - New registers at 0x04 and 0x05 break revision 3's bench. The
+       bench writes all ones to eight unmapped addresses, 0x04 and 0x05
+       among them, and expects 0 back; with SLOT_MODE at 0x04 the write
+       sets INVERT and the read returns 0x1. The control unit bench's
+       check that 0x04 and 0x05 stay off the table bus fails too.
+     - serious
+     - SLOT_MODE and ACTIVE_MODE at 0x08 and 0x09, which no released
+       bench probes (doc/spec.rst section 21.1). The new bench writes
+       all ones to SLOT_MODE and reads back 0x1.
+     - revision 3's bench on the patched RTL, built once outside make:
+       every unmapped-address check passed, and the only failures were
+       the four ID reads (0x4353030A); the new register runs are not
+       written yet
+   * - V2
+     - Splicing spare flip-flops into the chains fails revision 3's
+       own checks. The ECO check passes a chain only if its flip-flops
+       equal revision 3's in order, the port-register check fails every
+       port register behind a spliced flip-flop, the floorplan check's
+       clock map leaves out spare names, and the mask check requires a
+       metal-only change.
+     - serious
+     - Each used spare is appended after its chain's last flip-flop,
+       ahead of scan_out, in the nearest clk chain; the checks take
+       revision 3's chains with the listed additions, the floorplan
+       check maps used spares to their clock, and the mask check does
+       not apply (doc/spec.rst section 21.6).
+     - the level's own checks and the scan shift through every chain;
+       not run
+   * - V3
+     - Legal placement can move clock-tree cells. The tree stage leaves
+       taps, gates, feed and tree buffers placed but not fixed, so a new
+       cell dropped into a full row beside a leaf buffer shifts it by a
+       site, and the frozen clock_tree item fails.
+     - serious
+     - Every clock-tree cell, macro, port register and spare cell is
+       fixed before legal placement; only ordinary data cells move, and
+       each move is counted in the cell goal.
+     - the frozen check of the level's sign-off run; not run
+   * - V4
+     - The stated exception to the rotation table was incomplete. For
+       Q' = -32,768, I' = 5 and r = 3, conj then (-j)^3 gives
+       (-32,767, 5) while the table gives (-32,768, 5); r = 2 differs in
+       the same way.
+     - minor
+     - The exception is Q' = -32,768 with r = 2 or 3, and the
+       specification, model and RTL use the table (doc/spec.rst section
+       21.2; css_weight's case on conjugate_3 and rotation_3).
+     - the bench's wideband inverted run against the model, with a
+       saturated bin; not written yet
+   * - V5
+     - Revision 3's four-state patch expects ID = 0x4353020A, and
+       revision 4 returns 0x4353030A.
+     - minor
+     - eco/rev4/fourstate.patch after revision 3's.
+     - the level's four-state check; the patch is not written yet
+   * - V6
+     - The spare distance could hide a region without a free register.
+       The four clusters of u_remap's box hold eight flip-flops; if the
+       change takes all of them, a cell near (92, 86) um is about 42 um
+       from a cluster with a free flip-flop, while the spare check counts
+       every cluster.
+     - serious
+     - At most one flip-flop is taken from a cluster, and the spare check
+       measures each cell's distance to a cluster with a free flip-flop,
+       with the used spares listed (doc/spec.rst section 21.6).
+     - the level's spare check; not run

@@ -818,6 +818,20 @@ def _self_test_invert(test):
                and np.array_equal(plain.clip_q, clear.clip_q) and plain.saturation == clear.saturation,
                "saturations %s" % clear.saturation)
 
+    # plain column against step 6 of the base: swap for odd r, then negate
+    values = np.array([-32768, -32767, -1, 0, 1, 32767], dtype=np.int64)
+    w_re, w_im = [grid.reshape(1, -1) for grid in np.meshgrid(values, values)]
+    w_re, w_im = np.repeat(w_re, 4, axis=0), np.repeat(w_im, 4, axis=0)
+    rotation = np.arange(4).reshape(-1, 1)
+    select = rotate_select(w_re, w_im, rotation)
+    swap = np.broadcast_to(rotation % 2 == 1, w_re.shape)
+    base_re = np.where(swap, w_im, w_re)
+    base_im = np.where(swap, w_re, w_im)
+    base_re = np.where(np.broadcast_to(rotation >= 2, w_re.shape), neg(base_re), base_re)
+    base_im = np.where(np.broadcast_to((rotation == 1) | (rotation == 2), w_re.shape), neg(base_im), base_im)
+    test.check("plain rotation select is the base's (-j)^r",
+               np.array_equal(select[0], base_re) and np.array_equal(select[1], base_im))
+
     # mirrored source: k = start reads end + offset, k = end reads start + offset
     ramp = np.arange(1024, dtype=np.int64)[None, :]
     table = SlotTable([(100, 163, 200, 128), (990, 9, 50, 128)], invert=True)
@@ -825,7 +839,9 @@ def _self_test_invert(test):
     terms = remap_terms(table, [0])
     test.check("mirrored source bins", list(terms.source[[100, 101, 163, 990, 1023, 0, 9]])
                == [363, 362, 300, 59, 26, 25, 16])
-    test.check("mirrored source read", abs(int(out[0][0, 104])) == 16 * 359 or abs(int(out[1][0, 104])) == 16 * 359)
+    inner = np.arange(104, 160)
+    test.check("mirrored source read", np.array_equal(np.maximum(np.abs(out[0][0, inner]), np.abs(out[1][0, inner])),
+                                                      16 * (463 - inner)))
 
     # rotation of an inverted half on a flat spectrum, D even
     bins = np.full((1, 1024), 1000, dtype=np.int64)
@@ -848,12 +864,12 @@ def _self_test_invert(test):
     low = np.full((1, 1024), -32768, dtype=np.int64)
     table = SlotTable([(0, 1023, 3, 255)], invert=True)
     inverted = remap(bins, low, table, [0])
+    test.check("weight saturates Q' to -32768 from taper 160", saturation_counts.get("weight", 0) == 1020)
     plain = remap(bins, low, SlotTable([(0, 1023, 3, 255)]), [0])
-    test.check("weight saturates Q' to -32768", saturation_counts.get("weight", 0) == 1024)
     test.check("inverted select at Q' = -32768",
                list(inverted[0][0, 12:16]) == [1992, 32767, -1992, -32768]
                and list(inverted[1][0, 12:16]) == [32767, -1992, -32768, 1992],
-               "I %s, Q %s" % (list(inverted[0][0, 12:16]), list(inverted[1][0, 12:16])))
+               "I %s, Q %s" % (inverted[0][0, 12:16].tolist(), inverted[1][0, 12:16].tolist()))
     test.check("plain select at Q' = -32768",
                list(plain[0][0, 12:16]) == [1992, -32768, -1992, 32767]
                and list(plain[1][0, 12:16]) == [-32768, -1992, 32767, 1992])
