@@ -363,8 +363,84 @@ def case_clip():
                               len(CLIP_PLATEAUS), CLIP_RAMP)})
 
 
+# Revision 4. Every case runs through an inverted half. D is START + END
+# + OFFSET of a slot, and an inverted slot moves source bin s to D - s.
+def case_invert_tone():
+    table = model.SlotTable([(100, 163, 200, 128)], invert=True)
+    return SimpleNamespace(
+        name="invert_tone",
+        description="r1 tone at source bin 331.37 through the r1 slot of an inverted half (D = 463)",
+        samples=model.tone(331.37, 1024, 10, phase=0.1),
+        tables={0: (0, table)},
+        revision=4,
+        notes={"revision": "4", "tone_bin": "331.37", "tone_amplitude": "1024",
+               "moved_bin": "131.63 (D - 331.37)"})
+
+
+# The widest slot of a packed table is raised to TRIM 255. In the odd
+# blocks a clipped tone lands on its bin k0 or k0 - 1 with Q at the
+# negative rail, so that Q' saturates to -32768 at r = 3 and r = 2.
+WIDE_BLOCKS = 10
+WIDE_SLOT = 16
+WIDE_TRIM = 255
+WIDE_INTO_SLOT = 6
+WIDE_TONE_AMPLITUDE = 2700
+WIDE_BURSTS = {1: 0, 3: 1, 5: 0, 7: 1, 9: 0}
+
+
+def case_invert_wide():
+    table = packed_table(404, 32)
+    table.invert = True
+    table.trim[WIDE_SLOT] = WIDE_TRIM
+    mirror = int(table.start[WIDE_SLOT] + table.end[WIDE_SLOT] + table.offset[WIDE_SLOT])
+    target = int(table.start[WIDE_SLOT]) + WIDE_INTO_SLOT
+
+    samples = subband(7, WIDE_BLOCKS, -12.0)
+    time = np.arange(POINTS)
+    for block, step in WIDE_BURSTS.items():
+        source = (mirror - target + step) % 1024
+        mix = samples[block] + WIDE_TONE_AMPLITUDE * np.exp(2j * np.pi * (source * time / 1024.0 - 0.25))
+        samples[block] = np.clip(np.rint(mix.real), -2048, 2047) + 1j * np.clip(np.rint(mix.imag), -2048, 2047)
+    return SimpleNamespace(
+        name="invert_wide",
+        description="sub-band through 32 inverted slots, clipped tone bursts that saturate Q' of one bin",
+        samples=samples,
+        tables={0: (0, table)},
+        saturates=True,
+        revision=4,
+        notes={"revision": "4", "input_level": "-12 dBFS, with the bursts clipped to 12 bits",
+               "bursts": "blocks %s, amplitude %d, Q at the negative rail"
+                         % (" ".join(str(block) for block in WIDE_BURSTS), WIDE_TONE_AMPLITUDE),
+               "saturated_bins": "entry %d at TRIM %d, output bins %d and %d"
+                                 % (WIDE_SLOT, WIDE_TRIM, target, target - 1)})
+
+
+# Both halves hold the same slots and only INVERT differs. The inverted
+# half is committed for the strobe at M = 4, so output block 2 is the
+# first that it shapes.
+INVERT_STROBE_BLOCK = 4
+COMMIT_SLOTS = ((40, 95, 150, 128), (200, 263, 701, 160), (500, 531, 21, 100), (990, 40, 512, 128))
+
+
+def case_invert_commit():
+    switch_at = model.switch_block(INVERT_STROBE_BLOCK)
+    return SimpleNamespace(
+        name="invert_commit",
+        description="the same four slots in both halves, INVERT set in the half committed at M = %d"
+                    % INVERT_STROBE_BLOCK,
+        samples=subband(9, 6, -10.0),
+        tables={0: (0, model.SlotTable(COMMIT_SLOTS)),
+                switch_at: (1, model.SlotTable(COMMIT_SLOTS, invert=True))},
+        revision=4,
+        notes={"revision": "4", "input_level": "-10 dBFS",
+               "switch_strobe_block": str(INVERT_STROBE_BLOCK),
+               "switch_block": str(switch_at),
+               "mirrors": " ".join(str(start + end + offset) for start, end, offset, _ in COMMIT_SLOTS)})
+
+
 CASE_BUILDERS = (case_workload, case_r1_tone, case_r2_gaps, case_r2_wrap, case_r8_oddslots,
-                 case_zero, case_impulse, case_switch, case_short, case_saturate, case_clip)
+                 case_zero, case_impulse, case_switch, case_short, case_saturate, case_clip,
+                 case_invert_tone, case_invert_wide, case_invert_commit)
 
 
 # ------------------------------------------------------------------
@@ -425,6 +501,20 @@ def check_case(case, result):
     if case.name == "clip":
         findings.update(check_clip(result))
 
+    if case.name == "invert_tone":
+        ratio = model.moved_tone_db(result.out, 463 - 331.37)[0]
+        straight = model.moved_tone_db(result.out, 331.37 - 200)[0]
+        if ratio < 55.0:
+            raise CaseError("mirrored tone at %.1f dB" % ratio)
+        findings["moved_tone"] = "%.1f dB against the ideal tone at bin 131.63 (blocks 2 to 9)" % ratio
+        findings["unmirrored_tone"] = "%.1f dB against a tone at bin 131.37" % straight
+
+    if case.name == "invert_wide":
+        findings.update(check_invert_wide(result))
+
+    if case.name == "invert_commit":
+        findings.update(check_invert_commit(case, result))
+
     if case.name == "switch":
         alone = model.simulate(case.samples, case.tables[0][1])
         changed = [block for block in range(len(case.samples))
@@ -433,6 +523,71 @@ def check_case(case, result):
             raise CaseError("output departs from table0 at block %s" % changed[:1])
 
     return findings
+
+
+def formula_output(result):
+    """Output with the conjugate followed by the plain rotation select in
+    place of the inverted column."""
+    bin_re = result.bins.real.astype(np.int64)
+    bin_im = result.bins.imag.astype(np.int64)
+    weighted = np.zeros_like(result.weighted)
+    for block, table in enumerate(result.tables):
+        terms = model.remap_terms(table, [block])
+        w_re, w_im = model.weigh(bin_re[block:block + 1], bin_im[block:block + 1], terms)
+        if table.invert:
+            w_im = model.neg(w_im)
+        out_re, out_im = model.rotate_select(w_re, w_im, terms.rotation)
+        out_re[:, ~terms.inside] = 0
+        out_im[:, ~terms.inside] = 0
+        weighted[block] = out_re[0] + 1j * out_im[0]
+    y_re, y_im = model.ifft_time(weighted.real.astype(np.int64), weighted.imag.astype(np.int64))
+    out_re, out_im = model.overlap_add(y_re, y_im)
+    return out_re + 1j * out_im
+
+
+def check_invert_wide(result):
+    """Q' = -32768 at r = 2 and 3 in the inverted slot, and an output that
+    tells the table from the conjugate followed by (-j)^r."""
+    forward = [tag for tag in result.saturation if tag.startswith("fft") or tag == "mulw"]
+    if forward:
+        raise CaseError("the FFT saturates in %s" % " ".join(forward))
+    bin_re = result.bins.real.astype(np.int64)
+    bin_im = result.bins.imag.astype(np.int64)
+    events = {}
+    for block, table in enumerate(result.tables):
+        terms = model.remap_terms(table, [block])
+        _, w_im = model.weigh(bin_re[block:block + 1], bin_im[block:block + 1], terms)
+        low = (w_im[0] == -32768) & terms.inside
+        for r in range(4):
+            count = int(np.count_nonzero(low & (terms.rotation[0] == r)))
+            if count:
+                events.setdefault(r, []).append(block)
+    if 2 not in events or 3 not in events:
+        raise CaseError("Q' = -32768 only at r = %s" % sorted(events))
+    differ = int(np.count_nonzero(formula_output(result) != result.out))
+    if differ == 0:
+        raise CaseError("the conjugate followed by (-j)^r gives the same output")
+    findings = {"q_at_negative_rail": ", ".join("r = %d in block %s" % (r, " ".join(map(str, blocks)))
+                                                for r, blocks in sorted(events.items())),
+                "against_conj_then_rotation": "%d output samples differ" % differ}
+    return findings
+
+
+def check_invert_commit(case, result):
+    """Blocks ahead of the switch equal the plain half alone, blocks after
+    the switched one the inverted half alone."""
+    switch_at = model.switch_block(INVERT_STROBE_BLOCK)
+    plain = model.simulate(case.samples, case.tables[0][1], revision=4).out
+    inverted = model.simulate(case.samples, case.tables[switch_at][1], revision=4).out
+    blocks = len(case.samples)
+    before = all(np.array_equal(plain[block], result.out[block]) for block in range(switch_at))
+    after = all(np.array_equal(inverted[block], result.out[block]) for block in range(switch_at + 1, blocks))
+    if not before or not after or np.array_equal(plain[switch_at], result.out[switch_at]):
+        raise CaseError("output does not change halves at block %d" % switch_at)
+    if any(np.array_equal(plain[block], inverted[block]) for block in range(blocks)):
+        raise CaseError("an output block is the same in both halves")
+    return {"plain_blocks": "0 to %d equal to the plain half alone" % (switch_at - 1),
+            "inverted_blocks": "%d to %d equal to the inverted half alone" % (switch_at + 1, blocks - 1)}
 
 
 def _extreme(values, wanted):
@@ -501,6 +656,8 @@ def case_files(case):
     for block in first_blocks:
         number, table = case.tables[block]
         files["table%d.hex" % number] = "\n".join("%08x" % word for word in table.registers()) + "\n" + mark
+        if revision >= model.INVERT_REVISION:
+            files["mode%d.hex" % number] = "%08x\n" % table.mode_word() + mark
 
     meta = [
         ("case", case.name),
@@ -514,6 +671,8 @@ def case_files(case):
     for block in first_blocks:
         meta.append(("table%d_from_output_block" % case.tables[block][0], str(block)))
     meta.append(("enabled_slots", " ".join(str(int(case.tables[block][1].enable.sum())) for block in first_blocks)))
+    if revision >= model.INVERT_REVISION:
+        meta.append(("invert", " ".join(str(case.tables[block][1].mode_word()) for block in first_blocks)))
     meta += sorted(case.notes.items())
     meta += sorted(findings.items())
     peak = np.max(np.abs(np.concatenate([result.out.real.ravel(), result.out.imag.ravel()])))
@@ -557,7 +716,7 @@ def main():
             continue
 
         folder.mkdir(parents=True, exist_ok=True)
-        for old in folder.glob("table*.hex"):
+        for old in list(folder.glob("table*.hex")) + list(folder.glob("mode*.hex")):
             if old.name not in files:
                 old.unlink()
         for name, text in files.items():
