@@ -537,3 +537,15 @@ eco-validate:
 ci: tools-check lint model cases-check unit bench rev3-bench rev3-clip-probe grade-bench mutants coverage synth equivalence ci-flow grade-ci-flow \
     compact-ci-flow lp-bench lp-ci-flow m11-bench m11-ci-flow spares-check-placed spares-check-demo eco-validate rev3-validate grade-validate \
     compact-validate lp-validate m11-validate
+
+# ------------------------------------------------------------------
+# Revision 4 picture
+# ------------------------------------------------------------------
+
+# new cells in red, used spares in purple and the touched nets' wires
+# by layer, over the cells and macros
+.PHONY: rev4-picture
+
+rev4-picture: $(BUILD)/rev4/final.def $(BUILD)/rev4/change/change.csv
+	python3 eco/rev4/change_map.py --def $(BUILD)/rev4/final.def --change $(BUILD)/rev4/change/change.csv \
+	    --touched $(BUILD)/rev4/touched.txt --scale 4 doc/$(TOP)_rev4_change.png
