@@ -37,7 +37,7 @@
          follow_rate(block, position / 2);
          follow_peak();
        end
-@@ -2405,6 +2411,346 @@
+@@ -2405,6 +2411,366 @@
    endtask
  
    // ================================================================
@@ -267,6 +267,19 @@
 +    end_segment("invert_commit");
 +  endtask
 +
++  // The neighbours of SLOT_MODE and ACTIVE_MODE are no table accesses,
++  // so they must be answered while a switch is pending.
++  task automatic expect_unmapped_prompt(input logic [7:0] addr, input longint strobe, input int boundary);
++    logic [31:0] data;
++    bit          matched;
++    reg_write(addr, ALL_BITS);
++    check_prompt($sformatf("write of unmapped 0x%02h while a switch is pending", addr), strobe, boundary);
++    reg_read(addr, data);
++    check_prompt($sformatf("read of unmapped 0x%02h while a switch is pending", addr), strobe, boundary);
++    matched = register_matches($sformatf("unmapped 0x%02h while a switch is pending", addr), addr, data, ALL_BITS,
++                               32'h0, 1'b0);
++  endtask
++
 +  // SLOT_MODE and ACTIVE_MODE through commits, held accesses and both
 +  // resets, on a zero stream
 +  task automatic run_invert_registers(input bit after_run);
@@ -280,9 +293,14 @@
 +    expect_modes(32'h1, 32'h0, "all ones written to SLOT_MODE");
 +    reg_write(ADDR_SLOT_MODE, 32'hFFFF_FFFE);
 +    expect_modes(32'h0, 32'h0, "bits 31:1 written to SLOT_MODE");
-+    reg_write(ADDR_SLOT_MODE, 32'h1);
++
++    // Each write of ACTIVE_MODE carries the other value of the staged
++    // bit, so that a write landing in SLOT_MODE shows in the read back.
 +    reg_write(ADDR_ACTIVE_MODE, ALL_BITS);
-+    expect_modes(32'h1, 32'h0, "all ones written to ACTIVE_MODE");
++    expect_modes(32'h0, 32'h0, "all ones written to ACTIVE_MODE");
++    reg_write(ADDR_SLOT_MODE, 32'h1);
++    reg_write(ADDR_ACTIVE_MODE, 32'h0);
++    expect_modes(32'h1, 32'h0, "zero written to ACTIVE_MODE");
 +    reg_write(8'h07, ALL_BITS);
 +    reg_write(8'h0A, ALL_BITS);
 +    reg_expect(8'h07, ALL_BITS, 32'h0, "unmapped 0x07 below SLOT_MODE");
@@ -297,6 +315,8 @@
 +    clear_stream(0);
 +    expect_zero(0, 6);
 +    start_schedule();
++    expect_unmapped_prompt(8'h07, s0, 2590);
++    expect_unmapped_prompt(8'h0A, s0, 2590);
 +
 +    // Held over the first switch, the write must land in half 0, which
 +    // is the staged half only after the boundary.
@@ -384,7 +404,7 @@
    // Main
    // ================================================================
  
-@@ -2432,6 +2778,7 @@
+@@ -2432,6 +2798,7 @@
      clip_zero_from = 0;
      clip_clear_ack = 0;
      rate_on = 1'b0;
@@ -392,7 +412,7 @@
      rate_start_ns = 0.0;
      rate_end_ns = 0.0;
      rate_samples = 0;
-@@ -2506,6 +2853,10 @@
+@@ -2506,6 +2873,10 @@
        "r6_mute":     reg_offset_ns = 9.3;
        "r7_zero":     reg_offset_ns = 3.9;
        "r8_oddslots": reg_offset_ns = 6.7;
@@ -403,7 +423,7 @@
        default:       reg_offset_ns = 2.3;
      endcase
      period_ps = longint'(period_ns * 1000.0);
-@@ -2516,13 +2867,34 @@
+@@ -2516,13 +2887,34 @@
      end
      reg_offset_ns = (real'(longint'(reg_offset_ns * real'(period_ps))) + 0.2) / 1000.0;
      watchdog_cycles = (REVISION >= 3 && test_name == "registers") ? 70000 : 40000;
@@ -441,7 +461,7 @@
        "r3_grid":     run_r3_grid();
        "r4_resets":   run_r4_resets();
        "r4_replay":   run_r4_replay();
-@@ -2530,7 +2902,16 @@
+@@ -2530,7 +2922,16 @@
        "r6_mute":     run_r6_mute();
        "r7_zero":     run_r7_zero();
        "r8_oddslots": run_r8_oddslots();
