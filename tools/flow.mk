@@ -137,7 +137,7 @@ views-base: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib) 
 # every level, each in its own folder (views-rev2 in eco.mk, views-rev3
 # in rev3.mk, views-grade in grade.mk, views-compact in compact.mk,
 # views-lp in lp.mk, views-m11 in m11.mk)
-views: views-base views-rev2 views-rev3 views-grade views-compact views-lp views-m11
+views: views-base views-rev2 views-rev3 views-grade views-compact views-lp views-m11 views-rev4
 
 # ------------------------------------------------------------------
 # Sign-off between layouts

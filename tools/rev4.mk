@@ -44,7 +44,8 @@ REV4_DERIVE = python3 eco/rev4/derive.py --netlist $(REV4_START)/final.v --def $
 	    --logic $(REV4_OUT)/logic/rev4_logic.v --synth $(REV4_OUT)/synth/$(TOP).v \
 	    --chains $(BUILD)/flow/reports/scan_chains.rpt --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-$(REV4_OUT)/change/edits.tcl $(REV4_OUT)/change/change.csv $(REV4_OUT)/change/scan_chains.rpt &: \
+$(REV4_OUT)/change/edits.tcl $(REV4_OUT)/change/change.csv $(REV4_OUT)/change/scan_chains.rpt \
+$(REV4_OUT)/change/spares.csv &: \
         $(REV4_OUT)/logic/rev4_logic.v $(REV4_OUT)/synth/$(TOP).v $(REV4_START)/final.v $(REV4_START)/final.def \
         eco/rev4/derive.py eco/rev3/netcone.py
 	@mkdir -p $(REV4_OUT)/change
@@ -102,3 +103,45 @@ $(REV4_OUT)/final.gds: $(REV4_OUT)/final.def flow/gds.py
 .PHONY: rev4 rev4-edit rev4-change-demo
 rev4-edit: $(REV4_OUT)/edit.odb
 rev4: $(REV4_OUT)/synth/$(TOP).v $(REV4_OUT)/final.odb $(REV4_OUT)/final.v $(REV4_OUT)/final.gds
+
+# ------------------------------------------------------------------
+# Stream and scan port slacks on the sign-off run's extraction
+# ------------------------------------------------------------------
+
+REV4_PORT_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_rev4
+REV4_SCAN_HOLD_PS ?= 8
+
+.PHONY: port-slacks-rev4 views-rev4
+
+port-slacks-rev4:
+	$(call port_slacks,rev4,$(REV4_OUT),eco/func.sdc,,$(REV4_PORT_SIGNOFF))
+	@awk -v limit=$(REV4_SCAN_HOLD_PS) '$$1 == "FF" && $$2 == "scan_in_hold" { found = 1; \
+	    if ($$3 + 0 < limit) { print "FAIL  scan_in_hold " $$3 " ps, limit +" limit " ps"; bad = 1 } \
+	    else print "pass  scan_in_hold " $$3 " ps, limit +" limit " ps" } \
+	    END { if (!found) print "FAIL  scan_in_hold: no row"; exit (bad || !found) }' $(BUILD)/own_rev4/port-slacks.log
+
+# ------------------------------------------------------------------
+# Hand-off views of revision 4
+# ------------------------------------------------------------------
+
+REV4_VIEWS    := $(BUILD)/views/rev4
+REV4_VIEW_ENV := FLOW_SDC=eco/func.sdc FLOW_OUT=$(REV4_OUT) FLOW_NETLIST=$(REV4_OUT)/synth/$(TOP).v
+
+$(REV4_VIEWS)/$(TOP)_%.lib: $(REV4_OUT)/final.odb flow/views.tcl eco/func.sdc
+	@mkdir -p $(REV4_VIEWS)
+	@start=$$(date +%s); \
+	FLOW_CORNER=$* FLOW_VIEWS=$(REV4_VIEWS) $(REV4_VIEW_ENV) $(REV4_PNR) -log $(REV4_OUT)/logs/views_$*.log \
+	    flow/views.tcl > /dev/null 2>&1; \
+	status=$$?; \
+	echo "views_$* $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(REV4_OUT)/logs/times.txt; \
+	if [ $$status -ne 0 ]; then grep -E 'FLOW FAIL|ERROR' $(REV4_OUT)/logs/views_$*.log | tail -5; exit 1; fi
+
+views-rev4: $(foreach corner,SS TT FF,$(REV4_VIEWS)/$(TOP)_$(corner).lib) $(REV4_OUT)/final.gds \
+            $(REV4_OUT)/change/spares.csv $(REV4_OUT)/change/scan_chains.rpt
+	cp $(REV4_OUT)/final.gds $(REV4_VIEWS)/$(TOP).gds
+	cp $(REV4_OUT)/final.v $(REV4_VIEWS)/$(TOP).v
+	cp eco/func.sdc eco/rev4/rtl.patch eco/rev4/logic.sv eco/rev4/derive.py eco/rev4/eco.tcl \
+	    $(REV4_OUT)/change/change.csv $(REV4_OUT)/change/scan_chains.rpt $(REV4_VIEWS)/
+	python3 flow/check_spares.py $(REV4_OUT)/final.def --table $(REV4_OUT)/change/spares.csv --free-flops \
+	    --list $(REV4_VIEWS)/$(TOP).spares
+	@ls $(REV4_VIEWS)

@@ -64,6 +64,24 @@ REV3_OWN_ARGS   = OWN_DIR=$(BUILD)/own_rev3 OWN_KEY_SUFFIX=_rev3 CLOCK_FLOW_OUT=
                    ECO_CHECK_BASE=$(BUILD)/eco/final.def ECO_CHECK_REVISION=$(BUILD)/rev3/final.def \
                    EQCHECK_RTL="$(REV3_RTL)" EQCHECK_FROM=$(BUILD)/rev3/synth EQCHECK_DIR=$(BUILD)/rev3/eqcheck_synth
 
+# Revision 4 has its own synthesis and chains: the ten spare flip-flops
+# in use end two of the clk chains. The floorplan check takes them as
+# registers, the spare check measures only to clusters that keep a free
+# flip-flop, and the ECO check compares with revision 3.
+REV4_OWN_CHECKS := scan-shift four-state clock-check slvt-share floorplan-final feed-points-check \
+                   spares-check eco-check equivalence port-slacks-rev4
+REV4_OWN_ARGS   = OWN_DIR=$(BUILD)/own_rev4 OWN_KEY_SUFFIX=_rev4 CLOCK_FLOW_OUT=$(BUILD)/rev4 \
+                   SCAN_CHAINS=$(BUILD)/rev4/change/scan_chains.rpt \
+                   OWN_SYNTH=$(BUILD)/rev4/synth/$(TOP).v FOURSTATE_RTL="$(REV4_RTL)" \
+                   FOURSTATE_TB=$(REV4_SRC)/tb/fourstate/$(TOP)_fourstate_tb.sv \
+                   FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins --used-spares" \
+                   FEED_LAYOUT=$(BUILD)/rev4/final.def FEED_CONFIG=signoff/$(TOP)_rev4.toml \
+                   SPARE_DEF=$(BUILD)/rev4/final.def \
+                   SPARE_ARGS="--table $(BUILD)/rev4/change/spares.csv --free-flops" \
+                   ECO_CHECK_BASE=$(BUILD)/rev3/final.def ECO_CHECK_REVISION=$(BUILD)/rev4/final.def \
+                   ECO_CHECK_EXTRA="--revision-chains $(BUILD)/rev4/change/scan_chains.rpt" \
+                   EQCHECK_RTL="$(REV4_RTL)" EQCHECK_FROM=$(BUILD)/rev4/synth EQCHECK_DIR=$(BUILD)/rev4/eqcheck_synth
+
 .PHONY: signoff own-checks $(OWN_CHECKS)
 
 # ------------------------------------------------------------------
@@ -161,6 +179,7 @@ own-checks:
 	        equivalence-layout) keys=equivalence ;; \
 	        equivalence)     keys=equivalence ;; \
 	        equivalence-synth) keys=synthesis_proof ;; \
+	        port-slacks-rev4) keys="port_slacks scan_input_hold" ;; \
 	    esac; \
 	    keys=$$(for key in $$keys; do printf '%s$(OWN_KEY_SUFFIX) ' $$key; done); \
 	    echo "== $$check"; \
@@ -190,10 +209,10 @@ own-checks:
 ECO_CFG := signoff/$(TOP)_eco.toml
 
 signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) views rev3 views-rev3 grade-gds views-grade compact-gds views-compact lp-gds views-lp \
-         m11-gds views-m11
+         m11-gds views-m11 rev4 views-rev4
 	@mkdir -p $(BUILD)/signoff $(OWN_DIR)
 	@for run in $(TOP):$(SIGNOFF_CFG) $(TOP)_eco:$(ECO_CFG) $(TOP)_rev3:$(REV3_CFG) $(TOP)_1100:$(GRADE_CFG) $(TOP)_compact:$(COMPACT_CFG) $(TOP)_lp:$(LP_CFG) \
-	           $(TOP)_m11:$(M11_CFG); do \
+	           $(TOP)_m11:$(M11_CFG) $(TOP)_rev4:$(REV4_CFG); do \
 	    name=$${run%%:*}; config=$${run#*:}; \
 	    start=$$(date +%s); \
 	    signoff run $$config --out $(BUILD)/signoff/$$name > $(BUILD)/signoff/$$name.log 2>&1; \
@@ -217,18 +236,21 @@ signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) vie
 	echo $$? > $(OWN_DIR)/own_lp.status
 	@$(MAKE) --no-print-directory own-checks $(M11_OWN_ARGS) OWN_CHECKS="$(M11_OWN_CHECKS)"; \
 	echo $$? > $(OWN_DIR)/own_m11.status
+	@$(MAKE) --no-print-directory own-checks $(REV4_OWN_ARGS) OWN_CHECKS="$(REV4_OWN_CHECKS)" \
+	    LAYOUT_NETLIST=$(BUILD)/rev4/final.v CLOCK_DB=$(BUILD)/rev4/final.odb FINAL_DEF=$(BUILD)/rev4/final.def; \
+	echo $$? > $(OWN_DIR)/own_rev4.status
 	@echo "== summary"; \
 	sed 's/^/    /' $(OWN_DIR)/summary.txt $(BUILD)/own_rev2/summary.txt $(BUILD)/own_rev3/summary.txt \
 	    $(BUILD)/own_1100/summary.txt $(BUILD)/own_compact/summary.txt $(BUILD)/own_lp/summary.txt \
-	    $(BUILD)/own_m11/summary.txt; \
-	for name in $(TOP) $(TOP)_eco $(TOP)_rev3 $(TOP)_1100 $(TOP)_compact $(TOP)_lp $(TOP)_m11; do \
+	    $(BUILD)/own_m11/summary.txt $(BUILD)/own_rev4/summary.txt; \
+	for name in $(TOP) $(TOP)_eco $(TOP)_rev3 $(TOP)_1100 $(TOP)_compact $(TOP)_lp $(TOP)_m11 $(TOP)_rev4; do \
 	    echo "    $$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$$name.log | tail -1)"; \
 	done; \
-	for name in $(TOP) $(TOP)_eco $(TOP)_rev3 $(TOP)_1100 $(TOP)_compact $(TOP)_lp $(TOP)_m11; do \
+	for name in $(TOP) $(TOP)_eco $(TOP)_rev3 $(TOP)_1100 $(TOP)_compact $(TOP)_lp $(TOP)_m11 $(TOP)_rev4; do \
 	    status=$$(cat $(BUILD)/signoff/$$name.status); \
 	    if [ "$$status" != 0 ]; then exit $$status; fi; \
 	done; \
 	test "$$(cat $(OWN_DIR)/own.status)" = 0 && test "$$(cat $(OWN_DIR)/own_rev2.status)" = 0 && \
 	    test "$$(cat $(OWN_DIR)/own_rev3.status)" = 0 && test "$$(cat $(OWN_DIR)/own_1100.status)" = 0 && \
 	    test "$$(cat $(OWN_DIR)/own_compact.status)" = 0 && test "$$(cat $(OWN_DIR)/own_lp.status)" = 0 && \
-	    test "$$(cat $(OWN_DIR)/own_m11.status)" = 0
+	    test "$$(cat $(OWN_DIR)/own_m11.status)" = 0 && test "$$(cat $(OWN_DIR)/own_rev4.status)" = 0
