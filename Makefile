@@ -455,8 +455,9 @@ clean:
 ECO_CHECK_BASE     ?= $(BUILD)/flow/final.def
 ECO_CHECK_REVISION ?= $(BUILD)/eco/final.def
 
+ECO_CHECK_EXTRA    ?=
 ECO_CHECK = python3 eco/check_eco.py --base $(ECO_CHECK_BASE) \
-            --chains $(BUILD)/flow/reports/scan_chains.rpt --lef $(GDS_LEF)
+            --chains $(BUILD)/flow/reports/scan_chains.rpt --lef $(GDS_LEF) $(ECO_CHECK_EXTRA)
 
 eco-check: $(ECO_CHECK_REVISION)
 	$(ECO_CHECK) --revision $<
@@ -549,3 +550,30 @@ ci: tools-check lint model cases-check unit bench rev3-bench rev3-clip-probe gra
 rev4-picture: $(BUILD)/rev4/final.def $(BUILD)/rev4/change/change.csv
 	python3 eco/rev4/change_map.py --def $(BUILD)/rev4/final.def --change $(BUILD)/rev4/change/change.csv \
 	    --touched $(BUILD)/rev4/touched.txt --scale 4 doc/$(TOP)_rev4_change.png
+
+# Each of revision 4's own check options must fail once: the ECO check
+# against the base's chain report as the revision's, the floorplan
+# check on revision 3, whose used spares are on no chain, and the spare
+# check with both flip-flops of five western clusters listed as used.
+.PHONY: rev4-checks-demo
+
+rev4-checks-demo: $(BUILD)/rev4/final.def $(BUILD)/rev4/change/spares.csv
+	@mkdir -p $(BUILD)/rev4/demo
+	@if python3 eco/check_eco.py --base $(BUILD)/rev3/final.def --revision $(BUILD)/rev4/final.def \
+	        --chains $(BUILD)/flow/reports/scan_chains.rpt --lef $(GDS_LEF) \
+	        --revision-chains $(BUILD)/flow/reports/scan_chains.rpt > $(BUILD)/rev4/demo/eco.log; then \
+	    echo "eco check passed the base's chain report"; exit 1; fi
+	@grep -E '^FAIL|^ECO CHECK' $(BUILD)/rev4/demo/eco.log
+	@if python3 flow/check_floorplan.py $(BUILD)/rev3/final.def --revision 2 --pins eco/$(TOP).pins \
+	        --used-spares > $(BUILD)/rev4/demo/floorplan.log; then \
+	    echo "floorplan check passed revision 3 with used spares off the chains"; exit 1; fi
+	@grep -E '^FAIL|^floorplan check' $(BUILD)/rev4/demo/floorplan.log
+	@cp $(BUILD)/rev4/change/spares.csv $(BUILD)/rev4/demo/spares.csv
+	@for cluster in 00 01 06 07 12; do for flop in 0 1; do \
+	    echo "spare,spare_c$${cluster}_sdfhx1_$$flop,SDFHx1_ASAP7_75t_L,D=spare_c$${cluster}_lo,demo" \
+	        >> $(BUILD)/rev4/demo/spares.csv; done; done
+	@if python3 flow/check_spares.py $(BUILD)/rev4/final.def --table $(BUILD)/rev4/demo/spares.csv \
+	        --free-flops > $(BUILD)/rev4/demo/spares.log; then \
+	    echo "spare check passed with five clusters used up"; exit 1; fi
+	@grep -E '^FAIL|^spare check' $(BUILD)/rev4/demo/spares.log
+	@echo "rev4-checks-demo: every check failed as it must"

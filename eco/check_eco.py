@@ -287,15 +287,21 @@ def chain_positions(chains):
     return positions
 
 
-def check_chains(results, base_chains, revision_chains, report):
+def check_chains(results, base_chains, revision_chains, report, revision_report=None):
     for chain in sorted(base_chains):
         flops, ended = base_chains[chain]
         after, after_ended = revision_chains.get(chain, ([], False))
-        passed = ended and after_ended and after == flops
+        # A revision that takes spare flip-flops into use appends them
+        # at a chain's end, and its own chain report lists the result.
+        added = after[len(flops):] if revision_report is not None else []
+        passed = ended and after_ended and after[:len(flops)] == flops and len(after) == len(flops) + len(added) \
+            and all(plain(flop).startswith("spare_") for flop in added)
         detail = f"{len(flops)} flip-flops in the base, {len(after)} in the revision"
+        if added:
+            detail += f", {len(added)} spares appended"
         if not (ended and after_ended):
             detail += ", does not reach its scan_out"
-        elif after != flops:
+        elif not passed:
             detail += ", order differs"
         if report is not None:
             length, last = report.get(chain, (None, None))
@@ -304,6 +310,13 @@ def check_chains(results, base_chains, revision_chains, report):
                 detail += f", report gives {length} ending at {last}"
             else:
                 detail += ", as the chain report"
+        if revision_report is not None:
+            length, last = revision_report.get(chain, (None, None))
+            if length != len(after) or last != plain(after[-1] if after else ""):
+                passed = False
+                detail += f", revision's report gives {length} ending at {last}"
+            else:
+                detail += ", as the revision's report"
         results.item("chain", f"scan_in[{chain}]", passed, detail)
 
 
@@ -364,6 +377,7 @@ def main():
     parser.add_argument("--revision", required=True, help="the revision's final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--chains", help="the base's scan chain report")
+    parser.add_argument("--revision-chains", help="the revision's chain report, where spares join the chains")
     args = parser.parse_args()
 
     results = Results()
@@ -372,6 +386,7 @@ def main():
         base = Netlist(read_def(args.base), masters)
         revision = Netlist(read_def(args.revision), masters)
         report = read_chain_report(args.chains) if args.chains else None
+        revision_report = read_chain_report(args.revision_chains) if args.revision_chains else None
     except InputError as error:
         print(f"FAIL  input     {error}")
         print("ECO CHECK FAIL: input not read")
@@ -380,7 +395,7 @@ def main():
     base_chains = base.chains()
     revision_chains = revision.chains()
     check_macros(results, base, revision)
-    check_chains(results, base_chains, revision_chains, report)
+    check_chains(results, base_chains, revision_chains, report, revision_report)
     check_port_registers(results, base, revision, base_chains, revision_chains)
 
     if results.failed:

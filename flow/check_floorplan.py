@@ -641,13 +641,26 @@ def check_pins(results, design, record, revision):
                       f"clk at {placed['clk'][1]:.3f} um, centre {centre:.3f} um")
 
 
-def check_scan(results, design, masters):
+def check_scan(results, design, masters, used_spares=False):
     netlist = Netlist(design, masters)
     plain_flops = [name for name, component in design["components"].items()
                    if component["master"].startswith("DFFHQN")]
     scan_flops = {name for name, component in design["components"].items()
                   if "SI" in masters[component["master"]]["pins"] and "SE" in masters[component["master"]]["pins"]
                   and not name.startswith(SPARE_PREFIX)}
+    # A spare flip-flop whose D no longer comes from its cluster's tie
+    # is a functional register, and joins the chains on its clock.
+    if used_spares:
+        taken = set()
+        for name, component in design["components"].items():
+            if not name.startswith(SPARE_PREFIX) or "SI" not in masters[component["master"]]["pins"]:
+                continue
+            driver = netlist.driver.get(netlist.net_of.get((name, "D")))
+            if driver is None or driver[0] == "PIN" \
+                    or not design["components"][driver[0]]["master"].startswith("TIELO"):
+                taken.add(name)
+        results.check("scan", bool(taken), f"{len(taken)} spare flip-flops taken into use")
+        scan_flops |= taken
     results.check("scan", not plain_flops and scan_flops,
                   f"{len(scan_flops)} scan flip-flops, {len(plain_flops)} plain ones left")
     off_enable = []
@@ -726,6 +739,8 @@ def main():
     parser.add_argument("--pins")
     parser.add_argument("--macros")
     parser.add_argument("--revision", type=int, choices=[1, 2])
+    parser.add_argument("--used-spares", action="store_true",
+                        help="spare flip-flops taken into use are registers on the chains")
     arguments = parser.parse_args()
 
     profile = PROFILES[arguments.profile]
@@ -785,7 +800,7 @@ def main():
                           profile["reference_pins"])
     if profile.get("port_registers"):
         check_port_registers(results, design, masters)
-    check_scan(results, design, masters)
+    check_scan(results, design, masters, arguments.used_spares)
     check_layers(results, design)
 
     print(f"floorplan check: {results.failures} failed")

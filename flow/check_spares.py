@@ -135,7 +135,7 @@ def clock_path(netlist, net):
 # Checks
 # ------------------------------------------------------------------
 
-def check(design, masters, stage, results, used=None, moved=None, ports_apart=False):
+def check(design, masters, stage, results, used=None, moved=None, ports_apart=False, free_flops=False):
     used = used or {}
     moved = moved or {}
     components = design["components"]
@@ -243,8 +243,15 @@ def check(design, masters, stage, results, used=None, moved=None, ports_apart=Fa
                   f" standard cells")
 
     # greatest distance from a site to its nearest cluster
+    # With free_flops, a cluster counts only while one of its flip-flops
+    # is still unused, so that a later change still finds a register.
     centres = []
+    kept = 0
     for names in clusters.values():
+        if free_flops and not any(components[name]["master"].startswith("SDF") and name not in used
+                                  for name in names):
+            continue
+        kept += 1
         boxes = [component_box(components[name], masters) for name in names if components[name]["place"]]
         if boxes:
             centres.append(centre((min(b[0] for b in boxes), min(b[1] for b in boxes),
@@ -260,7 +267,8 @@ def check(design, masters, stage, results, used=None, moved=None, ports_apart=Fa
                 worst = (value, x, y + row_height / 2.0)
     results.check("distance", centres and worst[0] <= MAX_DISTANCE_UM,
                   f"greatest distance {worst[0]:.1f} um (x plus y) at ({worst[1]:.1f}, {worst[2]:.1f}),"
-                  f" limit {MAX_DISTANCE_UM:.1f} um")
+                  f" limit {MAX_DISTANCE_UM:.1f} um, to the nearest of {kept} clusters"
+                  + (" with a free flip-flop" if free_flops else ""))
 
     # denser at the named units' registers
     overall = len(centres) / row_area if row_area else 0.0
@@ -320,6 +328,8 @@ def main():
     parser.add_argument("--table", help="ECO table of a metal-only change that uses spares")
     parser.add_argument("--port-registers-apart", action="store_true",
                         help="leave the output registers at their pins out of u_ola's register box")
+    parser.add_argument("--free-flops", action="store_true",
+                        help="measure distance only to clusters that keep an unused flip-flop")
     arguments = parser.parse_args()
 
     inputs = [arguments.def_file, arguments.settings] + ([arguments.table] if arguments.table else [])
@@ -345,7 +355,8 @@ def main():
         print(f"FAIL  input        no used spare in {arguments.table}")
         return 1
     results = Results()
-    clusters = check(design, masters, arguments.stage, results, used, moved, arguments.port_registers_apart)
+    clusters = check(design, masters, arguments.stage, results, used, moved, arguments.port_registers_apart,
+                     arguments.free_flops)
     print(f"spare check: {results.failures} failed")
     if results.failures:
         return 1

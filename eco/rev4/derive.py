@@ -643,6 +643,24 @@ def write_table(path, change, appended):
             out.write("chain,%s,,,,,%s appended to chain %d after %s (%.1f um)\n" % (spare, rtl, chain, last, gap))
 
 
+def write_spares(path, nl, functions):
+    """Every spare in use after the change, in the form of revision 3's
+    table, for the spare check."""
+    with open(path, "w") as out:
+        out.write("kind,instance,cell,connections,function\n")
+        for name in sorted(nl.inst):
+            match = re.match(r"^spare_(c\d+)_", name)
+            if not match:
+                continue
+            cell, pins = nl.inst[name]
+            tie = "spare_%s_lo" % match.group(1)
+            if all(net == tie or pin == "CLK" or (pin == "L" and cell.startswith("TIELO"))
+                   or (pin == "H" and cell.startswith("TIEHI")) for pin, net in pins.items()):
+                continue
+            connections = " ".join("%s=%s" % (pin, net) for pin, net in sorted(pins.items()))
+            out.write('spare,%s,%s,%s,"%s"\n' % (name, cell, connections, functions.get(name, "revision 3")))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -729,6 +747,9 @@ def main():
 
     # the change in memory, against the patched RTL's synthesis
     apply_in_memory(nl, change)
+    functions = {spare: rtl for rtl, spare in spares.items()}
+    functions.update({spare: rtl for rtl, spare in REV3_REGISTERS})
+    write_spares(os.path.join(args.out, "spares.csv"), nl, functions)
     renames = {spare: rtl for rtl, spare in spares.items()}
     renames.update({spare: rtl for rtl, spare in REV3_REGISTERS})
     synth = netcone.Netlist(args.synth, funcs)
