@@ -83,7 +83,13 @@ The 158 more registers are mostly the word registers of rule 1 of the
 port schedule, 160 bits in all: 32 in each of u_fft's two lines, 32 in
 u_ifft's 128 line and 64 in u_ifft's 64 line. The wrappers' eight enable
 and owner registers take the place of the lines' eight request
-registers. The remaining difference of two was not traced.
+registers. The registers of the two synthesis netlists were compared by
+name, and the remaining two are registers of the low-power derivative
+that lost their loads. u_ifft.position_7[0] is removed because u_stage_7
+now takes bit 0 of its position from position_6, and
+u_ifft.u_stage_6.g_two_points.address[5], a constant 0 that was kept
+because it drove the top address bit of the 64 line's file, is removed
+because the shared file takes only five address bits from that line.
 
 4. Placement, clock tree and routing
 ====================================
