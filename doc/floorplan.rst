@@ -1692,3 +1692,135 @@ set fails the check. make m11-floorplan-check-demo runs it on the
 low-power derivative's placed layout, which must fail on its thirteen
 macros. The clock check reads the level's settings and expects eleven
 macros, with one line for each of the 13 gates.
+
+19. Revision 4
+==============
+
+19.1 Change
+-----------
+
+Revision 4 adds the inversion of a table half (doc/spec.rst section 21)
+on revision 3's routed layout, with new cells allowed on every layer.
+The change is derived by eco/rev4/derive.py from three inputs: revision
+3's final netlist, the synthesis of the patched RTL, and the added logic
+of eco/rev4/logic.sv. That module holds the RTL expressions of the patch
+cut at register boundaries. Its inputs are register outputs (QN, so the
+complement) and the D nets that revision 3 gives the registers whose
+function changes, and its outputs are the new D functions. It is mapped
+alone, with the block's libraries and cell restrictions, into 95 cells.
+The script binds each port to a net of the layout and writes the edits
+that the ECO script applies.
+
+=========================  =================================================
+Item                       Binding in revision 3's netlist
+=========================  =================================================
+mirrored source            slot_word[19:0], s5_from_start, s5_start[0] and
+                           s5_parity from their QN; the old D nets of
+                           rd_address[7:0] and s6_lane[1:0] become the
+                           source when INVERT is clear
+block-phase parity         the old D net of s6_rotation[1], with the D
+                           mod 2 term added by an XOR
+INVERT, pass flag          port_state, port_source, tbl_we, tbl_addr,
+                           tbl_wdata[0], active_half and s4_first from their
+                           QN; the reset from the srst_n buffer nearest the
+                           new registers, with an even number of inversions
+read data bit 0            the old D net of tbl_rdata[0], ORed with the
+                           SLOT_MODE and ACTIVE_MODE read
+table access               the one net that carries the decode of
+                           access_addr (_0858_, found by evaluating every
+                           candidate cone for all 256 addresses), ORed with
+                           addresses 0x08 and 0x09
+ID bit 8                   the C pin of _1825_ back on _0870_, which holds
+                           the ID term again; revision 3's AO22 (c20) goes
+                           back to its cluster's tie
+rotation bit 1             split by output half, see below
+=========================  =================================================
+
+The output mux of u_weight decodes rotation_3 in gates that both halves
+share. The I half must see bit 1 flipped for r = 1 and 3 of a
+conjugated bin, and the Q half for r = 0 and 2. Every gate behind
+rotation_3[1] that reaches both halves is copied (u_weight._2433_,
+u_weight._2434_, rebuffer1497 and rebuffer1498). The originals serve the
+Q half from one new bit and the copies the I half from the other, and
+gates that reach one half alone move to that half's nets. The scan input
+that rotation_3[1] drives stays on its QN.
+
+Before writing the edits the script applies them to the netlist in
+memory and compares the D input of every register with that of the
+patched RTL's synthesis, matched by RTL name, over 4,096 random values
+of their leaves. make rev4-change-demo swaps the two halves' rotation
+bits and must fail (32 registers of ifft_data differ).
+
+19.2 Registers and cells
+------------------------
+
+The eight new registers are spare flip-flops, one from each of eight
+clusters and the one nearest the register that it works beside. Every
+cluster keeps a free flip-flop.
+
+=========================  ===================  ===============  =========
+Register                   Spare                Beside           Distance
+=========================  ===================  ===============  =========
+u_remap.invert[0]          spare_c14_sdfhx1_0   active_half      9.3 um
+u_remap.invert[1]          spare_c33_sdfhx1_0   active_half      16.0 um
+u_remap.pass_invert        spare_c08_sdfhx1_0   s5_parity        6.6 um
+u_remap.s6_conjugate       spare_c32_sdfhx1_0   s6_rotation[1]   15.9 um
+u_remap.weight_conjugate   spare_c09_sdfhx1_0   weight_rotation  13.8 um
+u_weight.conjugate_1       spare_c15_sdfhx1_0   rotation_1[1]    23.0 um
+u_weight.conjugate_2       spare_c10_sdfhx1_0   rotation_2[1]    28.9 um
+u_weight.conjugate_3       spare_c35_sdfhx1_0   rotation_3[1]    30.1 um
+=========================  ===================  ===============  =========
+
+The 99 new cells are the 95 of the mapped logic (16 FAx1, 32 INVx1 and
+47 other gates) and the 4 copies. Each starts at the mean place of the
+cells that it connects to, found by relaxing the new cells among the
+fixed ones. The legalizer then takes them to free sites with every
+existing cell locked, so no clock-tree cell, macro, port register or
+spare moves. Fill is removed before and placed again after.
+
+19.3 Scan
+---------
+
+The eight new registers and revision 3's two functional spares join the
+clk chains. Each is appended after the last flip-flop of the clk chain
+whose end lies nearest, with its SE from the scan_en net of the nearest
+functional flip-flop, and the chain's scan_out buffer moves to its QN.
+Nine end chain 14 (729 flip-flops) and sticky[4] ends chain 13 (720).
+The clk chains then hold 719 to 729 flip-flops, within 10% of each other,
+and no earlier flip-flop changes its chain, position or neighbour.
+build/rev4/change/scan_chains.rpt lists the chains for the scan-shift
+check.
+
+19.4 Routing
+------------
+
+Wires are taken off every net whose pins changed, 227 in all, and only
+those nets are routed again, first globally and then in detail, around
+the unchanged wiring. The timing repair step runs only where a check
+fails.
+
+19.5 Checks
+-----------
+
+The checks below hold the change to this plan. make rev4 runs the D
+comparison before the edits, and make signoff runs the others.
+
+===========================  ================================================
+Check                        What it holds
+===========================  ================================================
+D comparison (derive.py)     every register's D equal to the patched RTL's
+                             synthesis over random leaf values
+make rev4-change-demo        the halves' rotation bits swapped must fail
+make spares-check (rev4      used spares as the change lists them, and every
+arguments)                   site within 36 um of a cluster that keeps a free
+                             flip-flop (--free-flops)
+make floorplan-final (rev4   used spare flip-flops on the clk chains as
+arguments)                   registers (--used-spares), chains within 10%
+make eco-check (rev4         macros and port registers as in revision 3, each
+arguments)                   chain revision 3's with spares appended, as the
+                             revision's chain report gives it
+make rev4-checks-demo        each of the three options above fails once on a
+                             wrong input
+sign-off frozen              clock tree, ports, pins, pin order and outline
+                             as in revision 3; cells touched at most 1,500
+===========================  ================================================

@@ -95,6 +95,11 @@ m11-pw-2      m11-2, steady       power         --      --      --     --       
 m11-so-1      m11-2               sign-off      +30.3   0       +7.4   --        0      9,546     m11_1.rst
 m11-so-2      m11-2, --record     sign-off      +30.3   0       +7.4   --        0      9,546     m11_1.rst
 release-8     seven, clean clone  sign-off      +30.3   0       +7.4   --        0      9,546     m11_1.rst
+rev4-rtl-1    54,949 cells        synthesis     +4      --      --     --        --     14,875    rev4_1.rst
+rev4-1        rev3-1 + 99 cells   ECO edit      --      --      +8.9   --        --     16,542    rev4_1.rst
+rev4-1        rev3-1 + 99 cells   ECO final     +32.8   0       +8.9   --        0      16,542    rev4_1.rst
+rev4-so-1     rev4-1              sign-off      +42.3   0       +8.1   --        0      9,386     rev4_1.rst
+rev4-so-2     rev4-1, --record    sign-off      +42.3   0       +8.1   --        0      9,386     rev4_1.rst
 ============  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

@@ -113,3 +113,20 @@ bhangra_css_rev3,setup_slack_ns,0.042223
 bhangra_css_rev3,synth_cells,54990
 bhangra_css_rev3,timed_endpoints,45861
 bhangra_css_rev3,wire_length_um,277045
+bhangra_css_rev4,bench_latency_cycles,4156
+bhangra_css_rev4,bench_msps,500
+bhangra_css_rev4,cell_area_um2,9386.12
+bhangra_css_rev4,cells_touched,99
+bhangra_css_rev4,core_area_um2,31965.2
+bhangra_css_rev4,die_area_um2,32764.2
+bhangra_css_rev4,die_aspect,1.6
+bhangra_css_rev4,excepted_endpoints,1400
+bhangra_css_rev4,exceptions,16
+bhangra_css_rev4,hold_slack_ns,0.008097
+bhangra_css_rev4,max_delays_ns,11
+bhangra_css_rev4,period_ns,1
+bhangra_css_rev4,power_mw,108.754
+bhangra_css_rev4,setup_slack_ns,0.042279
+bhangra_css_rev4,synth_cells,54936
+bhangra_css_rev4,timed_endpoints,45897
+bhangra_css_rev4,wire_length_um,279357
