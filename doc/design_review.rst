@@ -702,9 +702,8 @@ of the derivative's first layout (runs/m11_1.rst).
 10. Revision 4
 ==============
 
-The reading of revision 4's plan found the cases below. Revision 4's
-bench, ECO and sign-off run do not exist yet, so the last column names
-the test or run that must show each fix and says which of them has run.
+The reading of revision 4's plan found the cases below. The last column
+names the test or run that shows each fix (runs/rev4_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -725,10 +724,10 @@ the test or run that must show each fix and says which of them has run.
      - SLOT_MODE and ACTIVE_MODE at 0x08 and 0x09, which no released
        bench probes (doc/spec.rst section 21.1). The new bench writes
        all ones to SLOT_MODE and reads back 0x1.
-     - revision 3's bench on the patched RTL, built once outside make:
-       every unmapped-address check passed, and the only failures were
-       the four ID reads (0x4353030A); the new register runs are not
-       written yet
+     - the revision 4 bench (rev4-so-2, 16 of 16 items): revision 3's
+       unmapped-address checks pass, all ones written to SLOT_MODE read
+       back 0x1, and 0x07 and 0x0A stay unmapped while a switch is
+       pending
    * - V2
      - Splicing spare flip-flops into the chains fails revision 3's
        own checks. The ECO check passes a chain only if its flip-flops
@@ -742,8 +741,9 @@ the test or run that must show each fix and says which of them has run.
        revision 3's chains with the listed additions, the floorplan
        check maps used spares to their clock, and the mask check does
        not apply (doc/spec.rst section 21.6).
-     - the level's own checks and the scan shift through every chain;
-       not run
+     - the level's own checks (rev4-own-1): ECO check with the revision's
+       chain report, floorplan check with --used-spares, SCAN PASS on 16
+       chains; make rev4-checks-demo shows each new option failing
    * - V3
      - Legal placement can move clock-tree cells. The tree stage leaves
        taps, gates, feed and tree buffers placed but not fixed, so a new
@@ -753,7 +753,9 @@ the test or run that must show each fix and says which of them has run.
      - Every clock-tree cell, macro, port register and spare cell is
        fixed before legal placement; only ordinary data cells move, and
        each move is counted in the cell goal.
-     - the frozen check of the level's sign-off run; not run
+     - the frozen check of rev4-so-2: clock_tree, ports, pins, pin_order
+       and outline with 0 changes, cells moved 0 (only new cells are
+       legalized, every other cell locked)
    * - V4
      - The stated exception to the rotation table was incomplete. For
        Q' = -32,768, I' = 5 and r = 3, conj then (-j)^3 gives
@@ -763,14 +765,16 @@ the test or run that must show each fix and says which of them has run.
      - The exception is Q' = -32,768 with r = 2 or 3, and the
        specification, model and RTL use the table (doc/spec.rst section
        21.2; css_weight's case on conjugate_3 and rotation_3).
-     - the bench's wideband inverted run against the model, with a
-       saturated bin; not written yet
+     - the bench's wideband inverted run (r2_slots, invert_wide: Q' at
+       -32,768 with r = 2 and 3, 14 samples that conj then (-j)^r would
+       change), equal to the model
    * - V5
      - Revision 3's four-state patch expects ID = 0x4353020A, and
        revision 4 returns 0x4353030A.
      - minor
      - eco/rev4/fourstate.patch after revision 3's.
-     - the level's four-state check; the patch is not written yet
+     - the level's four-state check (rev4-own-1): FOURSTATE PASS on the
+       patched RTL and its synthesis
    * - V6
      - The spare distance could hide a region without a free register.
        The four clusters of u_remap's box hold eight flip-flops; if the
@@ -781,4 +785,6 @@ the test or run that must show each fix and says which of them has run.
      - At most one flip-flop is taken from a cluster, and the spare check
        measures each cell's distance to a cluster with a free flip-flop,
        with the used spares listed (doc/spec.rst section 21.6).
-     - the level's spare check; not run
+     - the level's spare check with --free-flops (rev4-own-1): 34.3 um
+       at the worst site, one flip-flop taken from each of eight clusters;
+       with five western clusters used up it fails at 108.4 um

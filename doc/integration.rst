@@ -93,15 +93,18 @@ every write has the same effect when repeated (doc/spec.rst section 10.2).
 5. Views
 ========
 
-``make views`` builds the hand-off views of the base, revision 2,
-revision 3, the speed grade and the compact derivative into folders of
-their own, build/views/base, rev2, rev3, grade and compact. Each folder
+``make views`` builds the hand-off views of every level into folders of
+their own, build/views/base, rev2, rev3, grade, compact, lp, m11 and
+rev4. Each folder
 holds the views below. Revision 2's folder also holds the ECO script and
 its constraints (eco.tcl, func.sdc), revision 3's the constraints, the
 ECO table and the RTL patch (func.sdc, table.csv, rtl.patch), the
 grade's its two constraint files (func_1100.sdc, shift_1100.sdc), and
 the derivative's its two (func_compact.sdc, shift_compact.sdc, with the
-shift.sdc that the latter reads).
+shift.sdc that the latter reads). Revision 4's folder holds the ECO as
+it ran: the RTL patch, the added logic, the derivation and ECO scripts,
+the change list and the chain report (rtl.patch, logic.sv, derive.py,
+eco.tcl, change.csv, scan_chains.rpt), with func.sdc.
 
 ===================  ==========================  ================================
 View                 File                        Rests on
@@ -416,3 +419,64 @@ The scan inputs keep at least 27 ps of hold at FF inside the block, and
 the stream ports the margins of runs/m11_1.rst section 6. The chains hold
 the derivative's own lengths and order, so its test patterns are its
 own.
+
+12. Revision 4 for integration
+==============================
+
+Revision 4 needs nothing new from the top's floorplan. Its ports, pin
+places, pin order, budgets, clocks, supplies, feed points and outline
+are those of revision 3, and its views replace revision 3's one for one.
+It is the revision for a chip whose LNB inverts each sub-band, such as
+the C-band one. The changes seen from outside are listed below.
+
+=======================  ===================================================
+Item                     Change from revision 3
+=======================  ===================================================
+register map             SLOT_MODE (0x08) and ACTIVE_MODE (0x09),
+                         ID.VERSION 0x03 (doc/interface.rst section 3.5)
+masks                    every layer, front end included: 99 new cells and
+                         227 nets routed again (runs/rev4_1.rst)
+timing views             new Liberty, SPEF, LEF and netlist; the stream
+                         ports keep revision 3's slacks within 0.2 ps
+scan                     the same 16 chains, with ten flip-flops appended:
+                         chain 13 has 720 flip-flops and chain 14 has 729;
+                         every other chain keeps its length and order
+=======================  ===================================================
+
+Software reads ID.VERSION first and uses SLOT_MODE only where it reads
+0x03. To invert a half, write its slots as for any table change, write
+SLOT_MODE with bit 0 set, and commit. The slots and INVERT switch
+together at the pass boundary, so no block mixes an inverted slot table
+with a plain one. Write SLOT_MODE 0 for a plain half, because the staged
+half keeps whatever INVERT it held when it was last active. rst_n clears
+both halves' INVERT, and reg_rst_n alone keeps them. ACTIVE_MODE tells
+which the running half uses. Where the eight instances of a chip mix
+revisions, only those of revision 4 can invert.
+
+A test program for revision 4 must load chains 13 and 14 at their new
+lengths. Chain 13 ends on u_regs.u_core.sticky[4] (spare_c30_sdfhx1_0),
+and chain 14 ends on the nine flip-flops below, in shift order, after
+u_store.lane_data[3][11]. Every other flip-flop keeps its place, so
+revision 3's patterns for chains 0 to 12 and 15 apply unchanged. The
+chain report is among the views (scan_chains.rpt).
+
+=====  ====================  ============================
+Order  Spare                 Register
+=====  ====================  ============================
+1      spare_c14_sdfhx1_0    u_remap.invert[0]
+2      spare_c33_sdfhx1_0    u_remap.invert[1]
+3      spare_c08_sdfhx1_0    u_remap.pass_invert
+4      spare_c32_sdfhx1_0    u_remap.s6_conjugate
+5      spare_c09_sdfhx1_0    u_remap.weight_conjugate
+6      spare_c15_sdfhx1_0    u_weight.conjugate_1
+7      spare_c10_sdfhx1_0    u_weight.conjugate_2
+8      spare_c35_sdfhx1_0    u_weight.conjugate_3
+9      spare_c34_sdfhx1_0    u_ola.out_clip
+=====  ====================  ============================
+
+The scan inputs keep +8.1 ps of hold at FF inside the block, 0.6 ps less
+than in revision 3 on the same path, because the earliest clk register,
+from which the scan inputs' delay counts, is clocked 0.6 ps earlier.
+The spare list (bhangra_css.spares) marks the 27 spare cells in use.
+Every cluster keeps a free flip-flop, so a later metal-only change finds
+one within 36 um of every standard cell.
