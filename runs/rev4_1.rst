@@ -28,6 +28,8 @@ rev4-so-2      whole sign-off run with --record, after two more register
                the new copy gave the same final DEF (2c9143d9)
 rev4-own-1     the level's own checks on rev4-1, port slacks on rev4-so-2's
                extraction, all passing (section 5)
+release-9a     make signoff in a clean clone of 7ed45f3 beside the lock,
+               stopped after the base's sign-off run (section 6)
 =============  ==============================================================
 
 2. Method
@@ -214,7 +216,35 @@ port slacks                             as in section 4, scan-input hold
 make rev4-checks-demo                   each new check option fails once
 ======================================  ======================================
 
-6. Not checked
+6. Release run
+==============
+
+release-9a ran make signoff in a clean clone of 7ed45f3 with an empty
+build folder and an empty HOME. It rebuilt all eight levels and their
+views in about 55 minutes, and the base's sign-off run gave SIGNOFF
+PASS (29 passed) after 2,008 s. It was then stopped, because the
+machine was shared with CI runs and the seven remaining sign-off runs
+would have taken past the end of the session. The final DEFs that it
+built are listed below, and the seven released levels keep release
+1.6's SHA-256 sums.
+
+=============  ==========  ===========
+Level          release-9a  Release 1.6
+=============  ==========  ===========
+base           661b1a5e    661b1a5e
+revision 2     579fecf4    579fecf4
+revision 3     b40e425e    b40e425e
+grade 1100     b66bdd4d    b66bdd4d
+compact        ea914c25    ea914c25
+low-power      906e9dcf    906e9dcf
+eleven-macro   9eb153e1    9eb153e1
+revision 4     2c9143d9    --
+=============  ==========  ===========
+
+Revision 4's DEF equals that of rev4-1. Release 1.7 needs a whole make
+signoff run, which has not been made.
+
+7. Not checked
 ==============
 
 * The routed netlist is proved equal to the patched RTL only through its
