@@ -49,14 +49,17 @@ cases-check:
 # Sign-off command, by group
 # ------------------------------------------------------------------
 
+# cores of each run on the RTL (bench, mutants, coverage)
+BENCH_CORES ?= $(shell nproc)
+
 bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CFG) -j $(BENCH_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CFG) --only mutants --out $(BUILD)/signoff/mutants
+	signoff run $(SIGNOFF_CFG) -j $(BENCH_CORES) --only mutants --out $(BUILD)/signoff/mutants
 
 coverage:
-	signoff run $(SIGNOFF_CFG) --only coverage --out $(BUILD)/signoff/coverage
+	signoff run $(SIGNOFF_CFG) -j $(BENCH_CORES) --only coverage --out $(BUILD)/signoff/coverage
 
 # ------------------------------------------------------------------
 # Supply feed points for the drop analysis
@@ -153,13 +156,13 @@ $(REV3_SRC)/stamp: $(RTL_FILES) tb/$(TOP)_tb.sv tb/fourstate/$(TOP)_fourstate_tb
 rev3-src: $(REV3_SRC)/stamp
 
 rev3-bench: rev3-src
-	signoff run $(REV3_CFG) --only lock,design,bench --out $(BUILD)/signoff/rev3_bench
+	signoff run $(REV3_CFG) -j $(BENCH_CORES) --only lock,design,bench --out $(BUILD)/signoff/rev3_bench
 
 rev3-mutants: rev3-src
-	signoff run $(REV3_CFG) --only mutants --out $(BUILD)/signoff/rev3_mutants
+	signoff run $(REV3_CFG) -j $(BENCH_CORES) --only mutants --out $(BUILD)/signoff/rev3_mutants
 
 rev3-coverage: rev3-src
-	signoff run $(REV3_CFG) --only coverage --out $(BUILD)/signoff/rev3_coverage
+	signoff run $(REV3_CFG) -j $(BENCH_CORES) --only coverage --out $(BUILD)/signoff/rev3_coverage
 
 rev3-validate: rev3-src
 	signoff validate $(REV3_CFG)
@@ -185,13 +188,13 @@ $(REV4_SRC)/stamp: $(REV3_SRC)/stamp $(wildcard $(REV4_PATCHES))
 rev4-src: $(REV4_SRC)/stamp
 
 rev4-bench: rev4-src
-	signoff run $(REV4_CFG) --only lock,design,bench --out $(BUILD)/signoff/rev4_bench
+	signoff run $(REV4_CFG) -j $(BENCH_CORES) --only lock,design,bench --out $(BUILD)/signoff/rev4_bench
 
 rev4-mutants: rev4-src
-	signoff run $(REV4_CFG) --only mutants --out $(BUILD)/signoff/rev4_mutants
+	signoff run $(REV4_CFG) -j $(BENCH_CORES) --only mutants --out $(BUILD)/signoff/rev4_mutants
 
 rev4-coverage: rev4-src
-	signoff run $(REV4_CFG) --only coverage --out $(BUILD)/signoff/rev4_coverage
+	signoff run $(REV4_CFG) -j $(BENCH_CORES) --only coverage --out $(BUILD)/signoff/rev4_coverage
 
 rev4-validate: rev4-src
 	signoff validate $(REV4_CFG)
@@ -217,13 +220,13 @@ $(LP_SRC)/stamp: $(REV3_SRC)/stamp $(LP_PATCHES)
 lp-src: $(LP_SRC)/stamp
 
 lp-bench: lp-src
-	signoff run $(LP_CFG) --only lock,design,bench --out $(BUILD)/signoff/lp_bench
+	signoff run $(LP_CFG) -j $(BENCH_CORES) --only lock,design,bench --out $(BUILD)/signoff/lp_bench
 
 lp-mutants: lp-src
-	signoff run $(LP_CFG) --only mutants --out $(BUILD)/signoff/lp_mutants
+	signoff run $(LP_CFG) -j $(BENCH_CORES) --only mutants --out $(BUILD)/signoff/lp_mutants
 
 lp-coverage: lp-src
-	signoff run $(LP_CFG) --only coverage --out $(BUILD)/signoff/lp_coverage
+	signoff run $(LP_CFG) -j $(BENCH_CORES) --only coverage --out $(BUILD)/signoff/lp_coverage
 
 lp-validate: lp-src
 	signoff validate $(LP_CFG)
@@ -249,13 +252,13 @@ $(M11_SRC)/stamp: $(LP_SRC)/stamp $(M11_PATCHES)
 m11-src: $(M11_SRC)/stamp
 
 m11-bench: m11-src
-	signoff run $(M11_CFG) --only lock,design,bench --out $(BUILD)/signoff/m11_bench
+	signoff run $(M11_CFG) -j $(BENCH_CORES) --only lock,design,bench --out $(BUILD)/signoff/m11_bench
 
 m11-mutants: m11-src
-	signoff run $(M11_CFG) --only mutants --out $(BUILD)/signoff/m11_mutants
+	signoff run $(M11_CFG) -j $(BENCH_CORES) --only mutants --out $(BUILD)/signoff/m11_mutants
 
 m11-coverage: m11-src
-	signoff run $(M11_CFG) --only coverage --out $(BUILD)/signoff/m11_coverage
+	signoff run $(M11_CFG) -j $(BENCH_CORES) --only coverage --out $(BUILD)/signoff/m11_coverage
 
 m11-validate: m11-src
 	signoff validate $(M11_CFG)
@@ -409,7 +412,7 @@ bench-periods: rev3-src
 GRADE_CFG    := signoff/$(TOP)_1100.toml
 
 grade-bench: rev3-src
-	signoff run $(GRADE_CFG) --only lock,design,bench --out $(BUILD)/signoff/grade_bench
+	signoff run $(GRADE_CFG) -j $(BENCH_CORES) --only lock,design,bench --out $(BUILD)/signoff/grade_bench
 
 grade-validate:
 	signoff validate $(GRADE_CFG)
@@ -535,9 +538,63 @@ m11-ci-flow: m11-floorplan-check m11-floorplan-check-demo m11-early
 eco-validate:
 	signoff validate signoff/$(TOP)_eco.toml
 
-ci: tools-check lint model cases-check unit bench rev3-bench rev3-clip-probe grade-bench mutants coverage synth equivalence ci-flow grade-ci-flow \
-    compact-ci-flow lp-bench lp-ci-flow m11-bench m11-ci-flow spares-check-placed spares-check-demo eco-validate rev3-validate grade-validate \
-    compact-validate lp-validate m11-validate
+# CI groups, run side by side by one make. A patched copy, synthesis or
+# placed layout that several groups need hangs on the same prerequisite,
+# so it is built once.
+CI_GROUPS := ci-m11 ci-lp ci-grade ci-compact ci-base ci-rev4 ci-rev3 ci-checks
+
+ci-m11:     m11-ci-flow m11-bench m11-validate
+ci-lp:      lp-ci-flow lp-bench lp-validate
+ci-grade:   grade-ci-flow grade-bench grade-validate
+ci-compact: compact-ci-flow compact-validate
+ci-base:    synth ci-flow equivalence spares-check-placed spares-check-demo \
+            mutants bench coverage
+ci-rev4:    rev4-bench rev4-validate
+ci-rev3:    rev3-bench rev3-clip-probe rev3-validate
+ci-checks:  tools-check lint model cases-check unit eco-validate
+
+.PHONY: $(CI_GROUPS) ci-parts
+
+# Start order. Make hands out job slots in the order in which it meets
+# the jobs, and a synthesis or placement that waits behind a bench holds
+# up its whole chain. Every level is therefore synthesized and placed
+# first, beside the four runs on the RTL that need no layout, and the
+# flows' checks and early runs then take the slots ahead of the rest.
+# .WAIT needs GNU make 4.4.
+CI_LONG    := mutants rev4-bench bench coverage
+CI_LAYOUTS := m11-place lp-place grade-place compact-place place
+CI_FLOWS   := m11-ci-flow lp-ci-flow grade-ci-flow compact-ci-flow ci-flow
+
+ci-parts: $(CI_LAYOUTS) .WAIT $(CI_FLOWS) $(CI_GROUPS)
+
+# Nine slots hold the five layout chains and the four long runs, so no
+# chain waits for a slot. Layout threads and bench cores keep the run
+# near the machine's 15 cores. An early sign-off run takes up to six.
+CI_DIR  := $(BUILD)/ci
+CI_JOBS ?= 9
+CI_VARS ?= FLOW_THREADS=4 BENCH_CORES=4
+
+$(CI_GROUPS):
+	@mkdir -p $(CI_DIR)
+	@touch $(CI_DIR)/$@.pass
+	@echo "$@: PASS"
+
+# Every part runs whose prerequisites passed (--keep-going), so a failed
+# copy, synthesis or layout prints its error once, and the summary names
+# each group that failed.
+ci:
+	@rm -rf $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going $(CI_VARS) $(CI_LONG) ci-parts; \
+	status=$$?; \
+	passed=0; failed=0; \
+	for group in $(CI_GROUPS); do \
+	    if [ -f $(CI_DIR)/$$group.pass ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "FAIL  $$group"; fi; \
+	done; \
+	echo "ci: groups took $$(( $$(date +%s) - start )) s"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$status -eq 0 && test $$failed -eq 0
 
 # ------------------------------------------------------------------
 # Revision 4 picture
