@@ -27,6 +27,7 @@ Release  Tag   Commit    Levels                               Run         Record
                          low-power derivative
 1.6      v1.6  6eb8871   the levels of 1.5 and the            release-8   runs/m11_1.rst
                          eleven-macro derivative
+1.7      v1.7  0a2110b   the levels of 1.6 and revision 4     release-9   runs/rev4_1.rst
 =======  ====  ========  ===================================  ==========  =====================
 
 Release 1.0 has no tag.
@@ -45,6 +46,7 @@ low-power           signoff/bhangra_css_lp.toml
 derivative
 eleven-macro        signoff/bhangra_css_m11.toml
 derivative
+revision 4          signoff/bhangra_css_rev4.toml
 ==================  ===================================
 
 The table of runs in runs/README.rst lists every run named below with
@@ -606,3 +608,109 @@ record.
   typical-only views and remain estimates.
 * Mutants 29, 97 and 100 survive in both later derivatives. They stand on
   output comparisons over every bench run, not on proofs.
+
+9. Release 1.7
+==============
+
+9.1 Contents
+------------
+
+Release 1.7 is commit 0a2110b, tagged v1.7. It adds revision 4,
+bhangra_css_rev4: revision 3's function with the inversion of every
+slot of a table half (SLOT_MODE.INVERT staged, ACTIVE_MODE.INVERT
+active, map version 0x03; the specification, section 21), made as an
+all-layer ECO on revision 3's routed layout with the clock tree kept
+(the floorplan, section 19). The RTL is revision 3's with
+eco/rev4/rtl.patch. The added logic is cut at register boundaries and
+mapped alone (eco/rev4/logic.sv), and eco/rev4/derive.py binds it to
+revision 3's nets, takes the eight new registers from spare flip-flops,
+copies four shared decode gates for the I half and appends the ten
+functional flip-flops that were off the chains (the eight new ones and
+revision 3's two) to clk chains 13 and 14. The change adds 99 cells and
+removes, resizes and moves none, against a goal of at most 1,500 touched
+cells. Its whole sign-off run rev4-so-2 (with --record) ended with::
+
+    SIGNOFF PASS bhangra_css_rev4: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+and its ten own checks passed. Against revision 3, setup at SS is
++42.3 ps (+42.2), hold at FF +8.1 ps (+8.7) on the same scan input,
+the streams +262.0 and +183.1 ps, and power 108.75 mW, the same to the
+0.1 mW. The bench beside the locked one (eco/rev4/tb.patch and
+tests/cases/invert_*) passes 16 of 16 items and catches the conjugation
+fault. The base, revision 2, revision 3, the grade and the three
+derivatives are those of release 1.6.
+
+CI runs its parts in eight groups side by side, revision 4's bench and
+configuration among them, and stops at once on a make older than 4.4.
+
+9.2 Release run
+---------------
+
+release-9 ran ``make signoff`` in a clean checkout of 0a2110b beside the
+lock, with an empty build folder and an empty HOME, in 255 minutes
+(15,305 s), alone on the machine. It rebuilt every level from synthesis
+to GDS with its views, ran the whole sign-off command on the eight
+configurations (1,127 to 1,903 s each) and then the own checks of each
+level. It ended with all 88 own checks passing (9 for the base, 10 for
+revision 2, 12 for revision 3, 11 for each of the grade and the three
+derivatives, and 13 for revision 4) and the eight verdicts below::
+
+    SIGNOFF PASS bhangra_css: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_rev3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bhangra_css_m11: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bhangra_css_rev4: 31 passed; not applicable: antenna, rebuilt, levels
+
+The lock check and the record check passed for every level, and the
+faults of revision 4 and of both derivatives were caught. Revision 4's
+figures equal those of rev4-so-2: setup +42.3 ps at SS, hold +8.1 ps at
+FF, power 108.75 mW, 99 cells touched. The SHA-256 sums of the final
+DEFs are listed below.
+
+====================  ==========  ==================================
+Level                 Sum         Against release 1.6
+====================  ==========  ==================================
+base                  661b1a5e    the same
+revision 2            579fecf4    the same
+revision 3            b40e425e    the same
+grade 1100            b66bdd4d    the same
+compact derivative    ea914c25    the same
+low-power derivative  906e9dcf    the same
+eleven-macro          9eb153e1    the same
+derivative
+revision 4            2c9143d9    new, equal to rev4-1's
+====================  ==========  ==================================
+
+CI (.ci/run in a clean checkout with an empty HOME) passed on 0a2110b
+in 537 s, as it landed.
+
+9.3 Open at release
+-------------------
+
+signoff/pending was empty. The items below stood open, each with its
+record.
+
+* The routed netlists of revisions 3 and 4 are proved against their RTL
+  only through their synthesis. Revision 4's D comparison of its change
+  is random (4,096 patterns), not a proof.
+* Revision 4's scan-input hold at FF is +8.1 ps against the +8 ps limit,
+  a margin of 0.1 ps.
+* The grade's output registers stand 125 to 150 um from their pins; its
+  output budget is met, and the grade is not changed.
+* The compact derivative's hold slack at FF is +4.9 ps on a scan input,
+  and its greatest spare distance is 35.8 um against 36 um.
+* The eleven-macro derivative's hold at FF is +7.4 ps on an internal scan
+  path, and the layout flow's stages read the stream outputs about 35 ps
+  short at SS in the router's timer.
+* No test pattern set was generated for the chains of the grade, the
+  derivatives or revision 4's new chain lengths.
+* The sign-off DRC deck samples windows of the die.
+* The power and the figures through the memories rest on their
+  typical-only views and remain estimates.
+* Mutants 29, 97 and 100 survive in both later derivatives and in
+  revision 4's draw, where none lies in the change (tb/README.rst
+  sections 6 and 9). They stand on output comparisons and the reasons
+  of section 6, not on proofs.

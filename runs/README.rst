@@ -101,6 +101,7 @@ rev4-1        rev3-1 + 99 cells   ECO final     +32.8   0       +8.9   --       
 rev4-so-1     rev4-1              sign-off      +42.3   0       +8.1   --        0      9,386     rev4_1.rst
 rev4-so-2     rev4-1, --record    sign-off      +42.3   0       +8.1   --        0      9,386     rev4_1.rst
 release-9a    eight, clean clone  final         --      --      --     --        --     --        rev4_1.rst
+release-9     eight, clean clone  sign-off      +42.3   0       +8.1   --        0      9,386     rev4_1.rst
 ============  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

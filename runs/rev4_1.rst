@@ -30,6 +30,8 @@ rev4-own-1     the level's own checks on rev4-1, port slacks on rev4-so-2's
                extraction, all passing (section 5)
 release-9a     make signoff in a clean clone of 7ed45f3 beside the lock,
                stopped after the base's sign-off run (section 6)
+release-9      make signoff in a clean clone of the release commit 0a2110b
+               beside the lock, all eight levels (section 6)
 =============  ==============================================================
 
 2. Method
@@ -241,8 +243,31 @@ eleven-macro   9eb153e1    9eb153e1
 revision 4     2c9143d9    --
 =============  ==========  ===========
 
-Revision 4's DEF equals that of rev4-1. Release 1.7 needs a whole make
-signoff run, which has not been made.
+Revision 4's DEF equals that of rev4-1.
+
+release-9 then ran make signoff in a clean clone of the release commit
+0a2110b beside the lock, with an empty build folder and an empty HOME,
+alone on the machine. It took 255 minutes (15,305 s): about 55 minutes
+to rebuild the eight levels and their views, 1,127 to 1,903 s for each
+of the eight sign-off runs (1,903 s for revision 4), and then the own
+checks. Every final DEF has the sum of the table above. Its verdicts
+were::
+
+    SIGNOFF PASS bhangra_css: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_rev3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bhangra_css_lp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bhangra_css_m11: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bhangra_css_rev4: 31 passed; not applicable: antenna, rebuilt, levels
+
+Revision 4's run passed its record check (19 of 19 items against
+rev4-so-2's record) and its faults item, and gave setup +42.279 ps at
+SS, hold +8.097 ps at FF, 108.75 mW and 99 cells touched, as rev4-so-2
+did. All 88 own checks passed, 13 of them revision 4's, among them
+scan-input hold at +8.097 ps against the +8 ps limit. This is the
+release run of release 1.7 (doc/releases.rst section 9).
 
 7. Not checked
 ==============
