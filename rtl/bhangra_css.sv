@@ -32,6 +32,7 @@ module bhangra_css #(
     logic         srst_n;
     logic         port_rst_n;
     logic         hs_reg_rst_n;
+    logic         hs_reg_released;
     logic         hs_reg_seen_n;
     logic         hs_clk_rst_n;
 
@@ -107,7 +108,8 @@ module bhangra_css #(
         .arst_n    (rst_n),
         .hold_n    (1'b1),
         .scan_mode (scan_mode),
-        .srst_n    (srst_n)
+        .srst_n    (srst_n),
+        .released  ()
     );
 
     css_rst_sync u_rst_hs_reg (
@@ -115,23 +117,27 @@ module bhangra_css #(
         .arst_n    (port_rst_n),
         .hold_n    (1'b1),
         .scan_mode (scan_mode),
-        .srst_n    (hs_reg_rst_n)
+        .srst_n    (hs_reg_rst_n),
+        .released  (hs_reg_released)
     );
 
     // The clk side of the handshake leaves reset only after it has seen
-    // the reg_clk side leave it.
+    // the reg_clk side go through its reset and leave it.
     css_sync u_sync_hold (
         .clk (clk),
-        .d   (hs_reg_rst_n),
+        .d   (hs_reg_released),
         .q   (hs_reg_seen_n)
     );
 
-    css_rst_sync u_rst_hs_clk (
+    css_rst_sync #(
+        .PEER (1'b1)
+    ) u_rst_hs_clk (
         .clk       (clk),
         .arst_n    (port_rst_n),
         .hold_n    (hs_reg_seen_n),
         .scan_mode (scan_mode),
-        .srst_n    (hs_clk_rst_n)
+        .srst_n    (hs_clk_rst_n),
+        .released  ()
     );
 
     // ------------------------------------------------------------------

@@ -34,6 +34,7 @@ module css_regs #(
     logic        host_we;
     logic [7:0]  host_addr;
     logic [31:0] host_wdata;
+    logic        host_repeat;
     logic        host_ack;
     logic        core_req;
     logic        core_ack;
@@ -53,12 +54,13 @@ module css_regs #(
         .cross_we     (host_we),
         .cross_addr   (host_addr),
         .cross_wdata  (host_wdata),
+        .cross_repeat (host_repeat),
         .cross_ack    (host_ack),
         .cross_rdata  (core_rdata)
     );
 
     // Only the request and the acknowledge are synchronized. Address,
-    // data and read data are held stable while they are high.
+    // data, repeat mark and read data are held stable while they are high.
     css_sync u_sync_req (
         .clk (clk),
         .d   (host_req),
@@ -82,6 +84,7 @@ module css_regs #(
         .cross_we       (host_we),
         .cross_addr     (host_addr),
         .cross_wdata    (host_wdata),
+        .cross_repeat   (host_repeat),
         .cross_ack      (core_ack),
         .cross_rdata    (core_rdata),
         .status_offgrid (status_offgrid),

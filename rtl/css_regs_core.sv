@@ -12,6 +12,7 @@ module css_regs_core #(
     input  logic        cross_we,
     input  logic [7:0]  cross_addr,
     input  logic [31:0] cross_wdata,
+    input  logic        cross_repeat,
     output logic        cross_ack,
     output logic [31:0] cross_rdata,
     input  logic        status_offgrid,
@@ -47,6 +48,8 @@ module css_regs_core #(
     logic [7:0]  access_addr;
     logic [31:0] access_wdata;
     logic        table_access;
+    logic        cut_write;
+    logic        drop;
     logic [31:0] local_rdata;
 
     logic [3:0]  sticky;
@@ -97,11 +100,30 @@ module css_regs_core #(
         end
     end
 
+    // write cut off by a handshake reset after it was carried out, or
+    // while it waits at the table bus, which carries it out anyway
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            cut_write <= 1'b0;
+        end else if (!hs_clk_rst_n) begin
+            if (state == TABLE || state == RESPOND || state == DONE) begin
+                cut_write <= access_we;
+            end
+        end else if (state == DECODE) begin
+            cut_write <= 1'b0;
+        end
+    end
+
+    // The master repeats a request whose acknowledge was cut off. The repeat
+    // of a write that was already carried out goes to an unmapped address,
+    // so it is acknowledged and has no effect.
+    assign drop = cut_write & cross_repeat;
+
     // The reg_clk side holds these stable while cross_req is high.
     always_ff @(posedge clk) begin
         if (state == IDLE) begin
             access_we    <= cross_we;
-            access_addr  <= cross_addr;
+            access_addr  <= drop ? {2'b11, cross_addr[5:0]} : cross_addr;
             access_wdata <= cross_wdata;
         end
     end

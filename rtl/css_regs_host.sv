@@ -15,11 +15,13 @@ module css_regs_host (
     output logic        cross_we,
     output logic [7:0]  cross_addr,
     output logic [31:0] cross_wdata,
+    output logic        cross_repeat,
     input  logic        cross_ack,
     input  logic [31:0] cross_rdata
 );
 
     logic        busy;
+    logic        unanswered;
     logic        req_pin;
     logic        we_pin;
     logic [7:0]  addr_pin;
@@ -58,12 +60,27 @@ module css_regs_host (
         end
     end
 
+    // The handshake reset leaves this flag alone, so a request taken after
+    // a reset that cut off an acknowledge is marked as the master's repeat
+    // of the request it still holds. It needs no reset of its own, because
+    // the clk side ignores the mark until a write has been cut off.
+    always_ff @(posedge reg_clk) begin
+        if (hs_reg_rst_n) begin
+            if (!busy && req_pin && !cross_ack) begin
+                unanswered <= 1'b1;
+            end else if (busy && cross_ack) begin
+                unanswered <= 1'b0;
+            end
+        end
+    end
+
     // request held stable while cross_req is high
     always_ff @(posedge reg_clk) begin
         if (!busy) begin
-            cross_we    <= we_pin;
-            cross_addr  <= addr_pin;
-            cross_wdata <= wdata_pin;
+            cross_we     <= we_pin;
+            cross_addr   <= addr_pin;
+            cross_wdata  <= wdata_pin;
+            cross_repeat <= unanswered;
         end
     end
 

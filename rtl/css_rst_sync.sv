@@ -2,16 +2,21 @@
 // css_rst_sync.sv   reset synchronizer with clock-aligned assertion
 // ------------------------------------------------------------------
 
-module css_rst_sync (
+module css_rst_sync #(
+    parameter bit PEER = 1'b0
+) (
     input  logic clk,
     input  logic arst_n,
     input  logic hold_n,
     input  logic scan_mode,
-    output logic srst_n
+    output logic srst_n,
+    output logic released
 );
 
     logic meta;
     logic synced;
+    logic seen;
+    logic peer_ready;
     logic aligned;
     logic retimed;
 
@@ -26,11 +31,26 @@ module css_rst_sync (
         end
     end
 
+    // With PEER set, hold_n is the other side's released, synchronized to
+    // clk. This side leaves reset only once it has seen hold_n low and then
+    // high since its own reset began, so the other side has been through a
+    // reset of its own, even if its clock was stopped at the time.
+    always_ff @(posedge clk) begin
+        seen <= synced & (seen | !hold_n);
+    end
+
+    assign peer_ready = PEER ? (seen & hold_n) : hold_n;
+
     // Two plain flops align the assertion to clk as well, so that the
     // synchronous resets downstream are asserted on an edge and are timed.
     always_ff @(posedge clk) begin
-        aligned <= synced & hold_n;
+        aligned <= synced & peer_ready;
         retimed <= aligned;
+    end
+
+    // low from the first edge after arst_n falls until this side is out of reset
+    always_ff @(posedge clk) begin
+        released <= synced & retimed;
     end
 
     // The scan bypass is built from fixed cells. Synthesis otherwise adds a

@@ -22,6 +22,7 @@ module css_ctrl_regs_bench (
     logic        srst_n;
     logic        hs_reg_rst_n;
     logic        hs_reg_seen_n;
+    logic        hs_reg_released;
     logic        hs_clk_rst_n;
 
     // register port
@@ -74,7 +75,8 @@ module css_ctrl_regs_bench (
         .arst_n    (rst_n),
         .hold_n    (1'b1),
         .scan_mode (1'b0),
-        .srst_n    (srst_n)
+        .srst_n    (srst_n),
+        .released  ()
     );
 
     css_rst_sync u_rst_hs_reg (
@@ -82,21 +84,25 @@ module css_ctrl_regs_bench (
         .arst_n    (port_rst_n),
         .hold_n    (1'b1),
         .scan_mode (1'b0),
-        .srst_n    (hs_reg_rst_n)
+        .srst_n    (hs_reg_rst_n),
+        .released  (hs_reg_released)
     );
 
     css_sync u_sync_hold (
         .clk (clk),
-        .d   (hs_reg_rst_n),
+        .d   (hs_reg_released),
         .q   (hs_reg_seen_n)
     );
 
-    css_rst_sync u_rst_hs_clk (
+    css_rst_sync #(
+        .PEER (1'b1)
+    ) u_rst_hs_clk (
         .clk       (clk),
         .arst_n    (port_rst_n),
         .hold_n    (hs_reg_seen_n),
         .scan_mode (1'b0),
-        .srst_n    (hs_clk_rst_n)
+        .srst_n    (hs_clk_rst_n),
+        .released  ()
     );
 
     css_regs #(
@@ -587,7 +593,8 @@ module css_ctrl_regs_bench (
     endtask
 
     // a handshake reset while the table bus stalls: the bus access still
-    // runs to its acknowledge and the held request is carried out again
+    // runs to its acknowledge, and the held request is acknowledged after
+    // reg_rst_n without a second write, or carried out again after rst_n
     task automatic step_reset_during_stall();
         int earlier;
         logic [31:0] value;
@@ -618,9 +625,9 @@ module css_ctrl_regs_bench (
             delay_min = 0;
             delay_max = 4;
             read_check(8'h45, value, "table word after a reset during a stall");
-            // reg_rst_n: the cut-off access and its repeat; rst_n: the
-            // remap dropped the first, so only the repeat
-            if (executed - earlier != (which == 0 ? 3 : 2)) begin
+            // reg_rst_n: the cut-off access alone; rst_n: the remap dropped
+            // the first, so only the repeat. The read adds one.
+            if (executed - earlier != 2) begin
                 fail($sformatf("%s during a stall: %0d bus accesses", which != 0 ? "rst_n" : "reg_rst_n", executed - earlier));
             end
         end
