@@ -116,9 +116,10 @@ change on the same output sample.
 The master raises reg_req together with reg_we, reg_addr and, for a write,
 reg_wdata, and holds all four stable until it samples reg_ack high. reg_ack
 is high for exactly one reg_clk cycle. For a read, reg_rdata carries the data
-in that cycle and holds it until the next acknowledge. In the cycle after it
-samples reg_ack, the master either lowers reg_req or presents the next
-request. The port takes one request at a time, each exactly once.
+in that cycle and holds it until the next acknowledge or a reset of the
+handshake, which clears it to 0. In the cycle after it samples reg_ack, the
+master either lowers reg_req or presents the next request. The port takes
+one request at a time, each exactly once.
 
 An access passes into the clk domain and back. It takes about six reg_clk
 cycles. An access to the table words (SLOT_WORD, ACTIVE_WORD) also waits for
@@ -190,7 +191,8 @@ Bits     Field           Access  Reset    Meaning
 2        PENDING         R       0        a strobe was accepted and the switch
                                           waits for the pass boundary
 3        TARGET_HALF     R       0        half that the armed or pending commit
-                                          activates
+                                          activates, and the last target while
+                                          nothing is armed or pending
 =======  ==============  ======  =======  ========================================
 
 STATUS (0x02). The sticky bits are set by hardware and cleared by writing 1.
@@ -297,6 +299,9 @@ Case                                           Outcome
 =============================================  =================================================
 write to the staged table while a commit is    allowed; the entry is part of the table that the
 armed                                          next accepted strobe activates
+write to the staged table that meets the       written to exactly one half, either the one
+strobe cycle                                   that the strobe activates or the new staged
+                                               half. Which of the two is free
 write to the staged table after an accepted    held with reg_ack low until the pass boundary,
 strobe, before the pass boundary               then written to the new staged half (the old
                                                active table)

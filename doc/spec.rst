@@ -261,7 +261,13 @@ and the latency never move.
 
 * A pair without in_valid gives the sample 0 and sets SHORT.
 * A second in_valid in one pair is dropped and sets EXTRA.
-* A valid in the other phase of its pair than the one before sets SLIP.
+* A valid in the other phase of its pair than the last sample taken sets
+  SLIP. The first sample after rst_n never sets SLIP. A dropped valid is no
+  sample, and neither is the 0 given for a pair without in_valid.
+
+The sticky bits are set on the clk edge that ends cycle E + 2, where E is
+the second cycle of the pair for SHORT, EXTRA and SLIP and the cycle of the
+strobe for OFFGRID. STARTED is set on the edge that ends cycle S0 + 1.
 
 5.2 Output
 ----------
@@ -287,9 +293,9 @@ O           3,645       S0 to output sample 0 of output block 0
 L           4,156       O + 511
 D_SWITCH    1,597       O - 2,048, from an accepted strobe (M >= 2) to the
                         first output sample of the new table (section 7.4)
-K_RESET     3           the first cycle, counted from the cycle in which
-                        rst_n is first sampled high, in which blk_strobe
-                        and in_valid are taken
+K_RESET     3           first cycle in which blk_strobe and in_valid are
+                        taken, counting the first clk edge at which rst_n
+                        is high as edge 0. A strobe in cycle 2 is ignored
 ==========  ==========  ===================================================
 
 L stays below the limit of 7,400 cycles.
@@ -331,8 +337,12 @@ block m at edge 2,588 and the first word of block m + 2 at edge 3,616, so the
 before and two after. The slot search, the slot macro read and the source
 address run ahead of the bank read inside u_remap. The remap pass boundary,
 at which a table switch takes effect, is the cycle in which the remap's bin
-counter starts the pass, R - P_SEARCH, where P_SEARCH is the depth of the
-search pipeline up to the bank address register.
+counter starts the pass, R - P_SEARCH, where P_SEARCH = 6 is the depth of
+the search pipeline up to the bank address register. The boundary of the
+pass of block m is therefore cycle S0 + 1024 m + 2,584, and the active half
+and PENDING change on the edge that begins it. It falls 536 cycles after a
+strobe accepted at M >= 2 (section 7.4), and at S0 + 2,584 for M = 0 and
+M = 1.
 
 7. Slot table and table switch
 ==============================
