@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 UNIT_DIR     := $(BUILD)/unit
-UNIT_BENCHES := css_fft_tb css_ifft_tb css_binpath_tb css_ctrl_tb
+UNIT_BENCHES := css_fft_tb css_ifft_tb css_binpath_tb css_ctrl_tb css_regs_reset_tb
 UNIT_FILES   := $(RTL_FILES) $(MACRO_MODELS) $(SIM_MODELS) $(sort $(wildcard tb/unit/*.sv))
 
 unit_case_css_fft_tb     := tests/cases/unit_fft
@@ -11,9 +11,12 @@ unit_case_css_ifft_tb    := tests/cases/unit_ifft
 unit_case_css_binpath_tb := tests/cases/unit_binpath
 unit_case_css_ctrl_tb    := tests/cases/unit_ctrl
 
-.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
+.PHONY: unit unit-regs-reset $(addprefix unit-,$(UNIT_BENCHES))
 
 unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+# the register port reset bench by a short name
+unit-regs-reset: unit-css_regs_reset_tb
 
 # a unit bench passes only with its own UNIT PASS line and exit 0
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
