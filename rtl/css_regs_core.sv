@@ -68,15 +68,15 @@ module css_regs_core #(
         end else begin
             case (state)
                 IDLE: begin
-                    if (cross_req && !tbl_req) begin
+                    if (cross_req) begin
                         state <= DECODE;
                     end
                 end
                 DECODE: begin
-                    if (table_access) begin
-                        state <= TABLE;
-                    end else begin
+                    if (!table_access) begin
                         state <= RESPOND;
+                    end else if (!tbl_req) begin
+                        state <= TABLE;
                     end
                 end
                 TABLE: begin
@@ -115,9 +115,11 @@ module css_regs_core #(
     end
 
     // The master repeats a request whose acknowledge was cut off. The repeat
-    // of a write that was already carried out goes to an unmapped address,
-    // so it is acknowledged and has no effect.
-    assign drop = cut_write & cross_repeat;
+    // of a write that was already carried out, marked by the reg_clk side
+    // and equal to the last access on the table bus registers, goes to an
+    // unmapped address, so it is acknowledged and has no effect.
+    assign drop = cut_write & cross_repeat & cross_we & tbl_we & (cross_addr == tbl_addr) &
+                  (cross_wdata == tbl_wdata);
 
     // The reg_clk side holds these stable while cross_req is high.
     always_ff @(posedge clk) begin
@@ -129,8 +131,8 @@ module css_regs_core #(
     end
 
     // Table bus. tbl_req is cleared by srst_n only, so an access cut off
-    // by a handshake reset still runs to its acknowledge and the next one
-    // waits for it.
+    // by a handshake reset still runs to its acknowledge. The next table
+    // access waits for it in DECODE, and other accesses go ahead.
     always_ff @(posedge clk) begin
         if (!srst_n) begin
             tbl_req <= 1'b0;

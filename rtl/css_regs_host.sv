@@ -60,13 +60,16 @@ module css_regs_host (
         end
     end
 
-    // The handshake reset leaves this flag alone, so a request taken after
-    // a reset that cut off an acknowledge is marked as the master's repeat
-    // of the request it still holds. It needs no reset of its own, because
-    // the clk side ignores the mark until a write has been cut off.
+    // A request stays unanswered from the edge that takes it until its
+    // acknowledge, or until the master lowers reg_req. The handshake reset
+    // leaves the flag alone, so the repeat of a request whose acknowledge
+    // a reset cut off is marked as such. It needs no reset of its own,
+    // because the clk side ignores the mark until a write has been cut off.
     always_ff @(posedge reg_clk) begin
-        if (hs_reg_rst_n) begin
-            if (!busy && req_pin && !cross_ack) begin
+        if (!req_pin) begin
+            unanswered <= 1'b0;
+        end else if (hs_reg_rst_n) begin
+            if (!busy && !cross_ack) begin
                 unanswered <= 1'b1;
             end else if (busy && cross_ack) begin
                 unanswered <= 1'b0;
