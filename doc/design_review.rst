@@ -181,10 +181,18 @@ The second review found the cases below.
      - A 4 ns rst_n pulse between two reg_clk edges is missed by the reg_clk
        side, whose request toggle then replays the last write.
      - serious
-     - The handshake's reg_clk side is reset by a reset synchronizer that
-       either pin asserts asynchronously, and the clk side is released only
-       after the reg_clk side (spec 10.2).
-     - ``test=r4_resets``
+     - Either pin asserts the handshake's reset on both sides. The clk
+       side leaves reset only after it has seen the reg_clk side's
+       released output low and then high, so the reg_clk side has been
+       through its reset first, also with reg_clk stopped. A write whose
+       acknowledge a reset cut off after it was carried out is not carried
+       out again: its unchanged repeat is acknowledged without effect
+       (spec 10.2, rtl/css_rst_sync.sv, rtl/css_regs_core.sv).
+     - ``test=r4_resets``; ``make unit-regs-reset``: short reg_rst_n
+       pulses during a pending switch after a table read and a table
+       write, short rst_n pulses after acknowledged writes of SCRATCH,
+       SLOT_WORD and COMMIT, release with reg_clk stopped over 200 forced
+       power-up states, and a table write cut off around a switch
    * - S5
      - rst_n during a table load leaves a staged half of old and new
        entries, and a commit activates the mixture.

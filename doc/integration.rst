@@ -62,7 +62,8 @@ crossing with the M7 straps. The top's own drop adds to the block's.
 
 A working sequence for software and the combiner is given below.
 
-1. Release rst_n and reg_rst_n. Every bin is muted.
+1. Release rst_n and reg_rst_n. Every bin is muted. The register port
+   leaves reset only once reg_clk runs.
 2. Write the staged table: SLOT_START[j] and then SLOT_WORD[j] with
    ENABLE set, for each slot that is used. Slots that are not written stay
    disabled.
@@ -88,7 +89,8 @@ commit and the status; the table's fields survive. After rst_n the
 instance waits for a new first strobe, which the combiner sends on its
 grid. reg_rst_n alone resets only the register port's handshake; traffic
 goes on. A request held across either reset is carried out after it, and
-every write has the same effect when repeated (doc/spec.rst section 10.2).
+a write that was carried out before the reset is not carried out again
+(doc/spec.rst section 10.2).
 
 5. Views
 ========

@@ -126,23 +126,35 @@ cycles. An access to the table words (SLOT_WORD, ACTIVE_WORD) also waits for
 a cycle in which the remap does not read the slot macro, which is at most a
 few clk cycles. Accesses to SLOT_START, SLOT_WORD, ACTIVE_START, ACTIVE_WORD
 and writes of COMMIT are held while a table switch is pending: at most 540
-clk cycles after a later strobe, and up to 2,600 cycles after the first
-strobe of a schedule. A read of COMMIT is answered at once and shows
-PENDING.
+clk cycles after a strobe accepted at M >= 2, and until cycle S0 + 2,584
+for the first strobe of a schedule and the one after it, which is up to
+2,600 cycles after the first strobe (doc/spec.rst section 6). A read of
+COMMIT is answered at once and shows PENDING.
 
 3.2 Resets
 ----------
 
 reg_ack stays low while the handshake is in reset, which it is from the
-third reg_clk edge after either rst_n or reg_rst_n falls until a few cycles
-after both are high again. At the first two edges reg_ack can still rise,
-for an access that was carried out before the reset came. A
-request that is raised or held during a reset is carried out once after the
-reset ends. A request whose acknowledge was cut off by the reset is carried
-out again after the reset; every write below has the same effect when
-repeated. reg_rst_n alone touches no register of the map. The effect of
-rst_n on the map is given by the reset values below; the fields marked
-"kept" are not changed by either reset.
+third reg_clk edge after either rst_n or reg_rst_n falls until the fourth
+reg_clk edge after both are high again. At the first two edges reg_ack can
+still rise, for an access that was carried out before the reset came.
+Edges are counted from the later pin's rise, and while reg_clk is stopped
+no edge counts. A request that is raised or held during a reset is taken at
+the fifth reg_clk edge and carried out once.
+
+The master holds a request whose acknowledge the reset cut off, as in 3.1.
+A read is then carried out again. A write that was carried out before the
+reset is acknowledged after it without being carried out a second time,
+unless rst_n was asserted, after which the write is carried out on the
+reset map. A request that the master changes, or lowers and raises again,
+during the reset is a new request. After a reset, an access to the table
+words, SLOT_START, ACTIVE_START or COMMIT can wait until the pass boundary
+for a table access that the reset cut off; other accesses do not wait
+(doc/spec.rst section 10.2).
+
+reg_rst_n alone touches no register of the map. The effect of rst_n on the
+map is given by the reset values below; the fields marked "kept" are not
+changed by either reset.
 
 3.3 Register map
 ----------------

@@ -504,12 +504,19 @@ other registers are asserted and released on a clock edge and are timed.
 The ASAP7 scan flip-flops have no asynchronous reset, so every register
 outside the synchronizers resets synchronously.
 
-The register-port handshake has its own reset in each domain. Either reset
-pin asserts both asynchronously. The reg_clk side is released two reg_clk
-cycles after both pins are high; the clk side is released only after it has
-seen the reg_clk side released. The handshake is thus held in reset while
-either domain is, on both sides, even for a reset pulse shorter than a
-reg_clk cycle.
+The register-port handshake has its own reset in each domain, and either
+reset pin asserts both. The reg_clk side (u_rst_hs_reg) asserts its reset
+at the second reg_clk edge after a pin falls, so the port's registers see
+it at the third. It releases the reset after the fourth reg_clk edge after
+the later pin rises, counting only edges that reg_clk makes after the rise,
+and the port takes a held request at the fifth edge. Its output released is
+low from the first reg_clk edge after a pin falls until that fifth edge.
+The clk side (u_rst_hs_clk) leaves reset only after it has seen released
+low and then high since its own reset began, about four clk cycles after
+the fifth reg_clk edge. The clk side therefore never runs while the reg_clk
+side has still to go through its reset, also for a pulse shorter than a
+reg_clk cycle and while reg_clk is stopped, in which case the clk side
+stays in reset until reg_clk runs.
 
 The table below states what a reset of one domain alone does.
 
@@ -527,9 +534,25 @@ reg_rst_n    The handshake is held in reset on both sides. The clk domain
 
 A request that is pending while the handshake is in reset stays pending,
 with reg_ack low, and is carried out once both sides are out of reset. A
-request that had been carried out before the reset came, but not yet
-acknowledged, is carried out again. Every write of the register map has the
-same effect when repeated (COMMIT names its half), so this is harmless.
+request whose acknowledge the reset cut off is held by the master and taken
+again. The reg_clk side marks a request that it takes while the previous
+one is unanswered and reg_req has stayed high. The clk side records a write
+that the reset cut off after it was carried out, or while it waited at the
+table bus, which completes it anyway. The record is kept through reg_rst_n
+and cleared by rst_n and by the next access. A marked request that equals
+the recorded write in reg_we, reg_addr and reg_wdata goes to an unmapped
+address, so it is acknowledged and has no effect, and the write is carried
+out once. Without that rule, a table write that a switch separates from its
+repeat would land in both halves. A read is carried out again, and after
+rst_n a held write is carried out on the reset map.
+
+A table access that a reset cut off while the remap held its acknowledge
+keeps the table bus until the pass boundary. The next table access waits for
+it, and other accesses go ahead. If a write to STATUS or SCRATCH is taken in
+that time and is itself cut off by a second reset, its repeat is carried out
+again, because the recorded write is compared with the table bus registers,
+which still hold the table access. A repeated STATUS write clears again any
+bit set between the two.
 
 10.3 Modes
 ----------
