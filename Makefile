@@ -315,18 +315,18 @@ m11-steady-power-against:
 
 # The GDS layers whose shapes differ from revision 2's; the check fails
 # on any layer that is not a metal or via layer from M1 up.
-masks-rev3: $(BUILD)/rev3/final.gds $(BUILD)/eco/final.gds
+masks-rev3: $(BUILD)/rev3/final.gds $(BUILD)/rev2/final.gds
 	@mkdir -p $(BUILD)/rev3/masks
-	python3 eco/rev3/mask_list.py --old $(BUILD)/eco/final.gds --new $(BUILD)/rev3/final.gds \
+	python3 eco/rev3/mask_list.py --old $(BUILD)/rev2/final.gds --new $(BUILD)/rev3/final.gds \
 	    --top $(TOP) --out $(BUILD)/rev3/masks/mask_list.txt
 
 # Every net that the table taps must do what the table relies on, in
 # revision 2's netlist. The demo taps the net that a first version of
 # the table misread, and the check must fail.
-check-nets: $(BUILD)/eco/final.v
+check-nets: $(BUILD)/rev2/final.v
 	python3 eco/rev3/check_nets.py --table eco/rev3/table.csv --netlist $<
 
-check-nets-demo: $(BUILD)/eco/final.v
+check-nets-demo: $(BUILD)/rev2/final.v
 	@mkdir -p $(BUILD)/rev3/demo
 	sed 's/A=u_ola._0238_ /A=u_ola._0772_ /' eco/rev3/table.csv > $(BUILD)/rev3/demo/nets_table.csv
 	@python3 eco/rev3/check_nets.py --table $(BUILD)/rev3/demo/nets_table.csv --netlist $< \
@@ -342,13 +342,18 @@ rev3-picture: $(BUILD)/rev3/final.def $(BUILD)/rev3/routed.def $(BUILD)/rev3/cut
 	python3 eco/rev3/change_map.py --def $(BUILD)/rev3/final.def --routed $(BUILD)/rev3/routed.def \
 	    --table eco/rev3/table.csv --cuts $(BUILD)/rev3/cut_map.txt doc/$(TOP)_rev3_change.png
 
-# Used spares must be wired as the ECO table lists them, every other
-# spare as in revision 2. The demo drops one used spare from a copy of
-# the table, and the check must fail.
+# Used spares must be wired as the ECO table and revision 2's change
+# list them, every other spare as in revision 2. The demo drops one used
+# spare from a copy of the table, and the check must fail.
 REV3_DEMO_ROW := spare_c30_invx1_1
 
-spares-check-rev3: $(BUILD)/rev3/final.def
-	python3 flow/check_spares.py $< --table eco/rev3/table.csv
+$(BUILD)/rev3/spares/table.csv: eco/rev3/table.csv $(BUILD)/rev2/change/spares.csv
+	@mkdir -p $(BUILD)/rev3/spares
+	cat eco/rev3/table.csv > $@
+	tail -n +2 $(BUILD)/rev2/change/spares.csv >> $@
+
+spares-check-rev3: $(BUILD)/rev3/final.def $(BUILD)/rev3/spares/table.csv
+	python3 flow/check_spares.py $< --table $(BUILD)/rev3/spares/table.csv --free-flops
 
 spares-check-rev3-demo: $(BUILD)/rev3/final.def
 	@mkdir -p $(BUILD)/rev3/demo
@@ -455,19 +460,20 @@ clean:
 
 .PHONY: eco-check eco-check-demo eco-validate
 
-ECO_CHECK_BASE     ?= $(BUILD)/flow/final.def
-ECO_CHECK_REVISION ?= $(BUILD)/eco/final.def
+ECO_CHECK_BASE     ?= $(BUILD)/r17/flow/final.def
+ECO_CHECK_REVISION ?= $(BUILD)/rev2/final.def
 
+ECO_CHECK_CHAINS   ?= $(BUILD)/r17/flow/reports/scan_chains.rpt
 ECO_CHECK_EXTRA    ?=
 ECO_CHECK = python3 eco/check_eco.py --base $(ECO_CHECK_BASE) \
-            --chains $(BUILD)/flow/reports/scan_chains.rpt --lef $(GDS_LEF) $(ECO_CHECK_EXTRA)
+            --chains $(ECO_CHECK_CHAINS) --lef $(GDS_LEF) $(ECO_CHECK_EXTRA)
 
 eco-check: $(ECO_CHECK_REVISION)
 	$(ECO_CHECK) --revision $<
 
 # The check must fail on a copy of the revision in which the register
 # behind out_valid takes its clock from another leaf.
-eco-check-demo: $(BUILD)/eco/final.def
+eco-check-demo: $(BUILD)/rev2/final.def
 	@mkdir -p $(BUILD)/eco/demo
 	FLOW_OUT=$(BUILD)/eco/demo MOVE_FROM=$< MOVE_TO=$(BUILD)/eco/demo/final.def \
 	    openroad -threads 4 -no_splash -no_init -exit eco/move_clock_pin.tcl \
@@ -543,14 +549,14 @@ eco-validate:
 # so it is built once.
 CI_GROUPS := ci-m11 ci-lp ci-grade ci-compact ci-base ci-rev4 ci-rev3 ci-checks
 
-ci-m11:     m11-ci-flow m11-bench m11-validate
-ci-lp:      lp-ci-flow lp-bench lp-validate
+ci-m11:     m11-ci-flow m11-bench m11-validate regs-reset-m11
+ci-lp:      lp-ci-flow lp-bench lp-validate regs-reset-lp
 ci-grade:   grade-ci-flow grade-bench grade-validate
 ci-compact: compact-ci-flow compact-validate
 ci-base:    synth ci-flow equivalence spares-check-placed spares-check-demo \
             mutants bench coverage
-ci-rev4:    rev4-bench rev4-validate
-ci-rev3:    rev3-bench rev3-clip-probe rev3-validate
+ci-rev4:    rev4-bench rev4-validate regs-reset-rev4
+ci-rev3:    rev3-bench rev3-clip-probe rev3-validate regs-reset-rev3
 ci-checks:  tools-check lint model cases-check unit eco-validate
 
 .PHONY: $(CI_GROUPS) ci-parts
@@ -617,8 +623,8 @@ rev4-picture: $(BUILD)/rev4/final.def $(BUILD)/rev4/change/change.csv
 rev4-checks-demo: $(BUILD)/rev4/final.def $(BUILD)/rev4/change/spares.csv
 	@mkdir -p $(BUILD)/rev4/demo
 	@if python3 eco/check_eco.py --base $(BUILD)/rev3/final.def --revision $(BUILD)/rev4/final.def \
-	        --chains $(BUILD)/flow/reports/scan_chains.rpt --lef $(GDS_LEF) \
-	        --revision-chains $(BUILD)/flow/reports/scan_chains.rpt > $(BUILD)/rev4/demo/eco.log; then \
+	        --chains $(REV2_CHAINS) --lef $(GDS_LEF) \
+	        --revision-chains $(REV2_CHAINS) > $(BUILD)/rev4/demo/eco.log; then \
 	    echo "eco check passed the base's chain report"; exit 1; fi
 	@grep -E '^FAIL|^ECO CHECK' $(BUILD)/rev4/demo/eco.log
 	@if python3 flow/check_floorplan.py $(BUILD)/rev3/final.def --revision 2 --pins eco/$(TOP).pins \

@@ -122,14 +122,14 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives every
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.u_host.cross_req*", "u_regs.u_core.cross_ack*", "u_rst_hs_reg.retimed*"]
-reason = "handshake request and acknowledge levels, and the reg_clk side's handshake reset that releases the clk side"
+from   = ["u_regs.u_host.cross_req*", "u_regs.u_core.cross_ack*", "u_rst_hs_reg.released*"]
+reason = "handshake request and acknowledge levels, and the reg_clk side's release from its handshake reset, which the clk side waits for"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_host.cross_we*", "u_regs.u_host.cross_addr*", "u_regs.u_host.cross_wdata*",
-          "u_regs.u_core.cross_rdata*"]
-reason = "write flag, address, write data and read data, held stable while the synchronized request or acknowledge is up"
+          "u_regs.u_host.cross_repeat*", "u_regs.u_core.cross_rdata*"]
+reason = "write flag, address, write data, repeat mark and read data, held stable while the synchronized request or acknowledge is up"
 
 # ------------------------------------------------------------------
 # Scan, stitched in the layout

@@ -615,7 +615,7 @@ def write_edits(path, change):
             out.write("eco_net %s\n" % net)
         for name, cell, pins, _ in change.cells:
             x, y = change.targets[name]
-            out.write("eco_cell %s %s %d %d\n" % (name, cell, x, y))
+            out.write("eco_cell %s %s %d %d\n" % (tcl_word(name), cell, x, y))
             for pin, net in sorted(pins.items()):
                 out.write("eco_connect %s %s %s\n" % (tcl_word(name), pin, tcl_word(net)))
         for inst, pin, net, _, _ in change.connects:
@@ -661,6 +661,20 @@ def write_spares(path, nl, functions):
             out.write('spare,%s,%s,%s,"%s"\n' % (name, cell, connections, functions.get(name, "revision 3")))
 
 
+def read_registers(path):
+    """{instance: register} of an earlier change's table."""
+    found = {}
+    with open(path) as handle:
+        if handle.readline().strip() != "instance,register":
+            raise SystemExit("unexpected header in %s" % path)
+        for line in handle:
+            fields = line.strip().split(",")
+            if len(fields) != 2:
+                raise SystemExit("unparsed line in %s: %s" % (path, line.rstrip()))
+            found[fields[0]] = fields[1]
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -670,6 +684,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--registers", help="registers that an earlier change put on spare flip-flops")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--fault", choices=["swap-halves"], help="a wrong change, to see the check fail")
     args = parser.parse_args()
@@ -747,11 +762,14 @@ def main():
 
     # the change in memory, against the patched RTL's synthesis
     apply_in_memory(nl, change)
+    earlier = read_registers(args.registers) if args.registers else {}
     functions = {spare: rtl for rtl, spare in spares.items()}
     functions.update({spare: rtl for rtl, spare in REV3_REGISTERS})
+    functions.update(earlier)
     write_spares(os.path.join(args.out, "spares.csv"), nl, functions)
     renames = {spare: rtl for rtl, spare in spares.items()}
     renames.update({spare: rtl for rtl, spare in REV3_REGISTERS})
+    renames.update(earlier)
     synth = netcone.Netlist(args.synth, funcs)
     macros = {id(nl): macro_outputs(args.netlist), id(synth): macro_outputs(args.synth)}
     total, differ = compare(nl, synth, renames, args.patterns, macros)

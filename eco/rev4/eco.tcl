@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco.tcl   revision 4 on revision 3's routed layout
+# eco.tcl   all-layer ECO steps on a routed layout
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. .. flow common.tcl]
@@ -109,9 +109,11 @@ proc clear_wires {before changes} {
     set block [ord::get_db_block]
     set pins_before [dict get $before nets]
     set nets {}
+    set repinned {}
     dict for {name pins} [dict get [design_snapshot] nets] {
         if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
             lappend nets [$block findNet $name]
+            lappend repinned $name
         }
     }
     foreach name [concat [dict get $changes resized] [dict get $changes moved]] {
@@ -121,9 +123,14 @@ proc clear_wires {before changes} {
             }
         }
     }
+    # A clock net loses its wires only where the change gave it a new
+    # sink, which is then routed as a signal net would be.
     set cleared {}
     foreach net [lsort -unique $nets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK" && [$net getName] ni $repinned} {
             continue
         }
         if {[$net getWire] ne "NULL"} {
@@ -201,16 +208,26 @@ proc eco_connect {inst_name pin net_name} {
     if {$inst eq "NULL" || $net eq "NULL"} {
         stage_fail "eco_connect: $inst_name or $net_name not found"
     }
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-    }
-    $iterm connect $net
+    eco_release [$inst findITerm $pin]
+    [$inst findITerm $pin] connect $net
 }
 
 proc eco_disconnect {inst_name pin} {
     set inst [[ord::get_db_block] findInst $inst_name]
-    [$inst findITerm $pin] disconnect
+    eco_release [$inst findITerm $pin]
+}
+
+# A spare cluster's tie net is held against repair, so it is released
+# for the moment a pin leaves it.
+proc eco_release {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch $held
 }
 
 if {$step eq "edit"} {
