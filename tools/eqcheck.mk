@@ -65,7 +65,7 @@ equivalence-synth: eqcheck
 
 # LAYOUT_NETLIST counts only when given on the command line, because
 # signoff.mk already defaults it to the base's netlist.
-EQCHECK_LAYOUT_NETLIST := $(if $(filter command line environment,$(origin LAYOUT_NETLIST)),$(LAYOUT_NETLIST),$(BUILD)/eco/final.v)
+EQCHECK_LAYOUT_NETLIST := $(if $(filter command line environment,$(origin LAYOUT_NETLIST)),$(LAYOUT_NETLIST),$(BUILD)/rev2/final.v)
 EQCHECK_LAYOUT_DIR     ?= $(BUILD)/eqcheck_layout
 EQCHECK_SCAN_OUT       := scan_out
 

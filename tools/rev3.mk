@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 REV3_OUT      := $(BUILD)/rev3
-REV3_START    := $(BUILD)/eco/final.def
+REV3_START    := $(BUILD)/rev2/final.def
 REV3_TABLE    := eco/rev3/table.csv
 REV3_THREADS  ?= 8
 REV3_PNR      := laypnr -threads $(REV3_THREADS) -no_splash -exit
@@ -39,9 +39,9 @@ rev3-synth: $(REV3_OUT)/synth/$(TOP).v
 
 $(REV3_OUT)/patched.def $(REV3_OUT)/touched.txt $(REV3_OUT)/branches.txt $(REV3_OUT)/cuts.txt &: \
         $(REV3_START) $(REV3_TABLE) \
-        $(BUILD)/eco/final.v eco/rev3/apply_table.py eco/rev3/check_nets.py eco/rev3/netcone.py
+        $(BUILD)/rev2/final.v eco/rev3/apply_table.py eco/rev3/check_nets.py eco/rev3/netcone.py
 	@mkdir -p $(REV3_OUT)/logs $(REV3_OUT)/reports
-	python3 eco/rev3/check_nets.py --table $(REV3_TABLE) --netlist $(BUILD)/eco/final.v \
+	python3 eco/rev3/check_nets.py --table $(REV3_TABLE) --netlist $(BUILD)/rev2/final.v \
 	    > $(REV3_OUT)/logs/check_nets.log || { cat $(REV3_OUT)/logs/check_nets.log; exit 1; }
 	@tail -1 $(REV3_OUT)/logs/check_nets.log
 	python3 eco/rev3/apply_table.py --table $(REV3_TABLE) --def $(REV3_START) \
@@ -118,11 +118,13 @@ $(REV3_VIEWS)/$(TOP)_%.lib: $(REV3_OUT)/final.odb flow/views.tcl eco/func.sdc
 	echo "views_$* $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(REV3_OUT)/logs/times.txt; \
 	if [ $$status -ne 0 ]; then grep -E 'FLOW FAIL|ERROR' $(REV3_OUT)/logs/views_$*.log | tail -5; exit 1; fi
 
-views-rev3: $(foreach corner,SS TT FF,$(REV3_VIEWS)/$(TOP)_$(corner).lib) $(REV3_OUT)/final.gds
+views-rev3: $(foreach corner,SS TT FF,$(REV3_VIEWS)/$(TOP)_$(corner).lib) $(REV3_OUT)/final.gds \
+            $(BUILD)/rev3/spares/table.csv
 	cp $(REV3_OUT)/final.gds $(REV3_VIEWS)/$(TOP).gds
 	cp $(REV3_OUT)/final.v $(REV3_VIEWS)/$(TOP).v
 	cp eco/func.sdc $(REV3_TABLE) eco/rev3/rtl.patch $(REV3_VIEWS)/
-	python3 flow/check_spares.py $(REV3_OUT)/final.def --table $(REV3_TABLE) --list $(REV3_VIEWS)/$(TOP).spares
+	python3 flow/check_spares.py $(REV3_OUT)/final.def --table $(BUILD)/rev3/spares/table.csv --free-flops \
+	    --list $(REV3_VIEWS)/$(TOP).spares
 	@ls $(REV3_VIEWS)
 
 # ------------------------------------------------------------------

@@ -40,11 +40,13 @@ CLOCK_SETTINGS  ?=
 # to the RTL by eqcheck.
 ECO_OWN_CHECKS  := scan-shift clock-check slvt-share floorplan-final feed-points-check spares-check \
                    eco-check equivalence-layout
-ECO_OWN_ARGS    := OWN_DIR=$(BUILD)/own_rev2 OWN_KEY_SUFFIX=_rev2 CLOCK_FLOW_OUT=$(BUILD)/eco \
-                   SCAN_CHAINS=$(BUILD)/flow/reports/scan_chains.rpt \
-                   FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins" \
-                   FEED_LAYOUT=$(BUILD)/eco/final.def FEED_CONFIG=signoff/$(TOP)_eco.toml \
-                   SPARE_DEF=$(BUILD)/eco/final.def
+ECO_OWN_ARGS    = OWN_DIR=$(BUILD)/own_rev2 OWN_KEY_SUFFIX=_rev2 CLOCK_FLOW_OUT=$(BUILD)/rev2 \
+                   SCAN_CHAINS=$(REV2_CHAINS) \
+                   FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins --used-spares" \
+                   FEED_LAYOUT=$(BUILD)/rev2/final.def FEED_CONFIG=signoff/$(TOP)_eco.toml \
+                   SPARE_DEF=$(BUILD)/rev2/final.def \
+                   SPARE_ARGS="--table $(BUILD)/rev2/change/spares.csv --free-flops" \
+                   ECO_CHECK_EXTRA="--revision-chains $(REV2_CHAINS)"
 
 # Revision 3 has its own synthesis, from the patched RTL, for the
 # four-state run and the equivalence proof, and keeps revision 2's scan
@@ -56,12 +58,13 @@ ECO_OWN_ARGS    := OWN_DIR=$(BUILD)/own_rev2 OWN_KEY_SUFFIX=_rev2 CLOCK_FLOW_OUT
 REV3_OWN_CHECKS := scan-shift four-state clock-check slvt-share floorplan-final feed-points-check \
                    spares-check-rev3 eco-check equivalence masks-rev3
 REV3_OWN_ARGS   = OWN_DIR=$(BUILD)/own_rev3 OWN_KEY_SUFFIX=_rev3 CLOCK_FLOW_OUT=$(BUILD)/rev3 \
-                   SCAN_CHAINS=$(BUILD)/flow/reports/scan_chains.rpt \
+                   SCAN_CHAINS=$(REV2_CHAINS) \
                    OWN_SYNTH=$(BUILD)/rev3/synth/$(TOP).v FOURSTATE_RTL="$(REV3_RTL)" \
                    FOURSTATE_TB=$(REV3_SRC)/tb/fourstate/$(TOP)_fourstate_tb.sv \
                    FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins" \
                    FEED_LAYOUT=$(BUILD)/rev3/final.def FEED_CONFIG=signoff/$(TOP)_rev3.toml \
-                   ECO_CHECK_BASE=$(BUILD)/eco/final.def ECO_CHECK_REVISION=$(BUILD)/rev3/final.def \
+                   ECO_CHECK_BASE=$(BUILD)/rev2/final.def ECO_CHECK_REVISION=$(BUILD)/rev3/final.def \
+                   ECO_CHECK_CHAINS=$(REV2_CHAINS) \
                    EQCHECK_RTL="$(REV3_RTL)" EQCHECK_FROM=$(BUILD)/rev3/synth EQCHECK_DIR=$(BUILD)/rev3/eqcheck_synth
 
 # Revision 4 has its own synthesis and chains: the ten spare flip-flops
@@ -79,6 +82,7 @@ REV4_OWN_ARGS   = OWN_DIR=$(BUILD)/own_rev4 OWN_KEY_SUFFIX=_rev4 CLOCK_FLOW_OUT=
                    SPARE_DEF=$(BUILD)/rev4/final.def \
                    SPARE_ARGS="--table $(BUILD)/rev4/change/spares.csv --free-flops" \
                    ECO_CHECK_BASE=$(BUILD)/rev3/final.def ECO_CHECK_REVISION=$(BUILD)/rev4/final.def \
+                   ECO_CHECK_CHAINS=$(REV2_CHAINS) \
                    ECO_CHECK_EXTRA="--revision-chains $(BUILD)/rev4/change/scan_chains.rpt" \
                    EQCHECK_RTL="$(REV4_RTL)" EQCHECK_FROM=$(BUILD)/rev4/synth EQCHECK_DIR=$(BUILD)/rev4/eqcheck_synth
 
@@ -208,7 +212,7 @@ own-checks:
 # does not start them.
 ECO_CFG := signoff/$(TOP)_eco.toml
 
-signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) views rev3 views-rev3 grade-gds views-grade compact-gds views-compact lp-gds views-lp \
+signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) views rev2 views-rev2 rev3 views-rev3 grade-gds views-grade compact-gds views-compact lp-gds views-lp \
          m11-gds views-m11 rev4 views-rev4
 	@mkdir -p $(BUILD)/signoff $(OWN_DIR)
 	@for run in $(TOP):$(SIGNOFF_CFG) $(TOP)_eco:$(ECO_CFG) $(TOP)_rev3:$(REV3_CFG) $(TOP)_1100:$(GRADE_CFG) $(TOP)_compact:$(COMPACT_CFG) $(TOP)_lp:$(LP_CFG) \
@@ -223,7 +227,7 @@ signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) vie
 	@$(MAKE) --no-print-directory own-checks LAYOUT_NETLIST=$(FINAL_NETLIST) CLOCK_DB=$(FINAL_DB); \
 	echo $$? > $(OWN_DIR)/own.status
 	@$(MAKE) --no-print-directory own-checks $(ECO_OWN_ARGS) OWN_CHECKS="$(ECO_OWN_CHECKS)" \
-	    LAYOUT_NETLIST=$(BUILD)/eco/final.v CLOCK_DB=$(BUILD)/eco/final.odb FINAL_DEF=$(BUILD)/eco/final.def; \
+	    LAYOUT_NETLIST=$(BUILD)/rev2/final.v CLOCK_DB=$(BUILD)/rev2/final.odb FINAL_DEF=$(BUILD)/rev2/final.def; \
 	echo $$? > $(OWN_DIR)/own_rev2.status
 	@$(MAKE) --no-print-directory own-checks $(REV3_OWN_ARGS) OWN_CHECKS="$(REV3_OWN_CHECKS)" \
 	    LAYOUT_NETLIST=$(BUILD)/rev3/final.v CLOCK_DB=$(BUILD)/rev3/final.odb FINAL_DEF=$(BUILD)/rev3/final.def; \

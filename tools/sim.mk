@@ -25,3 +25,21 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	    > $(UNIT_DIR)/$*.log 2>&1 || { tail -20 $(UNIT_DIR)/$*.log; exit 1; }
 	@grep -q '^UNIT PASS' $(UNIT_DIR)/$*.log || { tail -20 $(UNIT_DIR)/$*.log; exit 1; }
 	@echo "$*: UNIT PASS"
+
+# ------------------------------------------------------------------
+# Register port reset bench on each level's patched RTL
+# ------------------------------------------------------------------
+
+REGS_RESET_LEVELS := rev3 rev4 lp m11
+
+.PHONY: regs-reset-levels $(addprefix regs-reset-,$(REGS_RESET_LEVELS))
+
+regs-reset-levels: $(addprefix regs-reset-,$(REGS_RESET_LEVELS))
+
+# The grade and the compact derivative have revision 3's RTL.
+$(addprefix regs-reset-,$(REGS_RESET_LEVELS)): regs-reset-%: %-src
+	@mkdir -p $(UNIT_DIR)
+	@poppy sim $$(ls $(BUILD)/$*/src/rtl/*.sv | sort) $(MACRO_MODELS) $(SIM_MODELS) tb/unit/css_regs_reset_tb.sv \
+	    --top css_regs_reset_tb --seed 1 > $(UNIT_DIR)/regs_reset_$*.log 2>&1 || { tail -20 $(UNIT_DIR)/regs_reset_$*.log; exit 1; }
+	@grep -q '^UNIT PASS' $(UNIT_DIR)/regs_reset_$*.log || { tail -20 $(UNIT_DIR)/regs_reset_$*.log; exit 1; }
+	@echo "regs-reset-$*: UNIT PASS"
