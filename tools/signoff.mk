@@ -212,6 +212,24 @@ own-checks:
 # does not start them.
 ECO_CFG := signoff/$(TOP)_eco.toml
 
+# each level's own checks alone, as the whole sign-off runs them
+.PHONY: base-own-checks rev2-own-checks rev3-own-checks rev4-own-checks
+
+base-own-checks:
+	@$(MAKE) --no-print-directory own-checks LAYOUT_NETLIST=$(FINAL_NETLIST) CLOCK_DB=$(FINAL_DB)
+
+rev2-own-checks:
+	@$(MAKE) --no-print-directory own-checks $(ECO_OWN_ARGS) OWN_CHECKS="$(ECO_OWN_CHECKS)" \
+	    LAYOUT_NETLIST=$(BUILD)/rev2/final.v CLOCK_DB=$(BUILD)/rev2/final.odb FINAL_DEF=$(BUILD)/rev2/final.def
+
+rev3-own-checks:
+	@$(MAKE) --no-print-directory own-checks $(REV3_OWN_ARGS) OWN_CHECKS="$(REV3_OWN_CHECKS)" \
+	    LAYOUT_NETLIST=$(BUILD)/rev3/final.v CLOCK_DB=$(BUILD)/rev3/final.odb FINAL_DEF=$(BUILD)/rev3/final.def
+
+rev4-own-checks:
+	@$(MAKE) --no-print-directory own-checks $(REV4_OWN_ARGS) OWN_CHECKS="$(REV4_OWN_CHECKS)" \
+	    LAYOUT_NETLIST=$(BUILD)/rev4/final.v CLOCK_DB=$(BUILD)/rev4/final.odb FINAL_DEF=$(BUILD)/rev4/final.def
+
 signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) views rev2 views-rev2 rev3 views-rev3 grade-gds views-grade compact-gds views-compact lp-gds views-lp \
          m11-gds views-m11 rev4 views-rev4
 	@mkdir -p $(BUILD)/signoff $(OWN_DIR)
@@ -224,13 +242,11 @@ signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) vie
 	    echo $$status > $(BUILD)/signoff/$$name.status; \
 	    echo "sign-off $$name: exit $$status after $$(( $$(date +%s) - start )) s, log $(BUILD)/signoff/$$name.log"; \
 	done
-	@$(MAKE) --no-print-directory own-checks LAYOUT_NETLIST=$(FINAL_NETLIST) CLOCK_DB=$(FINAL_DB); \
+	@$(MAKE) --no-print-directory base-own-checks; \
 	echo $$? > $(OWN_DIR)/own.status
-	@$(MAKE) --no-print-directory own-checks $(ECO_OWN_ARGS) OWN_CHECKS="$(ECO_OWN_CHECKS)" \
-	    LAYOUT_NETLIST=$(BUILD)/rev2/final.v CLOCK_DB=$(BUILD)/rev2/final.odb FINAL_DEF=$(BUILD)/rev2/final.def; \
+	@$(MAKE) --no-print-directory rev2-own-checks; \
 	echo $$? > $(OWN_DIR)/own_rev2.status
-	@$(MAKE) --no-print-directory own-checks $(REV3_OWN_ARGS) OWN_CHECKS="$(REV3_OWN_CHECKS)" \
-	    LAYOUT_NETLIST=$(BUILD)/rev3/final.v CLOCK_DB=$(BUILD)/rev3/final.odb FINAL_DEF=$(BUILD)/rev3/final.def; \
+	@$(MAKE) --no-print-directory rev3-own-checks; \
 	echo $$? > $(OWN_DIR)/own_rev3.status
 	@$(MAKE) --no-print-directory own-checks $(GRADE_OWN_ARGS) OWN_CHECKS="$(GRADE_OWN_CHECKS)"; \
 	echo $$? > $(OWN_DIR)/own_1100.status
@@ -240,8 +256,7 @@ signoff: $(OWN_SYNTH) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_DB) vie
 	echo $$? > $(OWN_DIR)/own_lp.status
 	@$(MAKE) --no-print-directory own-checks $(M11_OWN_ARGS) OWN_CHECKS="$(M11_OWN_CHECKS)"; \
 	echo $$? > $(OWN_DIR)/own_m11.status
-	@$(MAKE) --no-print-directory own-checks $(REV4_OWN_ARGS) OWN_CHECKS="$(REV4_OWN_CHECKS)" \
-	    LAYOUT_NETLIST=$(BUILD)/rev4/final.v CLOCK_DB=$(BUILD)/rev4/final.odb FINAL_DEF=$(BUILD)/rev4/final.def; \
+	@$(MAKE) --no-print-directory rev4-own-checks; \
 	echo $$? > $(OWN_DIR)/own_rev4.status
 	@echo "== summary"; \
 	sed 's/^/    /' $(OWN_DIR)/summary.txt $(BUILD)/own_rev2/summary.txt $(BUILD)/own_rev3/summary.txt \
