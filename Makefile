@@ -640,3 +640,15 @@ rev4-checks-demo: $(BUILD)/rev4/final.def $(BUILD)/rev4/change/spares.csv
 	    echo "spare check passed with five clusters used up"; exit 1; fi
 	@grep -E '^FAIL|^spare check' $(BUILD)/rev4/demo/spares.log
 	@echo "rev4-checks-demo: every check failed as it must"
+
+# ------------------------------------------------------------------
+# Revision 2's register port reset change
+# ------------------------------------------------------------------
+
+# new cells in red, used spares in purple and the touched nets' wires
+# by layer, over the cells and macros
+.PHONY: rev2-picture
+
+rev2-picture: $(BUILD)/rev2/final.def $(BUILD)/rev2/change/change.csv
+	python3 eco/rev4/change_map.py --def $(BUILD)/rev2/final.def --change $(BUILD)/rev2/change/change.csv \
+	    --touched $(BUILD)/rev2/touched.txt --scale 4 doc/$(TOP)_rev2_change.png
