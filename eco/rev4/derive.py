@@ -457,6 +457,30 @@ def read_chains(path):
     return chains
 
 
+def scan_lead(nl, port, last_qn, chain):
+    """The buffer or inverter input nearest the flip-flop from which the
+    net to the scan port serves the port alone, and which carries the
+    last flip-flop's QN with its own polarity."""
+    path = []
+    net = port
+    while net != last_qn:
+        driver = nl.driver.get(net)
+        if driver is None or not nl.inst[driver[0]][0].startswith(("BUF", "INV")):
+            raise SystemExit("chain %d: %s does not reach %s through buffers" % (chain[0], chain[3], port))
+        path.append((driver[0], net))
+        net = nl.inst[driver[0]][1]["A"]
+    lead = None
+    for index, (inst, out) in enumerate(path):
+        if index > 0 and len(nl.loads.get(out, [])) != 1:
+            break
+        inverters = sum(1 for deeper, _ in path[index + 1:] if nl.inst[deeper][0].startswith("INV"))
+        if inverters % 2 == 0:
+            lead = (inst, "A")
+    if lead is None:
+        raise SystemExit("chain %d: no buffer between %s and its port" % (chain[0], chain[3]))
+    return lead
+
+
 def append_to_chains(layout, change, chains, flops, spare_outputs):
     nl = layout.nl
     ends = {}
@@ -466,15 +490,7 @@ def append_to_chains(layout, change, chains, flops, spare_outputs):
         last = chain[3]
         last_qn = nl.inst[last][1]["QN"]
         port = "scan_out[%d]" % chain[0]
-        net, lead = port, None
-        while net != last_qn:
-            driver = nl.driver.get(net)
-            if driver is None or not nl.is_comb(driver[0]) or "A" not in nl.inst[driver[0]][1]:
-                raise SystemExit("chain %d: %s does not reach %s through buffers" % (chain[0], last, port))
-            lead = (driver[0], "A")
-            net = nl.inst[driver[0]][1]["A"]
-        if lead is None:
-            raise SystemExit("chain %d: no buffer between %s and its port" % (chain[0], last))
+        lead = scan_lead(nl, port, last_qn, chain)
         ends[chain[0]] = (last_qn, lead)
 
     appended = []
