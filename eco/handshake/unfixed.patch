@@ -1,3 +1,23 @@
+diff --git a/constraints/crossings.sdc b/constraints/crossings.sdc
+index c37ebf4..07a7fe8 100644
+--- a/constraints/crossings.sdc
++++ b/constraints/crossings.sdc
+@@ -18,11 +18,10 @@ set_max_delay -ignore_clock_latency -to $request_sync $crossing_bound
+ # Synchronized level, so the hold check has no meaning.
+ set_false_path -hold -to $request_sync
+ 
+-# Write flag, address, data and repeat mark are held by the reg_clk side
+-# while the request is high, and the clk side loads them only after the
+-# request has passed its synchronizer.
+-set held_request [get_cells {u_regs.u_host.cross_we* u_regs.u_host.cross_addr* u_regs.u_host.cross_wdata*
+-                             u_regs.u_host.cross_repeat*}]
++# Write flag, address and data are held by the reg_clk side while the
++# request is high, and the clk side loads them only after the request
++# has passed its synchronizer.
++set held_request [get_cells {u_regs.u_host.cross_we* u_regs.u_host.cross_addr* u_regs.u_host.cross_wdata*}]
+ set_max_delay -ignore_clock_latency -from $held_request -to [get_pins u_regs.u_core.access_*/D] $crossing_bound
+ # Held stable while read, so the hold check has no meaning.
+ set_false_path -hold -from $held_request -to [get_pins u_regs.u_core.access_*/D]
 diff --git a/rtl/bhangra_css.sv b/rtl/bhangra_css.sv
 index f29ac97..19d8ab2 100644
 --- a/rtl/bhangra_css.sv
