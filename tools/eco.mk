@@ -6,26 +6,31 @@
 # The base as released in 1.7
 # ------------------------------------------------------------------
 
-# Revisions 2 to 4 stand on the base's layout of release 1.7. Its RTL is
-# rtl/ with the register port's reset change taken out again, and its
-# flow is the base's, in a build folder of its own.
+# Revisions 2 to 4 stand on the base's layout of release 1.7. Its RTL and
+# constraints are rtl/ and constraints/ with the register port's reset
+# change taken out again, and its flow is the base's, in a build folder
+# of its own.
 R17_BUILD     := $(BUILD)/r17
 R17_SRC       := $(R17_BUILD)/src
 R17_RTL        = $(shell ls $(R17_SRC)/rtl/*.sv 2>/dev/null | sort)
+R17_SDC       := $(R17_SRC)/constraints/func.sdc
 
 .PHONY: r17-base FORCE
 
-$(R17_SRC)/stamp: $(RTL_FILES) eco/handshake/unfixed.patch
+$(R17_SRC)/stamp: $(RTL_FILES) $(wildcard constraints/*.sdc) eco/handshake/unfixed.patch
 	rm -rf $(R17_SRC)
 	mkdir -p $(R17_SRC)
-	cp -r rtl $(R17_SRC)/
+	mkdir -p $(R17_SRC)/eco
+	cp -r rtl constraints $(R17_SRC)/
+	cp eco/func.sdc $(R17_SRC)/eco/
 	patch -p1 -s -d $(R17_SRC) < eco/handshake/unfixed.patch
 	touch $@
 
 # The inner make remakes only what changed, so the database keeps its
 # date when nothing did.
 $(R17_BUILD)/flow/final.odb $(R17_BUILD)/flow/final.def $(R17_BUILD)/flow/final.spef &: $(R17_SRC)/stamp FORCE
-	@$(MAKE) --no-print-directory final BUILD=$(R17_BUILD) RTL_FILES="$(R17_RTL)"
+	@$(MAKE) --no-print-directory final BUILD=$(R17_BUILD) RTL_FILES="$(R17_RTL)" SYNTH_SDC=$(R17_SDC) \
+	    FLOW_SDC=$(R17_SDC)
 
 r17-base: $(R17_BUILD)/flow/final.odb
 
@@ -47,9 +52,9 @@ ECO_PARASITICS ?= $(R17_BUILD)/base_signoff/parasitics
 ECO_SPEF_SS   ?= $(firstword $(wildcard $(ECO_PARASITICS)/SS.spef) $(R17_BUILD)/flow/final.spef)
 ECO_SPEF_FF   ?= $(firstword $(wildcard $(ECO_PARASITICS)/FF.spef) $(R17_BUILD)/flow/final.spef)
 
-ECO_ENV       := FLOW_SDC=eco/func.sdc FLOW_OUT=$(ECO_OUT) FLOW_WIRING_CHECK=check_wiring \
+ECO_ENV       := FLOW_SDC=$(R17_SRC)/eco/func.sdc FLOW_OUT=$(ECO_OUT) FLOW_WIRING_CHECK=check_wiring \
                  ECO_BASE=$(ECO_BASE) ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF)
-ECO_INPUTS    := eco/eco.tcl eco/func.sdc flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+ECO_INPUTS    := eco/eco.tcl $(R17_SRC)/stamp flow/settings.tcl flow/common.tcl
 
 # run one step of eco.tcl, with its log and wall time
 define eco_step

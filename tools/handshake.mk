@@ -49,15 +49,19 @@ rev2-change-demo: $(REV2_OUT)/logic/handshake_logic.v $(BUILD)/synth/$(TOP).v
 # ECO steps on revision 2's database of release 1.7
 # ------------------------------------------------------------------
 
-REV2_ENV    := FLOW_SDC=eco/func.sdc FLOW_OUT=$(REV2_OUT) FLOW_WIRING_CHECK=check_wiring \
+# The edit step opens release 1.7's revision 2, which its constraints fit,
+# and the later steps the changed layout with the current ones.
+REV2_ENV    = FLOW_SDC=$(if $(filter edit,$(1)),$(R17_SRC)/eco/func.sdc,eco/func.sdc) FLOW_OUT=$(REV2_OUT) \
+               FLOW_WIRING_CHECK=check_wiring \
                ECO_BASE=$(REV2_START)/final.odb ECO_SPEF_SS=$(REV2_START)/final.spef \
                ECO_SPEF_FF=$(REV2_START)/final.spef ECO_EDITS=$(REV2_OUT)/change/edits.tcl
-REV2_INPUTS := eco/rev4/eco.tcl eco/func.sdc flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+REV2_INPUTS := eco/rev4/eco.tcl eco/func.sdc flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) \
+               $(R17_SRC)/stamp
 
 define rev2_step
 	@mkdir -p $(REV2_OUT)/logs $(REV2_OUT)/reports
 	@start=$$(date +%s); \
-	ECO_STEP=$(1) $(REV2_ENV) $(REV2_PNR) -log $(REV2_OUT)/logs/$(1).log eco/rev4/eco.tcl > /dev/null 2>&1; \
+	ECO_STEP=$(1) $(call REV2_ENV,$(1)) $(REV2_PNR) -log $(REV2_OUT)/logs/$(1).log eco/rev4/eco.tcl > /dev/null 2>&1; \
 	status=$$?; \
 	echo "rev2 $(1) $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(REV2_OUT)/logs/times.txt; \
 	if [ $$status -ne 0 ]; then grep -E 'FLOW FAIL|ERROR' $(REV2_OUT)/logs/$(1).log | tail -5; exit 1; fi
