@@ -287,18 +287,20 @@ def chain_positions(chains):
     return positions
 
 
-def check_chains(results, base_chains, revision_chains, report, revision_report=None):
+def check_chains(results, base_chains, revision_chains, report, revision_report=None, base_cells=()):
     for chain in sorted(base_chains):
         flops, ended = base_chains[chain]
         after, after_ended = revision_chains.get(chain, ([], False))
-        # A revision that takes spare flip-flops into use appends them
-        # at a chain's end, and its own chain report lists the result.
+        # A revision that takes spare flip-flops into use, or adds new
+        # ones, appends them at a chain's end, and its own chain report
+        # lists the result.
         added = after[len(flops):] if revision_report is not None else []
         passed = ended and after_ended and after[:len(flops)] == flops and len(after) == len(flops) + len(added) \
-            and all(plain(flop).startswith("spare_") for flop in added)
+            and all(plain(flop).startswith("spare_") or flop not in base_cells for flop in added)
         detail = f"{len(flops)} flip-flops in the base, {len(after)} in the revision"
         if added:
-            detail += f", {len(added)} spares appended"
+            spares = sum(1 for flop in added if plain(flop).startswith("spare_"))
+            detail += f", {spares} spares and {len(added) - spares} new flip-flops appended"
         if not (ended and after_ended):
             detail += ", does not reach its scan_out"
         elif not passed:
@@ -395,7 +397,7 @@ def main():
     base_chains = base.chains()
     revision_chains = revision.chains()
     check_macros(results, base, revision)
-    check_chains(results, base_chains, revision_chains, report, revision_report)
+    check_chains(results, base_chains, revision_chains, report, revision_report, set(base.components))
     check_port_registers(results, base, revision, base_chains, revision_chains)
 
     if results.failed:

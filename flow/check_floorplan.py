@@ -674,7 +674,10 @@ def check_scan(results, design, masters, used_spares=False):
     direct = sum(1 for inst, pin in netlist.loads.get(enable_net, []) if pin == "SE")
     results.check("scan", direct <= SCAN_ENABLE_DIRECT_MAX, f"scan_en drives {direct} SE pins without a buffer")
 
-    clocks = {name: netlist.source(netlist.net_of.get((name, "CLK")))[0] for name in scan_flops}
+    # spare flip-flops that an earlier change put on a chain count by their clock too
+    spare_flops = {name for name, component in design["components"].items()
+                   if name.startswith(SPARE_PREFIX) and "SI" in masters[component["master"]]["pins"]}
+    clocks = {name: netlist.source(netlist.net_of.get((name, "CLK")))[0] for name in scan_flops | spare_flops}
     chained = {}
     lengths = []
     for chain in range(SCAN_CHAINS):
