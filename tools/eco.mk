@@ -136,7 +136,8 @@ $(ECO_VIEWS)/$(TOP)_%.lib: $(BUILD)/rev2/final.odb flow/views.tcl $(ECO_INPUTS)
 views-rev2: $(foreach corner,SS TT FF,$(ECO_VIEWS)/$(TOP)_$(corner).lib) $(BUILD)/rev2/final.gds
 	cp $(BUILD)/rev2/final.gds $(ECO_VIEWS)/$(TOP).gds
 	cp $(BUILD)/rev2/final.v $(ECO_VIEWS)/$(TOP).v
-	cp eco/eco.tcl eco/func.sdc $(ECO_VIEWS)/
+	cp eco/eco.tcl eco/func.sdc eco/handshake/logic.sv eco/handshake/derive.py $(ECO_VIEWS)/
+	cp $(BUILD)/rev2/change/change.csv $(BUILD)/rev2/change/scan_chains.rpt $(ECO_VIEWS)/
 	python3 flow/check_spares.py $(BUILD)/rev2/final.def --table $(BUILD)/rev2/change/spares.csv --free-flops \
 	    --list $(ECO_VIEWS)/$(TOP).spares
 	@ls $(ECO_VIEWS)
