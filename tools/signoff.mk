@@ -35,19 +35,20 @@ CLOCK_SDC       ?= $(FLOW_SDC)
 # a level whose macros differ from the base's names its settings
 CLOCK_SETTINGS  ?=
 
-# Revision 2 has the base's RTL, so the four-state run is the base's. Its
-# routed netlist is also proved equal to the RTL by eqcheck, with hints
-# from release 1.7's synthesis, from which the netlist descends.
+# Revision 2 has the base's RTL, so the four-state run is the base's.
+# eqcheck proves the base's synthesis equal to the RTL, and the sign-off
+# command's equiv check proves the routed netlist equal to that
+# synthesis. eqcheck's direct search from the routed netlist ends with
+# no answer (runs/reset_1.rst section 4).
 ECO_OWN_CHECKS  := scan-shift clock-check slvt-share floorplan-final feed-points-check spares-check \
-                   eco-check equivalence-layout
+                   eco-check equivalence
 ECO_OWN_ARGS    = OWN_DIR=$(BUILD)/own_rev2 OWN_KEY_SUFFIX=_rev2 CLOCK_FLOW_OUT=$(BUILD)/rev2 \
                    SCAN_CHAINS=$(REV2_CHAINS) \
                    FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins --used-spares" \
                    FEED_LAYOUT=$(BUILD)/rev2/final.def FEED_CONFIG=signoff/$(TOP)_eco.toml \
                    SPARE_DEF=$(BUILD)/rev2/final.def \
                    SPARE_ARGS="--table $(BUILD)/rev2/change/spares.csv --free-flops" \
-                   ECO_CHECK_EXTRA="--revision-chains $(REV2_CHAINS)" \
-                   EQCHECK_FROM=$(R17_BUILD)/synth
+                   ECO_CHECK_EXTRA="--revision-chains $(REV2_CHAINS)"
 
 # Revision 3 has its own synthesis, from the patched RTL, for the
 # four-state run and the equivalence proof, and keeps revision 2's scan
