@@ -12,9 +12,9 @@ PORT_OPENROAD := openroad -threads $(PORT_THREADS) -no_splash -no_init -exit
 
 # The sign-off run whose extraction is timed. The flow's own SPEF moves
 # the output slack by up to 4 ps against it.
-LP_PORT_SIGNOFF      ?= $(BUILD)/signoff/lp_so2
-COMPACT_PORT_SIGNOFF ?= $(BUILD)/signoff/compact_so4
-M11_PORT_SIGNOFF     ?= $(BUILD)/signoff/m11_so2
+LP_PORT_SIGNOFF      ?= $(BUILD)/signoff/$(TOP)_lp
+COMPACT_PORT_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_compact
+M11_PORT_SIGNOFF     ?= $(BUILD)/signoff/$(TOP)_m11
 
 PORT_ROWS := SS input_setup SS output_setup FF input_hold FF output_hold FF scan_in_hold FF macro_in_hold
 
