@@ -557,7 +557,7 @@ ci-base:    synth ci-flow equivalence spares-check-placed spares-check-demo \
             mutants bench coverage
 ci-rev4:    rev4-bench rev4-validate regs-reset-rev4
 ci-rev3:    rev3-bench rev3-clip-probe rev3-validate regs-reset-rev3
-ci-checks:  tools-check lint model cases-check unit eco-validate
+ci-checks:  tools-check lint model cases-check unit regs-reset-mutant eco-validate
 
 .PHONY: $(CI_GROUPS) ci-parts
 

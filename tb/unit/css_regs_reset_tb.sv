@@ -845,6 +845,73 @@ module css_regs_reset_tb;
     endtask
 
     // ================================================================
+    // Two reg_rst_n pulses in a row
+    // ================================================================
+
+    // The second pulse falls while the reg_clk side is still leaving the
+    // first reset. The clk side must stay in reset until the reg_clk side
+    // has been through the second. Both handshake resets are read at
+    // every clk edge; nothing inside is driven.
+    bit order_watch;
+    int order_faults;
+
+    always @(posedge clk) begin
+        if (order_watch && dut.hs_clk_rst_n === 1'b1 && dut.hs_reg_rst_n !== 1'b1) begin
+            order_faults = order_faults + 1;
+        end
+    end
+
+    task automatic run_double_pulse();
+        realtime     first;
+        realtime     gap;
+        logic [31:0] value;
+        logic [31:0] data;
+        bit          seen;
+        int          edges;
+        int          bad_gaps;
+
+        bad_gaps = 0;
+        begin_case("double_pulse");
+        for (int step = 0; step < 40; step++) begin
+            gap = 2.5 * step + 0.3;
+            case_context = $sformatf("second pulse %0.1f ns after the first", gap);
+            power_up(real'($urandom_range(9999)) / 1000.0 + 0.0002);
+            order_faults = 0;
+            order_watch = 1'b1;
+
+            // a SCRATCH write held across both pulses
+            value = $urandom;
+            @(negedge reg_clk);
+            first = $realtime + 2.0;
+            raise_request(1'b1, ADDR_SCRATCH, value);
+            fork
+                begin
+                    pulse_reg_rst(first, 0.16);
+                    pulse_reg_rst(first + 0.16 + gap, 0.16);
+                end
+            join_none
+            wait_ack(80, seen, edges, data);
+            if (!seen) begin
+                fail("no reg_ack for the held SCRATCH write");
+            end
+            @(negedge reg_clk);
+            reg_req = 1'b0;
+            if ($realtime < first + gap + 1.0) begin
+                #(first + gap + 1.0 - $realtime);
+            end
+            wait_reg_edges(8);
+            order_watch = 1'b0;
+            if (order_faults > 0) begin
+                bad_gaps = bad_gaps + 1;
+                fail($sformatf("clk side out of reset in %0d clk cycles while the reg_clk side was in it",
+                               order_faults));
+            end
+            expect_register(ADDR_SCRATCH, ALL_BITS, value, "SCRATCH after the held write");
+        end
+        end_case($sformatf("40 gaps of 0.3 to 97.8 ns, %0d with the clk side out of reset too early", bad_gaps));
+    endtask
+
+    // ================================================================
     // Run
     // ================================================================
 
@@ -879,6 +946,7 @@ module css_regs_reset_tb;
                 run_cut_case("rst_cut_slot", KIND_SLOT);
                 run_cut_case("rst_cut_commit", KIND_COMMIT);
                 run_switch_case("cut_write", 1'b1, MODE_CUT, 0.4502);
+                run_double_pulse();
             end
             begin
                 #(WATCHDOG);
@@ -887,7 +955,7 @@ module css_regs_reset_tb;
             end
         join_any
 
-        if (cases_run == 7 && cases_failed == 0) begin
+        if (cases_run == 8 && cases_failed == 0) begin
             $display("UNIT PASS");
             $finish;
         end
