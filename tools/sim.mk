@@ -43,3 +43,21 @@ $(addprefix regs-reset-,$(REGS_RESET_LEVELS)): regs-reset-%: %-src
 	    --top css_regs_reset_tb --seed 1 > $(UNIT_DIR)/regs_reset_$*.log 2>&1 || { tail -20 $(UNIT_DIR)/regs_reset_$*.log; exit 1; }
 	@grep -q '^UNIT PASS' $(UNIT_DIR)/regs_reset_$*.log || { tail -20 $(UNIT_DIR)/regs_reset_$*.log; exit 1; }
 	@echo "regs-reset-$*: UNIT PASS"
+
+# Survivor 101 of the sign-off's mutants takes synced out of the reg_clk
+# side's released. The reset bench's double_pulse case must fail on it;
+# the sign-off cannot run this bench, whose checks read inside the top.
+.PHONY: regs-reset-mutant
+
+regs-reset-mutant:
+	@rm -rf $(UNIT_DIR)/mutant_101
+	@mkdir -p $(UNIT_DIR)/mutant_101
+	@cp -r rtl $(UNIT_DIR)/mutant_101/
+	@patch -p1 -s -d $(UNIT_DIR)/mutant_101 < tests/mutants/101.patch
+	@if poppy sim $$(ls $(UNIT_DIR)/mutant_101/rtl/*.sv | sort) $(MACRO_MODELS) $(SIM_MODELS) tb/unit/css_regs_reset_tb.sv \
+	        --top css_regs_reset_tb --seed 1 > $(UNIT_DIR)/mutant_101/run.log 2>&1; then \
+	    echo "regs-reset-mutant: the bench passed mutant 101"; exit 1; fi
+	@grep -q '^double_pulse *FAIL' $(UNIT_DIR)/mutant_101/run.log || \
+	    { tail -12 $(UNIT_DIR)/mutant_101/run.log; echo "regs-reset-mutant: double_pulse did not fail"; exit 1; }
+	@grep '^double_pulse' $(UNIT_DIR)/mutant_101/run.log
+	@echo "regs-reset-mutant: mutant 101 caught"
