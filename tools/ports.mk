@@ -59,3 +59,18 @@ port-slacks-compact:
 
 port-slacks-m11:
 	$(call port_slacks,m11,$(M11_FLOW),$(M11_SDC),$(M11_SETTINGS),$(M11_PORT_SIGNOFF))
+
+# the same query on the base, revisions 2 and 3 and the grade
+.PHONY: port-slacks-base port-slacks-rev2 port-slacks-rev3 port-slacks-grade
+
+port-slacks-base:
+	$(call port_slacks,base,$(BUILD)/flow,constraints/func.sdc,,$(BUILD)/signoff/$(TOP))
+
+port-slacks-rev2:
+	$(call port_slacks,rev2,$(BUILD)/rev2,eco/func.sdc,,$(BUILD)/signoff/$(TOP)_eco)
+
+port-slacks-rev3:
+	$(call port_slacks,rev3,$(BUILD)/rev3,eco/func.sdc,,$(BUILD)/signoff/$(TOP)_rev3)
+
+port-slacks-grade:
+	$(call port_slacks,1100,$(GRADE_FLOW),$(GRADE_SDC),$(GRADE_SETTINGS),$(BUILD)/signoff/$(TOP)_1100)
