@@ -1755,20 +1755,20 @@ bits and must fail (32 registers of ifft_data differ).
 ------------------------
 
 The eight new registers are spare flip-flops, one from each of eight
-clusters and the one nearest the register that it works beside. Every
-cluster keeps a free flip-flop.
+clusters that no earlier change uses, and the one nearest the register
+that it works beside. Every cluster keeps a free flip-flop.
 
 =========================  ===================  ===============  =========
 Register                   Spare                Beside           Distance
 =========================  ===================  ===============  =========
-u_remap.invert[0]          spare_c14_sdfhx1_0   active_half      9.3 um
-u_remap.invert[1]          spare_c33_sdfhx1_0   active_half      16.0 um
-u_remap.pass_invert        spare_c08_sdfhx1_0   s5_parity        6.6 um
-u_remap.s6_conjugate       spare_c32_sdfhx1_0   s6_rotation[1]   15.9 um
-u_remap.weight_conjugate   spare_c09_sdfhx1_0   weight_rotation  13.8 um
-u_weight.conjugate_1       spare_c15_sdfhx1_0   rotation_1[1]    23.0 um
-u_weight.conjugate_2       spare_c10_sdfhx1_0   rotation_2[1]    28.9 um
-u_weight.conjugate_3       spare_c35_sdfhx1_0   rotation_3[1]    30.1 um
+u_remap.invert[0]          spare_c32_sdfhx1_0   active_half      16.8 um
+u_remap.invert[1]          spare_c08_sdfhx1_0   active_half      17.5 um
+u_remap.pass_invert        spare_c02_sdfhx1_0   s5_parity        26.1 um
+u_remap.s6_conjugate       spare_c09_sdfhx1_0   s6_rotation[1]   26.9 um
+u_remap.weight_conjugate   spare_c15_sdfhx1_0   weight_rotation  31.0 um
+u_weight.conjugate_1       spare_c10_sdfhx1_0   rotation_1[1]    30.0 um
+u_weight.conjugate_2       spare_c35_sdfhx1_0   rotation_2[1]    29.9 um
+u_weight.conjugate_3       spare_c16_sdfhx1_0   rotation_3[1]    31.1 um
 =========================  ===================  ===============  =========
 
 The 99 new cells are the 95 of the mapped logic (16 FAx1, 32 INVx1 and
@@ -1784,17 +1784,20 @@ spare moves. Fill is removed before and placed again after.
 The eight new registers and revision 3's two functional spares join the
 clk chains. Each is appended after the last flip-flop of the clk chain
 whose end lies nearest, with its SE from the scan_en net of the nearest
-functional flip-flop, and the chain's scan_out buffer moves to its QN.
-Nine end chain 14 (729 flip-flops) and sticky[4] ends chain 13 (720).
-The clk chains then hold 719 to 729 flip-flops, within 10% of each other,
-and no earlier flip-flop changes its chain, position or neighbour.
+functional flip-flop. The chain is cut at the buffer or inverter input
+nearest the last flip-flop from which the net to scan_out serves the port
+alone and carries the last QN's polarity, and that input moves to the new
+QN. Nine end chain 14 after revision 2's five (734 flip-flops) and
+out_clip ends chain 0 (720). The clk chains then hold 719 to 734
+flip-flops, within 10% of each other, and no earlier flip-flop changes its
+chain, position or neighbour.
 build/rev4/change/scan_chains.rpt lists the chains for the scan-shift
 check.
 
 19.4 Routing
 ------------
 
-Wires are taken off every net whose pins changed, 227 in all, and only
+Wires are taken off every net whose pins changed, 228 in all, and only
 those nets are routed again, first globally and then in detail, around
 the unchanged wiring. The timing repair step runs only where a check
 fails.
@@ -1823,4 +1826,123 @@ make rev4-checks-demo        each of the three options above fails once on a
                              wrong input
 sign-off frozen              clock tree, ports, pins, pin order and outline
                              as in revision 3; cells touched at most 1,500
+===========================  ================================================
+
+20. Register port reset change on revision 2
+=============================================
+
+20.1 Change
+-----------
+
+The register port's reset change (doc/spec.rst section 10.2) reaches
+revisions 2, 3 and 4 as an all-layer ECO on revision 2's routed layout,
+the layout on which revisions 3 and 4 stand. Revision 2 is first made as
+in release 1.7, on the base of release 1.7, which build/r17 rebuilds from
+the RTL and constraints of that release (eco/handshake/unfixed.patch
+takes the change out of rtl/ and constraints/). Both rebuild to their
+released DEFs, 661b1a5e and 579fecf4. The change is then derived as in
+revision 4 (section 19.1). eco/handshake/logic.sv holds the next-state
+functions that the change adds or alters, cut at register boundaries,
+synthesis maps them alone into 95 cells, and eco/handshake/derive.py binds
+them to revision 2's nets.
+
+====================  ======================================================
+Register              Next state in the added logic
+====================  ======================================================
+u_rst_hs_reg.         synced and retimed of the reg_clk side's synchronizer
+released
+u_sync_hold.meta      released, in place of hs_reg_rst_n
+u_rst_hs_clk.seen     synced and the synchronized released
+u_rst_hs_clk.aligned  the old D net and seen
+u_regs.u_host.        req_pin, busy, the synchronized acknowledge and the
+unanswered            reg_clk side's handshake reset
+u_regs.u_host.        busy and unanswered
+cross_repeat
+u_regs.u_core.        the handshake states, access_we, srst_n and the clk
+cut_write             side's handshake reset
+u_regs.u_core.        the handshake states, the synchronized request, the
+state[2:0]            table access decode, tbl_req, tbl_ack and the clk
+                      side's handshake reset
+u_regs.u_core.        the old D nets, ORed with the drop of a repeat, which
+access_addr[7:6]      compares cross_we, cross_addr and cross_wdata with
+                      tbl_we, tbl_addr and tbl_wdata
+u_regs.u_core.        access_wdata[30:28] in DECODE with no table access
+tbl_wdata[30:28]      pending; the release 1.7 netlist has no such
+                      registers, because nothing read them
+====================  ======================================================
+
+The resets come from the buffered copies of srst_n and the two handshake
+resets nearest the new logic, each behind an even number of inversions.
+Before writing the edits the script compares the D input of every
+register with that of the base's synthesis of the changed RTL, over
+4,096 random values of their leaves (CHANGE PASS, 10,926 registers).
+make rev2-change-demo binds the seen flag to the synchronized released
+instead and must fail (2 registers differ, aligned and seen).
+
+20.2 Registers and cells
+------------------------
+
+The five new clk registers are spare flip-flops, one a cluster, from
+clusters that revision 3's table leaves free, and the nearest to the
+register that each works beside. The three reg_clk registers are new
+SDFHx1_ASAP7_75t_R cells on the clock leaf of their neighbour, named as
+in the synthesis, which the sign-off's crossing rules name.
+
+=============================  =====================  ==================  =========
+Register                       Cell                   Beside              Distance
+=============================  =====================  ==================  =========
+u_rst_hs_clk.seen              spare_c33_sdfhx1_0     u_rst_hs_clk.       21.1 um
+                                                      aligned
+u_regs.u_core.cut_write        spare_c31_sdfhx1_0     access_we           17.9 um
+u_regs.u_core.tbl_wdata[28]    spare_c26_sdfhx1_0     tbl_wdata[27]       27.6 um
+u_regs.u_core.tbl_wdata[29]    spare_c14_sdfhx1_0     tbl_wdata[27]       31.1 um
+u_regs.u_core.tbl_wdata[30]    spare_c19_sdfhx1_0     tbl_wdata[27]       38.4 um
+u_rst_hs_reg.released          new, clknet_leaf_2     u_rst_hs_reg.       placed by
+                               _reg_clk               retimed             legalizer
+u_regs.u_host.unanswered       new, clknet_leaf_1     u_regs.u_host.busy  placed by
+                               _reg_clk                                   legalizer
+u_regs.u_host.cross_repeat     new, clknet_leaf_1     u_regs.u_host.busy  placed by
+                               _reg_clk                                   legalizer
+=============================  =====================  ==================  =========
+
+The change adds 98 cells (95 of logic and the three flip-flops) and
+removes, resizes and moves none. Gates that fed only the old D inputs
+stay in place without loads. The new cells are placed and legalized as in
+section 19.2, and the two reg_clk leaf nets that gain sinks are routed
+again with the signal nets.
+
+20.3 Scan and routing
+---------------------
+
+The five clk registers end chain 14 (725 flip-flops) and the three reg_clk
+registers end chain 15 (125), by the rule of section 19.3. Wires come off
+the 222 nets whose pins changed, and only those are routed again. The
+router's timing of the finished layout gives +32.7 ps setup at SS and
++8.9 ps hold at FF, as before the change, and the repair step had nothing
+to do. Revision 3's table then applies unchanged, and revision 4 is
+derived on the result. The change map (make rev2-picture) is
+doc/bhangra_css_rev2_change.png.
+
+20.4 Checks
+-----------
+
+The checks below hold the change to this plan, in addition to those that
+revision 2 keeps from section 12.
+
+===========================  ================================================
+Check                        What it holds
+===========================  ================================================
+D comparison (derive.py)     every register's D equal to the base's
+                             synthesis of the changed RTL
+make rev2-change-demo        the seen flag left out must fail
+make spares-check (revision  used spares as the change lists them, and every
+2 arguments)                 site within 36 um of a cluster that keeps a free
+                             flip-flop
+make floorplan-final         used spare flip-flops on the chains as registers
+(revision 2 arguments)
+make eco-check (revision 2   macros and port registers as in release 1.7's
+arguments)                   base, each chain the base's with registers
+                             appended
+sign-off frozen              ports, clock tree and outline as in release
+                             1.7's base; cells touched at most 1,500
 ===========================  ================================================

@@ -19,7 +19,11 @@ The block comes in three revisions with the same clocks, ports and
 latency. The base revision places the output bus east of the centre.
 Revision 2, made by eco/eco.tcl on the base's routed layout, moves it
 west of the input bus for the top's revised floorplan and takes wider
-stream budgets (doc/spec.rst section 15). Revision 3 is revision 2 with a
+stream budgets (doc/spec.rst section 15). It also carries the register
+port's reset change, added by an all-layer ECO with eight new registers
+appended to chains 14 and 15 (doc/spec.rst section 15.4), so a test
+program of revision 2 as released in 1.7 does not fit it. Revision 3 is
+revision 2 with a
 metal-only change of function: STATUS.CLIP and ID.VERSION 0x02
 (doc/spec.rst section 16). It has revision 2's pins, budgets, outline,
 cell placement and front-end layers, and its GDS differs from revision
@@ -106,7 +110,9 @@ the derivative's its two (func_compact.sdc, shift_compact.sdc, with the
 shift.sdc that the latter reads). Revision 4's folder holds the ECO as
 it ran: the RTL patch, the added logic, the derivation and ECO scripts,
 the change list and the chain report (rtl.patch, logic.sv, derive.py,
-eco.tcl, change.csv, scan_chains.rpt), with func.sdc.
+eco.tcl, change.csv, scan_chains.rpt), with func.sdc. Revision 2's folder
+holds its reset change in the same form (logic.sv, derive.py, change.csv,
+scan_chains.rpt).
 
 ===================  ==========================  ================================
 View                 File                        Rests on
@@ -136,15 +142,16 @@ sign-off command's files.
 From release 1.1 both revisions carry 36 clusters of 20 spare cells
 (doc/floorplan.rst section 13). bhangra_css.spares lists every spare
 instance with its master, place, orientation and cluster, and a
-metal-only change starts from it. Every spare input is tied to its
+metal-only change starts from it. Every free spare input is tied to its
 cluster's TIELOx1 and every other output is open. The spare flip-flops
-are clocked from clk at leaves of the tree, and they are on no scan
+are clocked from clk at leaves of the tree, and a free one is on no scan
 chain.
 
-From revision 3 on, bhangra_css.spares also marks each spare as used or
-free. The 20 cells that revision 3 uses are listed in its ECO table with
-their nets, and a later change starts from the free ones. The grade's
-720 spare cells are all free.
+From revision 2 on, bhangra_css.spares also marks each spare as used or
+free. Revision 2's reset change uses five spare flip-flops and revision 3
+adds the 20 cells of its ECO table, and a later change starts from the
+free ones. The 720 spare cells of the base, the grade and the derivatives
+are all free.
 
 6. Revision 3 for integration
 =============================
@@ -165,7 +172,7 @@ masks                    V1, M2, V2 and M3; every other layer as in
 timing views             new Liberty, SPEF and netlist; the stream ports'
                          timing is that of revision 2 within the figures of
                          runs/rev3_1.rst
-scan                     the same 16 chains; the two new flip-flops
+scan                     revision 2's 16 chains; the two new flip-flops
                          (u_ola.out_clip in spare_c34_sdfhx1_0,
                          u_regs.u_core.sticky[4] in spare_c30_sdfhx1_0) are
                          on no chain (doc/floorplan.rst section 14.3), so a
@@ -437,12 +444,13 @@ Item                     Change from revision 3
 register map             SLOT_MODE (0x08) and ACTIVE_MODE (0x09),
                          ID.VERSION 0x03 (doc/interface.rst section 3.5)
 masks                    every layer, front end included: 99 new cells and
-                         227 nets routed again (runs/rev4_1.rst)
+                         228 nets routed again (runs/rev4_1.rst)
 timing views             new Liberty, SPEF, LEF and netlist; the stream
                          ports keep revision 3's slacks within 0.2 ps
-scan                     the same 16 chains, with ten flip-flops appended:
-                         chain 13 has 720 flip-flops and chain 14 has 729;
-                         every other chain keeps its length and order
+scan                     revision 3's 16 chains, with ten flip-flops
+                         appended: chain 0 has 720 flip-flops and chain 14
+                         has 734; every other chain keeps its length and
+                         order
 =======================  ===================================================
 
 Software reads ID.VERSION first and uses SLOT_MODE only where it reads
@@ -455,30 +463,30 @@ both halves' INVERT, and reg_rst_n alone keeps them. ACTIVE_MODE tells
 which the running half uses. Where the eight instances of a chip mix
 revisions, only those of revision 4 can invert.
 
-A test program for revision 4 must load chains 13 and 14 at their new
-lengths. Chain 13 ends on u_regs.u_core.sticky[4] (spare_c30_sdfhx1_0),
-and chain 14 ends on the nine flip-flops below, in shift order, after
-u_store.lane_data[3][11]. Every other flip-flop keeps its place, so
-revision 3's patterns for chains 0 to 12 and 15 apply unchanged. The
-chain report is among the views (scan_chains.rpt).
+A test program for revision 4 must load chains 0 and 14 at their new
+lengths. Chain 0 ends on u_ola.out_clip (spare_c34_sdfhx1_0), after
+u_ifft.u_stage_9.g_two_points.read_data[8], and chain 14 ends on the
+nine flip-flops below, in shift order, after revision 2's
+spare_c19_sdfhx1_0 (u_regs.u_core.tbl_wdata[30]). Every other flip-flop
+keeps its place, so revision 3's patterns for chains 1 to 13 and 15 apply
+unchanged. The chain report is among the views (scan_chains.rpt).
 
 =====  ====================  ============================
 Order  Spare                 Register
 =====  ====================  ============================
-1      spare_c14_sdfhx1_0    u_remap.invert[0]
-2      spare_c33_sdfhx1_0    u_remap.invert[1]
-3      spare_c08_sdfhx1_0    u_remap.pass_invert
-4      spare_c32_sdfhx1_0    u_remap.s6_conjugate
-5      spare_c09_sdfhx1_0    u_remap.weight_conjugate
-6      spare_c15_sdfhx1_0    u_weight.conjugate_1
-7      spare_c10_sdfhx1_0    u_weight.conjugate_2
-8      spare_c35_sdfhx1_0    u_weight.conjugate_3
-9      spare_c34_sdfhx1_0    u_ola.out_clip
+1      spare_c32_sdfhx1_0    u_remap.invert[0]
+2      spare_c08_sdfhx1_0    u_remap.invert[1]
+3      spare_c02_sdfhx1_0    u_remap.pass_invert
+4      spare_c09_sdfhx1_0    u_remap.s6_conjugate
+5      spare_c15_sdfhx1_0    u_remap.weight_conjugate
+6      spare_c10_sdfhx1_0    u_weight.conjugate_1
+7      spare_c35_sdfhx1_0    u_weight.conjugate_2
+8      spare_c16_sdfhx1_0    u_weight.conjugate_3
+9      spare_c30_sdfhx1_0    u_regs.u_core.sticky[4]
 =====  ====================  ============================
 
-The scan inputs keep +8.1 ps of hold at FF inside the block, 0.6 ps less
-than in revision 3 on the same path, because the earliest clk register,
-from which the scan inputs' delay counts, is clocked 0.6 ps earlier.
-The spare list (bhangra_css.spares) marks the 27 spare cells in use.
+The scan inputs keep +9.0 ps of hold at FF inside the block, 0.2 ps less
+than in revision 3 on the same path (scan_in[11]). The spare list
+(bhangra_css.spares) marks the 32 spare cells in use.
 Every cluster keeps a free flip-flop, so a later metal-only change finds
 one within 36 um of every standard cell.

@@ -670,7 +670,8 @@ the script may do.
 =====================  =======================================================
 Item                   Revision 2
 =====================  =======================================================
-RTL                    as frozen in section 14
+RTL                    as frozen in section 14, with the register port's
+                       reset change of section 10.2 (section 15.4)
 clock tree             every cell of the base, in place and size
 macros                 places and orientations of the base
 port registers         clock leaves and scan positions of the base, also for
@@ -693,6 +694,22 @@ file of revision 2, eco/bhangra_css.pins, from its layout. Both revisions
 must pass sign-off, each at its own pins and budgets. The base is judged
 by signoff/bhangra_css.toml and revision 2 by
 signoff/bhangra_css_eco.toml.
+
+15.4 Register port reset change
+-------------------------------
+
+Revision 2 carries the register port's reset handling of section 10.2,
+like every other level. It is added by an all-layer ECO on revision 2 as
+released in 1.7, which build/r17 and build/eco rebuild from that
+release's RTL and constraints, and revisions 3 and 4 stand on the
+result. The change adds eight registers: the reg_clk side's released,
+unanswered and cross_repeat as new cells, and the clk side's seen flag,
+cut_write and tbl_wdata[30:28] on five spare flip-flops. All eight join
+the scan chains of their clocks (chain 14 and chain 15). The clock tree,
+ports, macros and outline are kept, and the new reg_clk cells hang on
+existing leaves of the reg_clk tree. The method and its figures are in
+doc/floorplan.rst section 20. make rev2 builds the level into
+build/rev2, which signoff/bhangra_css_eco.toml judges.
 
 16. Revision 3
 ==============
@@ -1725,9 +1742,10 @@ levels
 ------------------
 
 Every register of the change is a spare flip-flop (SDFHx1), which the
-clock tree already reaches. After revision 3, 70 of the 72 spare
-flip-flops are free, two a cluster. The change takes at most one from a
-cluster, so every cluster keeps a free flip-flop and a later metal-only
+clock tree already reaches. After revisions 2 and 3, 65 of the 72 spare
+flip-flops are free. The change takes at most one from a cluster, and
+only from clusters that no earlier change uses, so every cluster keeps a
+free flip-flop and a later metal-only
 change finds a register within 36 um of every standard cell. The logic
 in front of them is new standard cells in free sites of their own cone.
 At most 1,500 standard cells are added, removed, resized or moved in

@@ -102,6 +102,19 @@ rev4-so-1     rev4-1              sign-off      +42.3   0       +8.1   --       
 rev4-so-2     rev4-1, --record    sign-off      +42.3   0       +8.1   --        0      9,386     rev4_1.rst
 release-9a    eight, clean clone  final         --      --      --     --        --     --        rev4_1.rst
 release-9     eight, clean clone  sign-off      +42.3   0       +8.1   --        0      9,386     rev4_1.rst
+reset-so-0    base, 3860708       sign-off      +38.6   0       +6.8   --        0      9,377     reset_1.rst
+r17-1         release 1.7 base    final         --      --      --     --        --     --        reset_1.rst
+reset-1       base, 54,887 cells  final         +22.4   0       +8.9   --        0      --        reset_1.rst
+reset-1       rev2 + 98 cells     ECO final     +32.7   0       +8.9   --        0      --        reset_1.rst
+reset-so-1    base                sign-off      +40.0   0       +8.4   --        0      9,367     reset_1.rst
+reset-so-1    revision 2          sign-off      +42.6   0       +8.8   --        0      9,388     reset_1.rst
+reset-so-1    revision 3          sign-off      +42.6   0       +8.8   --        0      9,388     reset_1.rst
+reset-so-1    grade 1100          sign-off      +27.2   0       +6.0   --        0      9,507     reset_1.rst
+reset-so-1    compact             sign-off      +38.5   0       +8.4   --        0      9,391     reset_1.rst
+reset-so-1    low-power           sign-off      +35.4   0       +7.0   --        0      9,498     reset_1.rst
+reset-so-1    eleven-macro        sign-off      +30.8   0       +7.8   --        0      9,567     reset_1.rst
+reset-so-1    revision 4          sign-off      +42.7   0       +8.8   --        0      9,399     reset_1.rst
+clone-1       eight, clean clone  final         --      --      --     --        --     --        reset_1.rst
 ============  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The
