@@ -144,19 +144,15 @@ input of a layout.
 The D comparison of each derive is random, not a proof. The sign-off
 command's equiv check compared every routed netlist with its level's
 synthesis and passed 6 of 6 items in every level (with scan_en = 0), and
-eqcheck proved every level's synthesis equal to its RTL (the own
-equivalence and synthesis-proof checks). For revision 2 the own check
-used to be eqcheck's search from the routed netlist itself. On the
-changed revision 2 it ended without an answer, both with the base's new
-synthesis as hints and with release 1.7's, from which the netlist
-descends::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-    eqcheck exit 2 after 747 s          (the base's synthesis as hints)
-    eqcheck exit 2 after 803 s          (release 1.7's, 84 registers of the RTL unpaired)
-
-Revision 2 is therefore proved as revisions 3 and 4 are, through its
-synthesis, and the own check is eqcheck on the base's synthesis.
+the equivalence checker proved every level's synthesis equal to its RTL
+(the own equivalence and synthesis-proof checks). For revision 2 the own
+check used to be the checker's search from the routed netlist itself. On
+the changed revision 2 that search ended without an answer, after 747 s
+with the base's new synthesis as hints and after 803 s with release
+1.7's, from which the netlist descends, with 84 registers of the RTL left
+unpaired (tools/README.rst section 4 quotes the verdict). Revision 2 is
+therefore proved as revisions 3 and 4 are, through its synthesis, and its
+own check proves the base's synthesis.
 
 5. Sign-off and own checks
 ==========================

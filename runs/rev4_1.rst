@@ -56,7 +56,7 @@ patched RTL over 4,096 random values of the leaves::
 With the two halves' rotation bits swapped (make rev4-change-demo) it
 reports CHANGE FAIL on 32 registers of ifft_data. The sign-off equiv
 check then proves the routed netlist equal to the patched RTL's
-synthesis register by register, and eqcheck proves that synthesis equal
+synthesis register by register, and the equivalence checker proves that synthesis equal
 to the patched RTL.
 
 The first timing of the edit step, after global routing, read -297.5 ps
