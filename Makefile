@@ -464,7 +464,7 @@ ECO_CHECK_BASE     ?= $(BUILD)/r17/flow/final.def
 ECO_CHECK_REVISION ?= $(BUILD)/rev2/final.def
 
 ECO_CHECK_CHAINS   ?= $(BUILD)/r17/flow/reports/scan_chains.rpt
-ECO_CHECK_EXTRA    ?=
+ECO_CHECK_EXTRA    ?= --revision-chains $(REV2_CHAINS)
 ECO_CHECK = python3 eco/check_eco.py --base $(ECO_CHECK_BASE) \
             --chains $(ECO_CHECK_CHAINS) --lef $(GDS_LEF) $(ECO_CHECK_EXTRA)
 
@@ -652,3 +652,19 @@ rev4-checks-demo: $(BUILD)/rev4/final.def $(BUILD)/rev4/change/spares.csv
 rev2-picture: $(BUILD)/rev2/final.def $(BUILD)/rev2/change/change.csv
 	python3 eco/rev4/change_map.py --def $(BUILD)/rev2/final.def --change $(BUILD)/rev2/change/change.csv \
 	    --touched $(BUILD)/rev2/touched.txt --scale 4 doc/$(TOP)_rev2_change.png
+
+# The ECO check lets revision 2 append flip-flops that the base lacks.
+# It must fail when the base is given one of them as well, so that the
+# appended flip-flop is an old one.
+.PHONY: eco-check-append-demo
+
+eco-check-append-demo: $(BUILD)/r17/flow/final.def $(BUILD)/rev2/final.def $(REV2_CHAINS)
+	@mkdir -p $(BUILD)/rev2/demo
+	@grep -m1 -E '^ +- u_regs\.u_host\.cross_repeat\$$' $(BUILD)/rev2/final.def > $(BUILD)/rev2/demo/component.txt
+	@awk 'NR == FNR { line = $$0; next } /^COMPONENTS / { print "COMPONENTS " $$2 + 1 " ;"; print line; next } { print }' \
+	    $(BUILD)/rev2/demo/component.txt $(BUILD)/r17/flow/final.def > $(BUILD)/rev2/demo/base.def
+	@if $(ECO_CHECK) --base $(BUILD)/rev2/demo/base.def --revision $(BUILD)/rev2/final.def \
+	        --revision-chains $(REV2_CHAINS) > $(BUILD)/rev2/demo/check.log; then \
+	    echo "eco check passed a chain that appends a flip-flop of the base"; exit 1; fi
+	@grep -E '^FAIL|^ECO CHECK' $(BUILD)/rev2/demo/check.log
+	@echo "eco-check-append-demo: failed as it must"

@@ -300,7 +300,10 @@ def check_chains(results, base_chains, revision_chains, report, revision_report=
         detail = f"{len(flops)} flip-flops in the base, {len(after)} in the revision"
         if added:
             spares = sum(1 for flop in added if plain(flop).startswith("spare_"))
-            detail += f", {spares} spares and {len(added) - spares} new flip-flops appended"
+            new = sum(1 for flop in added if not plain(flop).startswith("spare_") and flop not in base_cells)
+            detail += f", {spares} spares and {new} new flip-flops appended"
+            if spares + new < len(added):
+                detail += f", {len(added) - spares - new} of the base's"
         if not (ended and after_ended):
             detail += ", does not reach its scan_out"
         elif not passed:

@@ -194,6 +194,10 @@ run, whose copy of the design lacks the top's hierarchy that the case
 reads (Can't find definition of 'u_regs'), so 101 stays a survivor of
 the sign-off's count.
 
+The ECO check now lets a revision append flip-flops that the base lacks.
+make eco-check-append-demo gives the base one of them as well, and the
+check must fail (it names 1 of the base's appended on chain 15).
+
 All 88 own checks of reset-own-1 passed: 9 for the base, 10 for
 revision 2, 12 for revision 3, 11 for each of the grade and the three
 derivatives, and 13 for revision 4. The own port query gave the
@@ -226,6 +230,4 @@ revision 4    +9.0             +261.7            +183.5
   revisions 2 to 4 stay in place without loads.
 * No scan test patterns exist for the new chains, and neither later
   derivative's steady-window power was measured on its new layout.
-* The ECO check's rule for appended new flip-flops was not seen to fail
-  on a wrong input of its own.
 * No make signoff in a clean checkout was run on this state.
