@@ -33,6 +33,7 @@ module css_regs_reset_tb;
     localparam logic [31:0] COMMIT_ARMED   = 32'h2;
     localparam logic [31:0] COMMIT_TARGET  = 32'h8;
     localparam logic [31:0] COMMIT_STATE   = 32'h7;
+    localparam logic [31:0] STATUS_OFFGRID = 32'h1;
     localparam logic [31:0] STATUS_STARTED = 32'h100;
     localparam logic [31:0] STATUS_UNUSED  = 32'hFFFF_FC00;
 
@@ -49,6 +50,30 @@ module css_regs_reset_tb;
     localparam int KIND_SCRATCH = 0;
     localparam int KIND_SLOT    = 1;
     localparam int KIND_COMMIT  = 2;
+
+    // W is raised at a falling edge r, taken at r + 15 ns and carried out
+    // some 3 ns later. reg_rst_n falls 7 ns after the next edge, which has
+    // sampled the acknowledge already, so reg_ack still rises at the
+    // second edge after the fall, r + 45 ns. The master presents the next
+    // request at r + 60 ns, and the port takes it at the fifth edge after
+    // the rise, r + 85 ns.
+    localparam realtime ACKED_FALL  = 32.0;
+    localparam realtime ACKED_WIDTH = 5.5;
+    localparam realtime NEXT_TAKE   = 85.0;
+    localparam int      ACKED_EDGES = 6;
+
+    // A table write raised at r is on the table bus by r + 19 ns. A reset
+    // from r + 22 ns cuts its acknowledge, and the held write is taken
+    // again at the fifth edge after the rise, r + 95 ns.
+    localparam realtime TABLE_FALL  = 22.0;
+    localparam realtime TABLE_WIDTH = 30.0;
+    localparam realtime TABLE_TAKE  = 95.0;
+
+    // sweeps, kept 0.25 ns off the reg_clk edges
+    localparam int      SWEEP_POINTS  = 20;
+    localparam int      REPEAT_POINTS = 82;
+    localparam int      STATUS_POINTS = 8;
+    localparam realtime SWEEP_STEP    = 0.5;
 
     // ================================================================
     // Ports and design
@@ -132,7 +157,7 @@ module css_regs_reset_tb;
     function automatic void end_case(input string summary);
         string name;
         name = case_name;
-        while (name.len() < 16) begin
+        while (name.len() < 18) begin
             name = {name, " "};
         end
         cases_run = cases_run + 1;
@@ -431,43 +456,16 @@ module css_regs_reset_tb;
     // ================================================================
 
     // Half 1 is made active by the first strobe with the old word in
-    // entry j, and half 0 is staged and armed. The master raises an
-    // access of SLOT_WORD[j] lead ns before the edge that ends the grid
-    // strobe's cycle S = S0 + 3 * 1024. A probe runs without a reset and
-    // tells from the ports whether the access was carried out before S.
-    task automatic switch_attempt(input bit we, input int mode, input realtime lead,
-                                  input realtime cut_at, input realtime cut_length,
-                                  output int outcome, output int ack_edges, output bit cut_first);
-        int          entry;
-        logic [31:0] old_word;
-        logic [31:0] staged_word;
-        logic [31:0] new_word;
-        logic [31:0] data;
-        logic [31:0] active_now;
-        logic [31:0] staged_now;
-        logic [31:0] status;
-        longint      s0;
-        longint      strobe;
-        realtime     strobe_time;
-        realtime     raise_time;
-        realtime     pulse_time;
-        realtime     ack_rise;
-        bit          seen;
-        int          edges;
-        int          after_pulse;
-
-        entry = $urandom_range(31);
-        old_word = random_word();
-        staged_word = random_word() ^ 32'h0555_5555;
-        new_word = random_word() ^ 32'h0AAA_AAAA;
-        outcome = MIXED;
-        ack_edges = 0;
-        cut_first = 1'b0;
+    // entry j, and half 0 is staged and armed for the grid strobe of cycle
+    // S = S0 + 3 * 1024. reg_clk has a falling edge lead ns before the
+    // edge that ends cycle S.
+    task automatic arm_switch(input int entry, input logic [31:0] old_word, input logic [31:0] staged_word,
+                              input realtime lead, output longint strobe, output realtime raise_time);
+        longint s0;
 
         s0 = cycle + 1000;
         strobe = s0 + 3 * BLOCK;
-        strobe_time = edge_time(strobe);
-        raise_time = strobe_time - lead;
+        raise_time = edge_time(strobe) - lead;
         power_up(raise_time + 5.0);
 
         // Old table into half 1, taken by the first strobe. An enabled
@@ -487,8 +485,11 @@ module css_regs_reset_tb;
         expect_register(ADDR_COMMIT, COMMIT_STATE | COMMIT_TARGET, COMMIT_ACTIVE | COMMIT_ARMED,
                         "commit of half 0 armed");
         schedule_strobe(strobe);
+    endtask
 
-        // the access, raised at a falling edge of reg_clk
+    // stops at the falling edge of reg_clk at raise_time
+    task automatic reach_raise(input realtime raise_time, output bit ready);
+        ready = 1'b0;
         if ($realtime > raise_time - 1.0) begin
             fail($sformatf("set-up ended %0.1f ns after the raise was due", $realtime - raise_time));
             return;
@@ -497,6 +498,47 @@ module css_regs_reset_tb;
         @(negedge reg_clk);
         if ($realtime - raise_time > 0.01 || raise_time - $realtime > 0.01) begin
             fail($sformatf("access raised at %0.3f ns in place of %0.3f ns", $realtime, raise_time));
+        end
+        ready = 1'b1;
+    endtask
+
+    // The master raises an access of SLOT_WORD[j] lead ns before the edge
+    // that ends cycle S. A probe runs without a reset and tells from the
+    // ports whether the access was carried out before S.
+    task automatic switch_attempt(input bit we, input int mode, input realtime lead,
+                                  input realtime cut_at, input realtime cut_length,
+                                  output int outcome, output int ack_edges, output bit cut_first);
+        int          entry;
+        logic [31:0] old_word;
+        logic [31:0] staged_word;
+        logic [31:0] new_word;
+        logic [31:0] data;
+        logic [31:0] active_now;
+        logic [31:0] staged_now;
+        logic [31:0] status;
+        longint      strobe;
+        realtime     strobe_time;
+        realtime     raise_time;
+        realtime     pulse_time;
+        realtime     ack_rise;
+        bit          seen;
+        int          edges;
+        int          after_pulse;
+        bit          ready;
+
+        entry = $urandom_range(31);
+        old_word = random_word();
+        staged_word = random_word() ^ 32'h0555_5555;
+        new_word = random_word() ^ 32'h0AAA_AAAA;
+        outcome = MIXED;
+        ack_edges = 0;
+        cut_first = 1'b0;
+
+        arm_switch(entry, old_word, staged_word, lead, strobe, raise_time);
+        strobe_time = edge_time(strobe);
+        reach_raise(raise_time, ready);
+        if (!ready) begin
+            return;
         end
         raise_request(we, ADDR_SLOT_WORD + 8'(entry), new_word);
 
@@ -912,6 +954,464 @@ module css_regs_reset_tb;
     endtask
 
     // ================================================================
+    // Sweep bookkeeping
+    // ================================================================
+
+    bit point_failed [];
+
+    function automatic void clear_points(input int count);
+        point_failed = new[count];
+    endfunction
+
+    // offsets of the failed points, with neighbours joined into ranges
+    function automatic string failed_points(input realtime first);
+        string text;
+        int    start;
+        text = "";
+        start = -1;
+        for (int k = 0; k <= point_failed.size(); k++) begin
+            if (k < point_failed.size() && point_failed[k]) begin
+                if (start < 0) begin
+                    start = k;
+                end
+            end else if (start >= 0) begin
+                if (text != "") begin
+                    text = {text, ", "};
+                end
+                if (k - 1 == start) begin
+                    text = {text, $sformatf("%0.2f", first + SWEEP_STEP * start)};
+                end else begin
+                    text = {text, $sformatf("%0.2f to %0.2f", first + SWEEP_STEP * start,
+                                            first + SWEEP_STEP * (k - 1))};
+                end
+                start = -1;
+            end
+        end
+        return (text == "") ? "no point failed" : {"failed at ", text, " ns"};
+    endfunction
+
+    // rising edges of reg_clk after a fall, up to the one at set_time
+    function automatic int edges_after(input realtime set_time, input realtime fall_time);
+        return int'($ceil((set_time - fall_time) / 10.0));
+    endfunction
+
+    // ================================================================
+    // Write acknowledged inside a reset
+    // ================================================================
+
+    // The first pulse lets reg_ack for the write rise at the second edge
+    // after its fall. The second pulse falls offset ns after the edge that
+    // takes the next request and is forked here, because it can fall
+    // before this write is acknowledged.
+    task automatic write_acked_in_reset(input logic [7:0] addr, input logic [31:0] data,
+                                        input realtime offset, input realtime width,
+                                        output realtime raise_time, output bit ready);
+        bit          seen;
+        int          edges;
+        logic [31:0] unused;
+
+        @(negedge reg_clk);
+        raise_time = $realtime;
+        raise_request(1'b1, addr, data);
+        fork
+            begin
+                pulse_reg_rst(raise_time + ACKED_FALL, ACKED_WIDTH);
+                pulse_reg_rst(raise_time + NEXT_TAKE + offset, width);
+            end
+        join_none
+        wait_ack(40, seen, edges, unused);
+        ready = seen && edges == ACKED_EDGES;
+        if (!seen) begin
+            fail($sformatf("no reg_ack for the write of %08h to 0x%02h", data, addr));
+        end else if (!ready) begin
+            fail($sformatf("reg_ack for the write of %08h to 0x%02h at edge %0d after the fall, not the second",
+                           data, addr, edges - 4));
+        end
+    endtask
+
+    task automatic wait_pulses_over(input realtime raise_time, input realtime offset, input realtime width);
+        realtime over;
+        over = raise_time + NEXT_TAKE + offset + width + 1.0;
+        if ($realtime < over) begin
+            #(over - $realtime);
+        end
+        wait_reg_edges(6);
+    endtask
+
+    // ================================================================
+    // Next write after an acknowledge inside a reset
+    // ================================================================
+
+    task automatic run_lost_next_write();
+        realtime     phase [2];
+        realtime     raise_time;
+        realtime     offset;
+        logic [31:0] first_value;
+        logic [31:0] next_value;
+        logic [31:0] data;
+        bit          ready;
+        bit          seen;
+        int          edges;
+        int          attempts;
+        int          errors_before;
+
+        phase = '{0.2002, 0.7002};
+        first_value = 32'hC797_24FD;
+        next_value = 32'hE550_BB4C;
+        attempts = 0;
+        clear_points(SWEEP_POINTS);
+        begin_case("lost_next_write");
+        for (int p = 0; p < 2; p++) begin
+            for (int k = 0; k < SWEEP_POINTS; k++) begin
+                offset = 0.25 + SWEEP_STEP * k;
+                case_context = $sformatf("phase %0.1f ns, second fall %0.2f ns after the edge that takes A",
+                                         phase[p], offset);
+                errors_before = case_errors;
+                power_up(phase[p]);
+                attempts = attempts + 1;
+                write_acked_in_reset(ADDR_SCRATCH, first_value, offset, 29.0, raise_time, ready);
+                @(negedge reg_clk);
+                if (!ready) begin
+                    reg_req = 1'b0;
+                    point_failed[k] = 1'b1;
+                    wait_pulses_over(raise_time, offset, 29.0);
+                    continue;
+                end
+
+                // A in the cycle after reg_ack
+                raise_request(1'b1, ADDR_SCRATCH, next_value);
+                wait_ack(200, seen, edges, data);
+                @(negedge reg_clk);
+                reg_req = 1'b0;
+                wait_pulses_over(raise_time, offset, 29.0);
+                if (!seen) begin
+                    fail("no reg_ack for A");
+                end else begin
+                    expect_register(ADDR_SCRATCH, ALL_BITS, next_value, "SCRATCH after A was acknowledged");
+                end
+                if (case_errors != errors_before) begin
+                    point_failed[k] = 1'b1;
+                end
+            end
+        end
+        end_case($sformatf("%0d attempts on 2 phases, second fall 0.25 to 9.75 ns after the edge that takes A, %s",
+                           attempts, failed_points(0.25)));
+    endtask
+
+    // ================================================================
+    // Table write cut twice around a switch
+    // ================================================================
+
+    // The write of X is on the table bus before the grid strobe, so X
+    // belongs to half 0, which the strobe activates. The first pulse cuts
+    // its acknowledge, and the second falls offset ns after the edge that
+    // takes the held write again.
+    task automatic table_twice_attempt(input realtime lead, input realtime offset, input realtime width,
+                                       output bit cut_second);
+        int          entry;
+        logic [31:0] old_word;
+        logic [31:0] staged_word;
+        logic [31:0] new_word;
+        logic [31:0] data;
+        logic [31:0] active_now;
+        logic [31:0] staged_now;
+        longint      strobe;
+        realtime     raise_time;
+        realtime     second_fall;
+        realtime     ack_set;
+        bit          ready;
+        bit          seen;
+        int          edges;
+
+        entry = $urandom_range(31);
+        old_word = random_word();
+        staged_word = random_word() ^ 32'h0555_5555;
+        new_word = random_word() ^ 32'h0AAA_AAAA;
+        if ((new_word & WORD_MASK) === (old_word & WORD_MASK)) begin
+            new_word = new_word ^ 32'h1;
+        end
+        cut_second = 1'b0;
+
+        arm_switch(entry, old_word, staged_word, lead, strobe, raise_time);
+        reach_raise(raise_time, ready);
+        if (!ready) begin
+            return;
+        end
+        raise_request(1'b1, ADDR_SLOT_WORD + 8'(entry), new_word);
+        second_fall = raise_time + TABLE_TAKE + offset;
+        fork
+            begin
+                pulse_reg_rst(raise_time + TABLE_FALL, TABLE_WIDTH);
+                pulse_reg_rst(second_fall, width);
+            end
+        join_none
+        wait_ack(300, seen, edges, data);
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        if (!seen) begin
+            fail("no reg_ack for the write of X");
+            return;
+        end
+        ack_set = raise_time + 5.0 + 10.0 * real'(edges - 2);
+        if (ack_set < second_fall) begin
+            fail($sformatf("reg_ack for X rose %0.1f ns after the raise, before the second pulse", ack_set - raise_time));
+        end
+        cut_second = edges_after(ack_set, second_fall) > 2;
+
+        // after the pass boundary of the switch
+        wait_cycle(strobe + 1200);
+        expect_register(ADDR_COMMIT, COMMIT_STATE, 32'h0, "half 0 active after the switch");
+        read_register(ADDR_ACTIVE_WORD + 8'(entry), active_now);
+        read_register(ADDR_SLOT_WORD + 8'(entry), staged_now);
+        if ((active_now & WORD_MASK) !== (new_word & WORD_MASK) || (staged_now & WORD_MASK) !== (old_word & WORD_MASK)) begin
+            fail($sformatf("entry %0d after the switch: active %08h, staged %08h; X %08h, old active %08h",
+                           entry, active_now & WORD_MASK, staged_now & WORD_MASK, new_word & WORD_MASK,
+                           old_word & WORD_MASK));
+        end
+    endtask
+
+    task automatic run_table_write_twice();
+        realtime lead [2];
+        realtime width [2];
+        realtime offset;
+        int      outcome;
+        int      edges;
+        bit      cut_first;
+        bit      cut_second;
+        int      attempts;
+        int      cuts;
+        int      errors_before;
+
+        lead = '{34.3, 37.8};
+        width = '{20.0, 40.0};
+        attempts = 0;
+        cuts = 0;
+        clear_points(SWEEP_POINTS);
+        begin_case("table_write_twice");
+        for (int p = 0; p < 2; p++) begin
+            case_context = $sformatf("lead %0.1f ns, probe", lead[p]);
+            switch_attempt(1'b1, MODE_PROBE, lead[p], 0.0, 0.0, outcome, edges, cut_first);
+            if (outcome != BEFORE) begin
+                fail("the write of X was not carried out before the strobe");
+            end
+            for (int k = 0; k < SWEEP_POINTS; k++) begin
+                offset = 0.25 + SWEEP_STEP * k;
+                case_context = $sformatf("lead %0.1f ns, second pulse %0.2f ns after the edge that takes X again, %0.0f ns",
+                                         lead[p], offset, width[p]);
+                errors_before = case_errors;
+                table_twice_attempt(lead[p], offset, width[p], cut_second);
+                attempts = attempts + 1;
+                cuts = cuts + cut_second;
+                if (case_errors != errors_before) begin
+                    point_failed[k] = 1'b1;
+                end
+            end
+        end
+        if (cuts == 0) begin
+            fail("no second pulse cut reg_ack");
+        end
+        end_case($sformatf("%0d attempts, second pulse 0.25 to 9.75 ns after the edge that takes X again, %0d cut reg_ack, %s",
+                           attempts, cuts, failed_points(0.25)));
+    endtask
+
+    // ================================================================
+    // STATUS write repeated beside a held table access
+    // ================================================================
+
+    // A commit armed before the first strobe S0 keeps the switch pending
+    // to S0 + 2,584, and a table write raised in that time is held at the
+    // table bus. A reset cuts it, and the master presents a STATUS write
+    // that clears OFFGRID in its place. The second pulse falls offset ns
+    // after the edge that takes the STATUS write, which is carried out by
+    // then. A strobe off the grid sets OFFGRID again inside that reset.
+    task automatic status_attempt(input realtime phase, input realtime offset);
+        int          entry;
+        longint      s0;
+        longint      offgrid;
+        realtime     first_fall;
+        realtime     status_raise;
+        realtime     take;
+        realtime     second_fall;
+        realtime     repeat_take;
+        realtime     set_time;
+        realtime     ack_set;
+        logic [31:0] data;
+        bit          seen;
+        int          edges;
+
+        entry = $urandom_range(31);
+        power_up(phase);
+        write_register(ADDR_COMMIT, 32'h1);
+        expect_register(ADDR_COMMIT, COMMIT_STATE | COMMIT_TARGET, COMMIT_ARMED | COMMIT_TARGET,
+                        "commit of half 1 armed");
+        s0 = cycle + 30;
+        schedule_strobe(s0);
+        schedule_strobe(s0 + 9);
+        wait_cycle(s0 + 20);
+
+        // table write held by the pending switch
+        @(negedge reg_clk);
+        raise_request(1'b1, ADDR_SLOT_WORD + 8'(entry), FIELD_MASK & $urandom);
+        wait_ack(8, seen, edges, data);
+        if (seen) begin
+            fail("the table write was acknowledged while the switch was pending");
+        end
+
+        // STATUS write raised at the fourth falling edge from here, in the reset
+        first_fall = $realtime + 2.0;
+        status_raise = $realtime + 35.0;
+        take = status_raise + 45.0;
+        second_fall = take + offset;
+        repeat_take = take + 80.0;
+        fork
+            begin
+                pulse_reg_rst(first_fall, 30.0);
+                pulse_reg_rst(second_fall, 30.0);
+            end
+        join_none
+        wait_reg_edges(3);
+        @(negedge reg_clk);
+        raise_request(1'b1, ADDR_STATUS, STATUS_OFFGRID);
+
+        offgrid = cycle + longint'($ceil(second_fall + 12.0 - $realtime));
+        if ((offgrid - s0) % BLOCK == 0) begin
+            offgrid = offgrid + 1;
+        end
+        schedule_strobe(offgrid);
+        set_time = edge_time(offgrid + 2);
+        if (set_time < second_fall + 4.0 || set_time > repeat_take - 10.0) begin
+            fail($sformatf("OFFGRID set %0.1f ns after the second fall, outside the second reset", set_time - second_fall));
+        end
+        if (repeat_take > edge_time(s0 + 2584) - 100.0) begin
+            fail("the pass boundary comes before the repeat of the STATUS write");
+        end
+
+        wait_ack(200, seen, edges, data);
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        if (!seen) begin
+            fail("no reg_ack for the STATUS write");
+            return;
+        end
+        ack_set = status_raise + 5.0 + 10.0 * real'(edges - 2);
+        if (ack_set < second_fall || edges_after(ack_set, second_fall) <= 2) begin
+            fail($sformatf("reg_ack for the STATUS write rose %0.1f ns after the second fall, not cut off",
+                           ack_set - second_fall));
+            return;
+        end
+        if (ack_set < repeat_take) begin
+            fail($sformatf("reg_ack for the STATUS write rose %0.1f ns before its repeat was taken",
+                           repeat_take - ack_set));
+        end
+        if ($realtime < second_fall + 31.0) begin
+            #(second_fall + 31.0 - $realtime);
+        end
+        wait_reg_edges(4);
+        expect_register(ADDR_STATUS, STATUS_OFFGRID, STATUS_OFFGRID,
+                        "OFFGRID set again after the STATUS write, once the repeat is acknowledged");
+    endtask
+
+    // After a handshake reset the clk side carries a write out 5 to 6 ns
+    // after the edge that takes it, so the second fall starts at 6.25 ns.
+    task automatic run_status_repeat();
+        realtime phase [3];
+        realtime offset;
+        int      attempts;
+        int      errors_before;
+
+        phase = '{0.2002, 0.5502, 0.7002};
+        attempts = 0;
+        clear_points(STATUS_POINTS);
+        begin_case("status_repeat");
+        for (int p = 0; p < 3; p++) begin
+            for (int k = 0; k < STATUS_POINTS; k++) begin
+                offset = 6.25 + SWEEP_STEP * k;
+                case_context = $sformatf("phase %0.1f ns, second fall %0.2f ns after the edge that takes the STATUS write",
+                                         phase[p], offset);
+                errors_before = case_errors;
+                status_attempt(phase[p], offset);
+                attempts = attempts + 1;
+                if (case_errors != errors_before) begin
+                    point_failed[k] = 1'b1;
+                end
+            end
+        end
+        end_case($sformatf("%0d attempts on 3 phases, second fall 6.25 to 9.75 ns after the edge that takes the STATUS write, %s",
+                           attempts, failed_points(6.25)));
+    endtask
+
+    // ================================================================
+    // Same STATUS write presented again
+    // ================================================================
+
+    // The first write of V is acknowledged inside its reset. A strobe off
+    // the grid sets OFFGRID while the clk side is still held in that
+    // reset, and the master presents V again in the cycle after reg_ack.
+    // The second pulse falls offset ns from the edge at which the port
+    // takes the second V when no second pulse comes.
+    task automatic run_same_write_again();
+        realtime     phase [2];
+        realtime     raise_time;
+        realtime     offset;
+        longint      s0;
+        logic [31:0] data;
+        bit          ready;
+        bit          seen;
+        int          edges;
+        int          attempts;
+        int          errors_before;
+
+        phase = '{0.2002, 0.7002};
+        attempts = 0;
+        clear_points(REPEAT_POINTS);
+        begin_case("same_write_again");
+        for (int p = 0; p < 2; p++) begin
+            for (int k = 0; k < REPEAT_POINTS; k++) begin
+                offset = -30.25 + SWEEP_STEP * k;
+                case_context = $sformatf("phase %0.1f ns, second fall %0.2f ns from the edge that takes the second V",
+                                         phase[p], offset);
+                errors_before = case_errors;
+                power_up(phase[p]);
+                attempts = attempts + 1;
+                s0 = cycle + 20;
+                schedule_strobe(s0);
+                schedule_strobe(s0 + 7);
+                wait_cycle(s0 + 20);
+                expect_register(ADDR_STATUS, STATUS_OFFGRID, STATUS_OFFGRID, "OFFGRID after a strobe off the grid");
+
+                // OFFGRID set again some 45 ns after the raise of the first V
+                @(negedge reg_clk);
+                schedule_strobe(cycle + 55);
+                write_acked_in_reset(ADDR_STATUS, STATUS_OFFGRID, offset, 29.0, raise_time, ready);
+                @(negedge reg_clk);
+                if (!ready) begin
+                    reg_req = 1'b0;
+                    point_failed[k] = 1'b1;
+                    wait_pulses_over(raise_time, offset, 29.0);
+                    continue;
+                end
+
+                // the same write as a new request
+                raise_request(1'b1, ADDR_STATUS, STATUS_OFFGRID);
+                wait_ack(200, seen, edges, data);
+                @(negedge reg_clk);
+                reg_req = 1'b0;
+                wait_pulses_over(raise_time, offset, 29.0);
+                if (!seen) begin
+                    fail("no reg_ack for the second V");
+                end else begin
+                    expect_register(ADDR_STATUS, STATUS_OFFGRID, 32'h0, "OFFGRID after the second V was acknowledged");
+                end
+                if (case_errors != errors_before) begin
+                    point_failed[k] = 1'b1;
+                end
+            end
+        end
+        end_case($sformatf("%0d attempts on 2 phases, second fall -30.25 to 10.25 ns from the edge that takes the second V, %s",
+                           attempts, failed_points(-30.25)));
+    endtask
+
+    // ================================================================
     // Run
     // ================================================================
 
@@ -947,6 +1447,10 @@ module css_regs_reset_tb;
                 run_cut_case("rst_cut_commit", KIND_COMMIT);
                 run_switch_case("cut_write", 1'b1, MODE_CUT, 0.4502);
                 run_double_pulse();
+                run_lost_next_write();
+                run_table_write_twice();
+                run_status_repeat();
+                run_same_write_again();
             end
             begin
                 #(WATCHDOG);
@@ -955,7 +1459,7 @@ module css_regs_reset_tb;
             end
         join_any
 
-        if (cases_run == 8 && cases_failed == 0) begin
+        if (cases_run == 12 && cases_failed == 0) begin
             $display("UNIT PASS");
             $finish;
         end
