@@ -19,13 +19,15 @@ set_max_delay -ignore_clock_latency -to $request_sync $crossing_bound
 set_false_path -hold -to $request_sync
 
 # Write flag, address, data and repeat mark are held by the reg_clk side
-# while the request is high, and the clk side loads them only after the
-# request has passed its synchronizer.
+# while the request is high, and the clk side loads them, and compares
+# them with the last write it carried out, only after the request has
+# passed its synchronizer.
 set held_request [get_cells {u_regs.u_host.cross_we* u_regs.u_host.cross_addr* u_regs.u_host.cross_wdata*
                              u_regs.u_host.cross_repeat*}]
-set_max_delay -ignore_clock_latency -from $held_request -to [get_pins u_regs.u_core.access_*/D] $crossing_bound
+set held_request_loads [get_pins {u_regs.u_core.access_*/D u_regs.u_core.last_valid*/D}]
+set_max_delay -ignore_clock_latency -from $held_request -to $held_request_loads $crossing_bound
 # Held stable while read, so the hold check has no meaning.
-set_false_path -hold -from $held_request -to [get_pins u_regs.u_core.access_*/D]
+set_false_path -hold -from $held_request -to $held_request_loads
 
 # ------------------------------------------------------------------
 # Acknowledge, clk to reg_clk

@@ -47,8 +47,14 @@ module css_regs_core #(
     logic        access_we;
     logic [7:0]  access_addr;
     logic [31:0] access_wdata;
+    logic        access_drop;
     logic        table_access;
-    logic        cut_write;
+    logic        carry;
+    logic        req_seen;
+    logic        last_valid;
+    logic [7:0]  last_addr;
+    logic [31:0] last_wdata;
+    logic        repeat_of_last;
     logic        drop;
     logic [31:0] local_rdata;
 
@@ -100,26 +106,43 @@ module css_regs_core #(
         end
     end
 
-    // write cut off by a handshake reset after it was carried out, or
-    // while it waits at the table bus, which carries it out anyway
+    // An access is carried out at the edge at which it leaves DECODE out of
+    // reset: a local write takes effect and a table access is put on the
+    // table bus, which completes it even if a reset comes later.
+    assign carry = hs_clk_rst_n & (state == DECODE) & (!table_access | !tbl_req);
+
+    // The clk side keeps the last write that it carried out. The master
+    // repeats a request whose acknowledge a reset cut off, and the reg_clk
+    // side marks it as a repeat. A marked write equal to the kept one in
+    // address and data goes to an unmapped address, so it is acknowledged
+    // and has no effect, and the kept write stays kept. The record is
+    // dropped when cross_req rises for any other request, in a handshake
+    // reset too, since the reg_clk side may take a request that the clk side
+    // never carries out. So a repeat is dropped only if the request that the
+    // master holds is the write that was carried out.
+    assign repeat_of_last = cross_repeat & cross_we & (cross_addr == last_addr) & (cross_wdata == last_wdata);
+    assign drop           = last_valid & repeat_of_last;
+
+    always_ff @(posedge clk) begin
+        req_seen <= cross_req;
+    end
+
     always_ff @(posedge clk) begin
         if (!srst_n) begin
-            cut_write <= 1'b0;
-        end else if (!hs_clk_rst_n) begin
-            if (state == TABLE || state == RESPOND || state == DONE) begin
-                cut_write <= access_we;
-            end
-        end else if (state == DECODE) begin
-            cut_write <= 1'b0;
+            last_valid <= 1'b0;
+        end else if (carry && access_we && !access_drop) begin
+            last_valid <= 1'b1;
+        end else if (cross_req && !req_seen && !repeat_of_last) begin
+            last_valid <= 1'b0;
         end
     end
 
-    // The master repeats a request whose acknowledge was cut off. The repeat
-    // of a write that was already carried out, marked by the reg_clk side
-    // and equal to the last access on the table bus registers, goes to an
-    // unmapped address, so it is acknowledged and has no effect.
-    assign drop = cut_write & cross_repeat & cross_we & tbl_we & (cross_addr == tbl_addr) &
-                  (cross_wdata == tbl_wdata);
+    always_ff @(posedge clk) begin
+        if (carry && access_we && !access_drop) begin
+            last_addr  <= access_addr;
+            last_wdata <= access_wdata;
+        end
+    end
 
     // The reg_clk side holds these stable while cross_req is high.
     always_ff @(posedge clk) begin
@@ -127,6 +150,7 @@ module css_regs_core #(
             access_we    <= cross_we;
             access_addr  <= drop ? {2'b11, cross_addr[5:0]} : cross_addr;
             access_wdata <= cross_wdata;
+            access_drop  <= drop;
         end
     end
 
