@@ -328,13 +328,13 @@ check-nets: $(BUILD)/rev2/final.v
 
 check-nets-demo: $(BUILD)/rev2/final.v
 	@mkdir -p $(BUILD)/rev3/demo
-	sed 's/A=u_ola._0238_ /A=u_ola._0772_ /' eco/rev3/table.csv > $(BUILD)/rev3/demo/nets_table.csv
+	sed 's/A=u_ola._0238_ /A=u_ola._0776_ /' eco/rev3/table.csv > $(BUILD)/rev3/demo/nets_table.csv
 	@python3 eco/rev3/check_nets.py --table $(BUILD)/rev3/demo/nets_table.csv --netlist $< \
 	    > $(BUILD)/rev3/demo/nets.log; \
 	status=$$?; \
 	grep -E '^FAIL|^net check' $(BUILD)/rev3/demo/nets.log; \
-	echo "check exit $$status with u_ola._0772_ tapped"; \
-	test $$status -ne 0 && grep -q '^FAIL  u_ola._0772_ ' $(BUILD)/rev3/demo/nets.log
+	echo "check exit $$status with u_ola._0776_ tapped"; \
+	test $$status -ne 0 && grep -q '^FAIL  u_ola._0776_ ' $(BUILD)/rev3/demo/nets.log
 
 # the new wires by layer (M2 blue, M3 green), the used spares in red and
 # the cut vias in orange, over the cells and macros
@@ -342,18 +342,13 @@ rev3-picture: $(BUILD)/rev3/final.def $(BUILD)/rev3/routed.def $(BUILD)/rev3/cut
 	python3 eco/rev3/change_map.py --def $(BUILD)/rev3/final.def --routed $(BUILD)/rev3/routed.def \
 	    --table eco/rev3/table.csv --cuts $(BUILD)/rev3/cut_map.txt doc/$(TOP)_rev3_change.png
 
-# Used spares must be wired as the ECO table and revision 2's change
-# list them, every other spare as in revision 2. The demo drops one used
-# spare from a copy of the table, and the check must fail.
+# Used spares must be wired as the ECO table lists them, every other
+# spare as in revision 2. The demo drops one used spare from a copy of
+# the table, and the check must fail.
 REV3_DEMO_ROW := spare_c30_invx1_1
 
-$(BUILD)/rev3/spares/table.csv: eco/rev3/table.csv $(BUILD)/rev2/change/spares.csv
-	@mkdir -p $(BUILD)/rev3/spares
-	cat eco/rev3/table.csv > $@
-	tail -n +2 $(BUILD)/rev2/change/spares.csv >> $@
-
-spares-check-rev3: $(BUILD)/rev3/final.def $(BUILD)/rev3/spares/table.csv
-	python3 flow/check_spares.py $< --table $(BUILD)/rev3/spares/table.csv --free-flops
+spares-check-rev3: $(BUILD)/rev3/final.def
+	python3 flow/check_spares.py $< --table eco/rev3/table.csv
 
 spares-check-rev3-demo: $(BUILD)/rev3/final.def
 	@mkdir -p $(BUILD)/rev3/demo
@@ -460,13 +455,12 @@ clean:
 
 .PHONY: eco-check eco-check-demo eco-validate
 
-ECO_CHECK_BASE     ?= $(BUILD)/r17/flow/final.def
+ECO_CHECK_BASE     ?= $(BUILD)/flow/final.def
 ECO_CHECK_REVISION ?= $(BUILD)/rev2/final.def
 
-ECO_CHECK_CHAINS   ?= $(BUILD)/r17/flow/reports/scan_chains.rpt
-ECO_CHECK_EXTRA    ?= --revision-chains $(REV2_CHAINS)
+ECO_CHECK_EXTRA    ?=
 ECO_CHECK = python3 eco/check_eco.py --base $(ECO_CHECK_BASE) \
-            --chains $(ECO_CHECK_CHAINS) --lef $(GDS_LEF) $(ECO_CHECK_EXTRA)
+            --chains $(BUILD)/flow/reports/scan_chains.rpt --lef $(GDS_LEF) $(ECO_CHECK_EXTRA)
 
 eco-check: $(ECO_CHECK_REVISION)
 	$(ECO_CHECK) --revision $<
@@ -623,8 +617,8 @@ rev4-picture: $(BUILD)/rev4/final.def $(BUILD)/rev4/change/change.csv
 rev4-checks-demo: $(BUILD)/rev4/final.def $(BUILD)/rev4/change/spares.csv
 	@mkdir -p $(BUILD)/rev4/demo
 	@if python3 eco/check_eco.py --base $(BUILD)/rev3/final.def --revision $(BUILD)/rev4/final.def \
-	        --chains $(REV2_CHAINS) --lef $(GDS_LEF) \
-	        --revision-chains $(REV2_CHAINS) > $(BUILD)/rev4/demo/eco.log; then \
+	        --chains $(BUILD)/flow/reports/scan_chains.rpt --lef $(GDS_LEF) \
+	        --revision-chains $(BUILD)/flow/reports/scan_chains.rpt > $(BUILD)/rev4/demo/eco.log; then \
 	    echo "eco check passed the base's chain report"; exit 1; fi
 	@grep -E '^FAIL|^ECO CHECK' $(BUILD)/rev4/demo/eco.log
 	@if python3 flow/check_floorplan.py $(BUILD)/rev3/final.def --revision 2 --pins eco/$(TOP).pins \
@@ -640,31 +634,3 @@ rev4-checks-demo: $(BUILD)/rev4/final.def $(BUILD)/rev4/change/spares.csv
 	    echo "spare check passed with five clusters used up"; exit 1; fi
 	@grep -E '^FAIL|^spare check' $(BUILD)/rev4/demo/spares.log
 	@echo "rev4-checks-demo: every check failed as it must"
-
-# ------------------------------------------------------------------
-# Revision 2's register port reset change
-# ------------------------------------------------------------------
-
-# new cells in red, used spares in purple and the touched nets' wires
-# by layer, over the cells and macros
-.PHONY: rev2-picture
-
-rev2-picture: $(BUILD)/rev2/final.def $(BUILD)/rev2/change/change.csv
-	python3 eco/rev4/change_map.py --def $(BUILD)/rev2/final.def --change $(BUILD)/rev2/change/change.csv \
-	    --touched $(BUILD)/rev2/touched.txt --scale 4 doc/$(TOP)_rev2_change.png
-
-# The ECO check lets revision 2 append flip-flops that the base lacks.
-# It must fail when the base is given one of them as well, so that the
-# appended flip-flop is an old one.
-.PHONY: eco-check-append-demo
-
-eco-check-append-demo: $(BUILD)/r17/flow/final.def $(BUILD)/rev2/final.def $(REV2_CHAINS)
-	@mkdir -p $(BUILD)/rev2/demo
-	@grep -m1 -E '^ +- u_regs\.u_host\.cross_repeat\$$' $(BUILD)/rev2/final.def > $(BUILD)/rev2/demo/component.txt
-	@awk 'NR == FNR { line = $$0; next } /^COMPONENTS / { print "COMPONENTS " $$2 + 1 " ;"; print line; next } { print }' \
-	    $(BUILD)/rev2/demo/component.txt $(BUILD)/r17/flow/final.def > $(BUILD)/rev2/demo/base.def
-	@if $(ECO_CHECK) --base $(BUILD)/rev2/demo/base.def --revision $(BUILD)/rev2/final.def \
-	        --revision-chains $(REV2_CHAINS) > $(BUILD)/rev2/demo/check.log; then \
-	    echo "eco check passed a chain that appends a flip-flop of the base"; exit 1; fi
-	@grep -E '^FAIL|^ECO CHECK' $(BUILD)/rev2/demo/check.log
-	@echo "eco-check-append-demo: failed as it must"

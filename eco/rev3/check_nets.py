@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------
 # check_nets.py   meaning of every net that the ECO table taps
 # ------------------------------------------------------------------
-"""check_nets.py --table eco/rev3/table.csv --netlist build/eco/final.v
+"""check_nets.py --table eco/rev3/table.csv --netlist build/rev2/final.v
 
 Every existing net that a spare input joins must do what the table
 relies on. Each such net's cone in revision 2's netlist is evaluated for
@@ -117,32 +117,32 @@ def local_read(v, code):
 
 
 REFERENCE = {
-    "u_ola._0759_": ("sum_valid and I not above 2047", lambda v: not_above(v, "i")),
-    "u_ola._0687_": ("sum_valid and Q not above 2047", lambda v: not_above(v, "q")),
-    "net2154": ("sum_valid", lambda v: v.reg("u_ola.sum_valid")),
+    "u_ola._0763_": ("sum_valid and I not above 2047", lambda v: not_above(v, "i")),
+    "u_ola._0693_": ("sum_valid and Q not above 2047", lambda v: not_above(v, "q")),
+    "u_ola._0647_": ("sum_valid", lambda v: v.reg("u_ola.sum_valid")),
     "u_ola._0238_": ("sum_i bit 13 low", lambda v: v.inv(v.reg("u_ola.sum_i[13]"))),
     "u_ola._0239_": ("sum_i bit 14 low", lambda v: v.inv(v.reg("u_ola.sum_i[14]"))),
-    "u_ola._0758_": ("sum_i bit 12 low and no rounding carry",
+    "u_ola._0762_": ("sum_i bit 12 low and no rounding carry",
                      lambda v: v.inv(v.reg("u_ola.sum_i[12]")) & v.inv(carry11(v, "i"))),
     "u_ola._0211_": ("sum_q bit 13 low", lambda v: v.inv(v.reg("u_ola.sum_q[13]"))),
     "u_ola._0212_": ("sum_q bit 14 low", lambda v: v.inv(v.reg("u_ola.sum_q[14]"))),
-    "u_ola._0686_": ("sum_q bit 12 low and no rounding carry",
+    "u_ola._0692_": ("sum_q bit 12 low and no rounding carry",
                      lambda v: v.inv(v.reg("u_ola.sum_q[12]")) & v.inv(carry11(v, "q"))),
-    "_1210_": ("no STATUS write decoded",
+    "_1380_": ("no STATUS write decoded",
                lambda v: v.inv(state(v, DECODE) & v.reg("u_regs.u_core.access_we")
                                & address(v, ADDR_STATUS) & handshake_released(v))),
     "_0105_": ("access_wdata bit 4 low", lambda v: v.inv(v.reg("u_regs.u_core.access_wdata[4]"))),
-    "net2174": ("clk-side reset released", clk_reset_released),
-    "net2231": ("clk-side reset released", clk_reset_released),
-    "_0863_": ("STATUS read captured", lambda v: local_read(v, ADDR_STATUS)),
-    "net1775": ("SCRATCH read captured", lambda v: local_read(v, ADDR_SCRATCH)),
-    "_0864_": ("table read captured", table_read),
+    "u_remap._2651_": ("clk-side reset released", clk_reset_released),
+    "net1819": ("clk-side reset released", clk_reset_released),
+    "_0906_": ("STATUS read captured", lambda v: local_read(v, ADDR_STATUS)),
+    "_0904_": ("SCRATCH read captured", lambda v: local_read(v, ADDR_SCRATCH)),
+    "net1610": ("table read captured", table_read),
     # A first version of the table took this net for the bottom limit of
     # I. It is the sign of the rounded sum instead, so it fails here, and
     # make check-nets-demo keeps that failure in view.
-    "u_ola._0772_": ("sum_valid low, or I below -2048",
+    "u_ola._0776_": ("sum_valid low, or I below -2048",
                      lambda v: v.inv(v.reg("u_ola.sum_valid")) | below_i(v)),
-    "_0870_": ("ID read, or bit 8 of a SCRATCH or table read",
+    "_0921_": ("ID read, or bit 8 of a SCRATCH or table read",
                lambda v: local_read(v, ADDR_ID)
                | (local_read(v, ADDR_SCRATCH) & v.reg("u_regs.u_core.scratch[8]"))
                | (table_read(v) & v.reg("u_remap.tbl_rdata[8]"))),
@@ -151,8 +151,8 @@ REFERENCE = {
 # Nets that the change cuts from a flip-flop's D and reads whole: their
 # function is the revision-2 next value of that flip-flop.
 CUT = {
-    "_1252_": "u_regs.u_core.cross_rdata[4]",
-    "_1257_": "u_regs.u_core.cross_rdata[9]",
+    "_0917_": "u_regs.u_core.cross_rdata[4]",
+    "_0924_": "u_regs.u_core.cross_rdata[9]",
 }
 
 

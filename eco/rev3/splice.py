@@ -40,6 +40,10 @@ def pins(statement):
 ELEMENT = re.compile(r"(\n\s*)(NEW|\+ ROUTED) (M\d) ((?:\( [^)]* \)\s*)+)(\S+)?(?:\s*\( [^)]* \))?(?= ;|\n)")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
+# patch of a kept via stack, in database units (nm)
+HALF_WIDTH = 9
+PATCH_LENGTH = 45
+
 
 def elements(text):
     """(match, layer, points, via) for each path element of a statement."""
@@ -90,21 +94,37 @@ def prune(text, cut_points):
         if drop is None:
             break
         match, layer, points, end = drop
+        far = points[-1] if end == points[0] else points[0]
         text = text[:match.start()] + text[match.end():]
         removed += 1
-        far = points[-1] if end == points[0] else points[0]
         dead.add((layer,) + far)
+        remaining = elements(text)
+        others = [other for other in segments if other != (layer, points) and touches(other, layer, *far)]
+        landing = [item for item in remaining if item[3] and item[2][0] == far
+                   and (item[1] == layer or LAYERS[LAYERS.index(item[1]) + 1] == layer)]
+        if others:
+            continue
+        if len(landing) > 1:
+            # A stack of vias stays. The piece is kept as a patch half a
+            # wire long, so that the pads meet the minimum area.
+            dx = (end[0] > far[0]) - (end[0] < far[0])
+            dy = (end[1] > far[1]) - (end[1] < far[1])
+            box = [-HALF_WIDTH, -HALF_WIDTH, HALF_WIDTH, HALF_WIDTH]
+            if dx:
+                box[0 if dx < 0 else 2] = dx * PATCH_LENGTH
+            else:
+                box[1 if dy < 0 else 3] = dy * PATCH_LENGTH
+            keyword = "+ ROUTED" if match.group(2) == "+ ROUTED" else "NEW"
+            patch = "%s%s %s ( %d %d ) RECT ( %d %d %d %d )" % ((match.group(1), keyword, layer) + far + tuple(box))
+            text = text[:match.start()] + patch + text[match.start():]
+            continue
         # a via at the far end whose only wire on this layer was the piece
-        for vmatch, vlayer, vpoints, vname, _ in elements(text):
-            if vname and vpoints[0] == far and vlayer != "M1" and (
-                    vlayer == layer or LAYERS[LAYERS.index(vlayer) + 1] == layer):
-                still = [other for other in segments if other != (layer, points) and touches(other, layer, *far)]
-                if not still:
-                    other_layer = LAYERS[LAYERS.index(vlayer) + 1] if vlayer == layer else vlayer
-                    text = text[:vmatch.start()] + text[vmatch.end():]
-                    removed += 1
-                    dead.add((other_layer,) + far)
-                break
+        for vmatch, vlayer, vpoints, vname, _ in landing:
+            if vlayer != "M1":
+                other_layer = LAYERS[LAYERS.index(vlayer) + 1] if vlayer == layer else vlayer
+                text = text[:vmatch.start()] + text[vmatch.end():]
+                removed += 1
+                dead.add((other_layer,) + far)
     return text, removed
 
 

@@ -740,7 +740,7 @@ def main():
 
     # ID bit 8 back on the ID read, which revision 3 took off; its gate
     # goes back to the cluster's tie
-    change.connect("_1825_", "C", "_0870_", "eco3_rdata8_other", "read data bit 8 with VERSION bit 0")
+    change.connect("_1793_", "C", "_0921_", "eco3_rdata8_other", "read data bit 8 with VERSION bit 0")
     for pin in ("A1", "A2", "B1", "B2"):
         change.connect("spare_c20_ao22x1_0", pin, "spare_c20_lo", nl.inst["spare_c20_ao22x1_0"][1][pin],
                        "spare again")
