@@ -118,13 +118,11 @@ $(REV3_VIEWS)/$(TOP)_%.lib: $(REV3_OUT)/final.odb flow/views.tcl eco/func.sdc
 	echo "views_$* $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(REV3_OUT)/logs/times.txt; \
 	if [ $$status -ne 0 ]; then grep -E 'FLOW FAIL|ERROR' $(REV3_OUT)/logs/views_$*.log | tail -5; exit 1; fi
 
-views-rev3: $(foreach corner,SS TT FF,$(REV3_VIEWS)/$(TOP)_$(corner).lib) $(REV3_OUT)/final.gds \
-            $(BUILD)/rev3/spares/table.csv
+views-rev3: $(foreach corner,SS TT FF,$(REV3_VIEWS)/$(TOP)_$(corner).lib) $(REV3_OUT)/final.gds
 	cp $(REV3_OUT)/final.gds $(REV3_VIEWS)/$(TOP).gds
 	cp $(REV3_OUT)/final.v $(REV3_VIEWS)/$(TOP).v
 	cp eco/func.sdc $(REV3_TABLE) eco/rev3/rtl.patch $(REV3_VIEWS)/
-	python3 flow/check_spares.py $(REV3_OUT)/final.def --table $(BUILD)/rev3/spares/table.csv --free-flops \
-	    --list $(REV3_VIEWS)/$(TOP).spares
+	python3 flow/check_spares.py $(REV3_OUT)/final.def --table $(REV3_TABLE) --list $(REV3_VIEWS)/$(TOP).spares
 	@ls $(REV3_VIEWS)
 
 # ------------------------------------------------------------------

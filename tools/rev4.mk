@@ -42,13 +42,12 @@ $(REV4_OUT)/logic/rev4_logic.v: eco/rev4/logic.sv tools/eco_logic.tcl
 
 REV4_DERIVE = python3 eco/rev4/derive.py --netlist $(REV4_START)/final.v --def $(REV4_START)/final.def \
 	    --logic $(REV4_OUT)/logic/rev4_logic.v --synth $(REV4_OUT)/synth/$(TOP).v \
-	    --chains $(REV2_CHAINS) --registers $(REV2_OUT)/change/registers.csv \
-	    --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM
+	    --chains $(BUILD)/flow/reports/scan_chains.rpt --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 $(REV4_OUT)/change/edits.tcl $(REV4_OUT)/change/change.csv $(REV4_OUT)/change/scan_chains.rpt \
 $(REV4_OUT)/change/spares.csv &: \
         $(REV4_OUT)/logic/rev4_logic.v $(REV4_OUT)/synth/$(TOP).v $(REV4_START)/final.v $(REV4_START)/final.def \
-        $(REV2_CHAINS) eco/rev4/derive.py eco/rev3/netcone.py
+        eco/rev4/derive.py eco/rev3/netcone.py
 	@mkdir -p $(REV4_OUT)/change
 	$(REV4_DERIVE) --out $(REV4_OUT)/change > $(REV4_OUT)/change/derive.log 2>&1 || { cat $(REV4_OUT)/change/derive.log; exit 1; }
 	@cat $(REV4_OUT)/change/derive.log

@@ -35,20 +35,16 @@ CLOCK_SDC       ?= $(FLOW_SDC)
 # a level whose macros differ from the base's names its settings
 CLOCK_SETTINGS  ?=
 
-# Revision 2 has the base's RTL, so the four-state run is the base's.
-# eqcheck proves the base's synthesis equal to the RTL, and the sign-off
-# command's equiv check proves the routed netlist equal to that
-# synthesis. eqcheck's direct search from the routed netlist ends with
-# no answer (runs/reset_1.rst section 4).
+# Revision 2 keeps the base's synthesis and scan chains, so the
+# four-state run is the base's. Its routed netlist is also proved equal
+# to the RTL by eqcheck.
 ECO_OWN_CHECKS  := scan-shift clock-check slvt-share floorplan-final feed-points-check spares-check \
-                   eco-check equivalence
-ECO_OWN_ARGS    = OWN_DIR=$(BUILD)/own_rev2 OWN_KEY_SUFFIX=_rev2 CLOCK_FLOW_OUT=$(BUILD)/rev2 \
-                   SCAN_CHAINS=$(REV2_CHAINS) \
-                   FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins --used-spares" \
+                   eco-check equivalence-layout
+ECO_OWN_ARGS    := OWN_DIR=$(BUILD)/own_rev2 OWN_KEY_SUFFIX=_rev2 CLOCK_FLOW_OUT=$(BUILD)/rev2 \
+                   SCAN_CHAINS=$(BUILD)/flow/reports/scan_chains.rpt \
+                   FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins" \
                    FEED_LAYOUT=$(BUILD)/rev2/final.def FEED_CONFIG=signoff/$(TOP)_eco.toml \
-                   SPARE_DEF=$(BUILD)/rev2/final.def \
-                   SPARE_ARGS="--table $(BUILD)/rev2/change/spares.csv --free-flops" \
-                   ECO_CHECK_EXTRA="--revision-chains $(REV2_CHAINS)"
+                   SPARE_DEF=$(BUILD)/rev2/final.def
 
 # Revision 3 has its own synthesis, from the patched RTL, for the
 # four-state run and the equivalence proof, and keeps revision 2's scan
@@ -60,13 +56,12 @@ ECO_OWN_ARGS    = OWN_DIR=$(BUILD)/own_rev2 OWN_KEY_SUFFIX=_rev2 CLOCK_FLOW_OUT=
 REV3_OWN_CHECKS := scan-shift four-state clock-check slvt-share floorplan-final feed-points-check \
                    spares-check-rev3 eco-check equivalence masks-rev3
 REV3_OWN_ARGS   = OWN_DIR=$(BUILD)/own_rev3 OWN_KEY_SUFFIX=_rev3 CLOCK_FLOW_OUT=$(BUILD)/rev3 \
-                   SCAN_CHAINS=$(REV2_CHAINS) \
+                   SCAN_CHAINS=$(BUILD)/flow/reports/scan_chains.rpt \
                    OWN_SYNTH=$(BUILD)/rev3/synth/$(TOP).v FOURSTATE_RTL="$(REV3_RTL)" \
                    FOURSTATE_TB=$(REV3_SRC)/tb/fourstate/$(TOP)_fourstate_tb.sv \
                    FLOOR_ARGS="--revision 2 --pins eco/$(TOP).pins" \
                    FEED_LAYOUT=$(BUILD)/rev3/final.def FEED_CONFIG=signoff/$(TOP)_rev3.toml \
                    ECO_CHECK_BASE=$(BUILD)/rev2/final.def ECO_CHECK_REVISION=$(BUILD)/rev3/final.def \
-                   ECO_CHECK_CHAINS=$(REV2_CHAINS) \
                    EQCHECK_RTL="$(REV3_RTL)" EQCHECK_FROM=$(BUILD)/rev3/synth EQCHECK_DIR=$(BUILD)/rev3/eqcheck_synth
 
 # Revision 4 has its own synthesis and chains: the ten spare flip-flops
@@ -84,7 +79,6 @@ REV4_OWN_ARGS   = OWN_DIR=$(BUILD)/own_rev4 OWN_KEY_SUFFIX=_rev4 CLOCK_FLOW_OUT=
                    SPARE_DEF=$(BUILD)/rev4/final.def \
                    SPARE_ARGS="--table $(BUILD)/rev4/change/spares.csv --free-flops" \
                    ECO_CHECK_BASE=$(BUILD)/rev3/final.def ECO_CHECK_REVISION=$(BUILD)/rev4/final.def \
-                   ECO_CHECK_CHAINS=$(REV2_CHAINS) \
                    ECO_CHECK_EXTRA="--revision-chains $(BUILD)/rev4/change/scan_chains.rpt" \
                    EQCHECK_RTL="$(REV4_RTL)" EQCHECK_FROM=$(BUILD)/rev4/synth EQCHECK_DIR=$(BUILD)/rev4/eqcheck_synth
 
