@@ -44,20 +44,25 @@ $(addprefix regs-reset-,$(REGS_RESET_LEVELS)): regs-reset-%: %-src
 	@grep -q '^UNIT PASS' $(UNIT_DIR)/regs_reset_$*.log || { tail -20 $(UNIT_DIR)/regs_reset_$*.log; exit 1; }
 	@echo "regs-reset-$*: UNIT PASS"
 
-# Survivor 101 of the sign-off's mutants takes synced out of the reg_clk
-# side's released. The reset bench's double_pulse case must fail on it;
-# the sign-off cannot run this bench, whose checks read inside the top.
+# Survivors 101 and 102 of the sign-off's mutants keep the reg_clk side's
+# repeat mark set after an acknowledge, and take synced out of its
+# released. The reset bench must fail on each, in same_write_again and in
+# double_pulse; the sign-off cannot run this bench, whose double_pulse
+# reads inside the top.
+REGS_RESET_MUTANTS := 101:same_write_again 102:double_pulse
+
 .PHONY: regs-reset-mutant
 
 regs-reset-mutant:
-	@rm -rf $(UNIT_DIR)/mutant_101
-	@mkdir -p $(UNIT_DIR)/mutant_101
-	@cp -r rtl $(UNIT_DIR)/mutant_101/
-	@patch -p1 -s -d $(UNIT_DIR)/mutant_101 < tests/mutants/101.patch
-	@if poppy sim $$(ls $(UNIT_DIR)/mutant_101/rtl/*.sv | sort) $(MACRO_MODELS) $(SIM_MODELS) tb/unit/css_regs_reset_tb.sv \
-	        --top css_regs_reset_tb --seed 1 > $(UNIT_DIR)/mutant_101/run.log 2>&1; then \
-	    echo "regs-reset-mutant: the bench passed mutant 101"; exit 1; fi
-	@grep -q '^double_pulse *FAIL' $(UNIT_DIR)/mutant_101/run.log || \
-	    { tail -12 $(UNIT_DIR)/mutant_101/run.log; echo "regs-reset-mutant: double_pulse did not fail"; exit 1; }
-	@grep '^double_pulse' $(UNIT_DIR)/mutant_101/run.log
-	@echo "regs-reset-mutant: mutant 101 caught"
+	@for entry in $(REGS_RESET_MUTANTS); do \
+	    number=$${entry%%:*}; case_name=$${entry#*:}; folder=$(UNIT_DIR)/mutant_$$number; \
+	    rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/; \
+	    patch -p1 -s -d $$folder < tests/mutants/$$number.patch || exit 1; \
+	    if poppy sim $$(ls $$folder/rtl/*.sv | sort) $(MACRO_MODELS) $(SIM_MODELS) tb/unit/css_regs_reset_tb.sv \
+	            --top css_regs_reset_tb --seed 1 > $$folder/run.log 2>&1; then \
+	        echo "regs-reset-mutant: the bench passed mutant $$number"; exit 1; fi; \
+	    grep -q "^$$case_name *FAIL" $$folder/run.log || \
+	        { tail -12 $$folder/run.log; echo "regs-reset-mutant: $$case_name did not fail on mutant $$number"; exit 1; }; \
+	    grep "^$$case_name" $$folder/run.log | cut -c1-160; \
+	    echo "regs-reset-mutant: mutant $$number caught"; \
+	done
