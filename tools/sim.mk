@@ -46,10 +46,11 @@ $(addprefix regs-reset-,$(REGS_RESET_LEVELS)): regs-reset-%: %-src
 
 # Survivors 101 and 102 of the sign-off's mutants keep the reg_clk side's
 # repeat mark set after an acknowledge, and take synced out of its
-# released. The reset bench must fail on each, in same_write_again and in
-# double_pulse; the sign-off cannot run this bench, whose double_pulse
-# reads inside the top.
-REGS_RESET_MUTANTS := 101:same_write_again 102:double_pulse
+# released. 112, drawn in the eleven-macro level, records a table write
+# while it waits for the bus instead of when it is put on it. The reset
+# bench must fail on each, in the case named; the sign-off cannot run
+# this bench, whose double_pulse reads inside the top.
+REGS_RESET_MUTANTS := 101:same_write_again 102:double_pulse 112:table_write_twice
 
 .PHONY: regs-reset-mutant
 
