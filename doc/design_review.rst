@@ -185,14 +185,22 @@ The second review found the cases below.
        side leaves reset only after it has seen the reg_clk side's
        released output low and then high, so the reg_clk side has been
        through its reset first, also with reg_clk stopped. A write whose
-       acknowledge a reset cut off after it was carried out is not carried
-       out again: its unchanged repeat is acknowledged without effect
-       (spec 10.2, rtl/css_rst_sync.sv, rtl/css_regs_core.sv).
+       acknowledge one or more resets cut off after it was carried out is
+       not carried out again: the clk side keeps the last write it carried
+       out, and its unchanged repeat is acknowledged without effect. Any
+       other request that the reg_clk side takes clears the record, so a
+       write that was never carried out is never acknowledged (spec 10.2,
+       rtl/css_rst_sync.sv, rtl/css_regs_core.sv).
      - ``test=r4_resets``; ``make unit-regs-reset``: short reg_rst_n
        pulses during a pending switch after a table read and a table
        write, short rst_n pulses after acknowledged writes of SCRATCH,
        SLOT_WORD and COMMIT, release with reg_clk stopped over 200 forced
-       power-up states, and a table write cut off around a switch
+       power-up states, a table write cut off around a switch, two
+       pulses in a row, and four sweeps of a second reg_rst_n pulse
+       around a write: the next write after an acknowledged one, a table
+       write before a switch, a STATUS write while a table access is
+       held, and an equal write presented again (tb/README.rst section
+       10)
    * - S5
      - rst_n during a table load leaves a staged half of old and new
        entries, and a commit activates the mixture.

@@ -890,28 +890,38 @@ total            9       6       5
 ===============  ======  ======  ======  ===================================================
 
 The top limit comes from two nets of the existing sat12 logic of u_ola,
-sum_valid with neither I nor Q above 2,047 (u_ola._0759_, u_ola._0687_).
-The set is gated by sum_valid and by the clk-side reset (net2231) in a
+sum_valid with neither I nor Q above 2,047 (u_ola._0763_, u_ola._0693_).
+The set is gated by sum_valid and by the clk-side reset (net1819) in a
 NAND2, so that srst_n clears out_clip as in the RTL.
 No net of the layout carries the bottom limit, so the spares build it
 for each of I and Q from bits 12 to 14 of sum_i and sum_q and the
 rounding carry that the incrementer already forms. The clear reuses the
-decode of a STATUS write that the other sticky bits use (_1210_) with
-access_wdata[4], and the read reuses the STATUS read select (_0863_).
-The ID term of read-data bit 8 (net _0866_, whose wires reach M5) is not
-tapped. It is recovered from net _0870_, the OR of the SCRATCH, table
+decode of a STATUS write that the other sticky bits use (_1380_) with
+access_wdata[4], and the read reuses the STATUS read select (_0906_).
+The ID term of read-data bit 8 (net _0910_, whose wires reach M5) is not
+tapped. It is recovered from net _0921_, the OR of the SCRATCH, table
 and ID terms of bit 8, by masking the SCRATCH and table read selects,
 which never coincide with an ID read. Three pins of existing cells move
 to new nets: the D pins of u_regs.u_core.cross_rdata[4] and [9], and the
-C pin of _1825_ (bit 8's read-data gate).
+C pin of _1793_ (bit 8's read-data gate).
 
 Every tapped net is held to the function that the table relies on by
 eco/rev3/check_nets.py (make check-nets), which evaluates the net's cone
 in revision 2's netlist for every value of its leaves and compares it
 with the function written from the RTL. A first version of the table
-took u_ola._0772_ for the bottom limit of I. The check shows that it is
-the sign of the rounded sum instead (4,096 of 65,536 patterns differ),
-and make check-nets-demo keeps that failure in view.
+took the sign of the rounded sum for the bottom limit of I, which the
+check rejects (4,096 of 65,536 patterns differ), and make
+check-nets-demo keeps that failure in view on the same net of this
+layout (u_ola._0776_).
+
+The net names are those of revision 2 on the present base, whose layout
+names its nets afresh. eco/rev3/find_nets.py finds each tapped net in
+revision 2's netlist by its function in check_nets.py, evaluated over
+every net near the registers that the function reads. It keeps a name
+that still carries its function, and otherwise takes the match nearest
+the spare that taps it. A cut net is the D input of its flip-flop, and
+a moved pin's gate is the load of the renamed net that has the row's
+master and pin. Its output is the table.
 
 14.2 Routing and layers
 -----------------------
@@ -923,9 +933,11 @@ Only nets whose pins change are touched, 42 in all, in three ways.
 * The ties of the three clusters only lose inputs. They keep every wire
   but the vias onto the inputs taken into use (40 vias, on M1 or, for the
   flip-flops' D pins, on M2), and the wire pieces that then lead nowhere
-  (11) are removed with them.
+  (17) are removed with them. Where such a piece reached a stack of vias
+  that stays, a patch 54 nm long keeps the stack's pads at the minimum
+  area (one, on the tie of cluster 34).
 * The 20 new nets (eco3_*) and the three nets cut from a moved pin
-  (_1252_, _0870_, _1257_) are routed whole.
+  (_0917_, _0921_, _0924_) are routed whole.
 
 The router cannot be held to some nets of a routed database, so the
 routes are made in a scratch copy (eco/rev3/freeze.py, route.tcl). In it
@@ -935,18 +947,16 @@ the router treats as fixed. It routes the 39 new nets, branches and cut
 nets on M2 and M3 among unchanged wires. The new wiring is then spliced
 into the patched DEF (eco/rev3/splice.py): a branch's wires are added to
 its net's old ones, the ties lose their cut vias and stubs, and every
-other line of revision 2's DEF stays as it is. The nearest pin of
-u_ola._0758_ (u_ola._1504_/B3) left no legal via beside another net's
-wire, so that branch joins at the net's driver instead
-(eco/rev3/anchors.txt). The router's checks and sign-off run on the
-spliced layout.
+other line of revision 2's DEF stays as it is. Seven branches join
+their net at a pin other than the nearest (eco/rev3/anchors.txt). At six
+nearest pins the frozen wires left the router no access point, and at
+u_ola._1554_/B1 and at the second choice for net1610 the branch broke the
+end-of-line spacing of the neighbouring pin's net. The router's checks
+and sign-off run on the spliced layout.
 
-The nets were chosen so that this works on the lowest layers. The nets
-routed whole had their old wires on M1 to M3 only, and nets with wires
-higher up are avoided where another net serves: the ID term _0866_
-(M5), the reset buffers net1875 and net2185 (M7). One tapped net,
-u_ola._0238_ (bit 13 of sum_i, on M5), has no other source, and keeps
-its wires with a branch. Every cell, fill and tap keeps its place,
+The three nets routed whole have their old wires on M1 to M3 only, and
+the tapped nets keep all their wires, up to M6 (net1819), with the
+branch on M2 and M3. Every cell, fill and tap keeps its place,
 orientation and master, so the front-end layers do not change. The
 layers whose shapes change are read from the GDS files by the mask list
 of section 14.4, and the record of the run (runs/rev3_1.rst) gives them.
@@ -977,7 +987,7 @@ Check                      What it holds
 =========================  ==================================================
 make check-nets            every tapped net does what the table relies on,
                            for every value of its cone's leaves
-make check-nets-demo       a copy of the table that taps u_ola._0772_ for
+make check-nets-demo       a copy of the table that taps u_ola._0776_ for
                            the bottom limit must fail the check
 make spares-check-rev3     used spares and moved pins exactly as the table
                            lists them, every other spare as in section 13.6
@@ -1727,10 +1737,10 @@ INVERT, pass flag          port_state, port_source, tbl_we, tbl_addr,
 read data bit 0            the old D net of tbl_rdata[0], ORed with the
                            SLOT_MODE and ACTIVE_MODE read
 table access               the one net that carries the decode of
-                           access_addr (_0858_, found by evaluating every
+                           access_addr (_0899_, found by evaluating every
                            candidate cone for all 256 addresses), ORed with
                            addresses 0x08 and 0x09
-ID bit 8                   the C pin of _1825_ back on _0870_, which holds
+ID bit 8                   the C pin of _1793_ back on _0921_, which holds
                            the ID term again; revision 3's AO22 (c20) goes
                            back to its cluster's tie
 rotation bit 1             split by output half, see below
@@ -1739,8 +1749,8 @@ rotation bit 1             split by output half, see below
 The output mux of u_weight decodes rotation_3 in gates that both halves
 share. The I half must see bit 1 flipped for r = 1 and 3 of a
 conjugated bin, and the Q half for r = 0 and 2. Every gate behind
-rotation_3[1] that reaches both halves is copied (u_weight._2433_,
-u_weight._2434_, rebuffer1497 and rebuffer1498). The originals serve the
+rotation_3[1] that reaches both halves is copied (rebuffer1429 and
+u_weight._2610_). The originals serve the
 Q half from one new bit and the copies the I half from the other, and
 gates that reach one half alone move to that half's nets. The scan input
 that rotation_3[1] drives stays on its QN.
@@ -1755,24 +1765,24 @@ bits and must fail (32 registers of ifft_data differ).
 ------------------------
 
 The eight new registers are spare flip-flops, one from each of eight
-clusters that no earlier change uses, and the one nearest the register
-that it works beside. Every cluster keeps a free flip-flop.
+clusters and the one nearest the register that it works beside. Every
+cluster keeps a free flip-flop.
 
 =========================  ===================  ===============  =========
 Register                   Spare                Beside           Distance
 =========================  ===================  ===============  =========
-u_remap.invert[0]          spare_c32_sdfhx1_0   active_half      16.8 um
-u_remap.invert[1]          spare_c08_sdfhx1_0   active_half      17.5 um
-u_remap.pass_invert        spare_c02_sdfhx1_0   s5_parity        26.1 um
-u_remap.s6_conjugate       spare_c09_sdfhx1_0   s6_rotation[1]   26.9 um
-u_remap.weight_conjugate   spare_c15_sdfhx1_0   weight_rotation  31.0 um
-u_weight.conjugate_1       spare_c10_sdfhx1_0   rotation_1[1]    30.0 um
-u_weight.conjugate_2       spare_c35_sdfhx1_0   rotation_2[1]    29.9 um
-u_weight.conjugate_3       spare_c16_sdfhx1_0   rotation_3[1]    31.1 um
+u_remap.invert[0]          spare_c33_sdfhx1_0   active_half      8.4 um
+u_remap.invert[1]          spare_c08_sdfhx1_0   active_half      9.1 um
+u_remap.pass_invert        spare_c09_sdfhx1_0   s5_parity        22.1 um
+u_remap.s6_conjugate       spare_c03_sdfhx1_0   s6_rotation[1]   24.3 um
+u_remap.weight_conjugate   spare_c15_sdfhx1_0   weight_rotation  33.7 um
+u_weight.conjugate_1       spare_c35_sdfhx1_0   rotation_1[1]    30.6 um
+u_weight.conjugate_2       spare_c10_sdfhx1_0   rotation_2[1]    30.7 um
+u_weight.conjugate_3       spare_c16_sdfhx1_0   rotation_3[1]    37.3 um
 =========================  ===================  ===============  =========
 
-The 99 new cells are the 95 of the mapped logic (16 FAx1, 32 INVx1 and
-47 other gates) and the 4 copies. Each starts at the mean place of the
+The 97 new cells are the 95 of the mapped logic (16 FAx1, 32 INVx1 and
+47 other gates) and the 2 copies. Each starts at the mean place of the
 cells that it connects to, found by relaxing the new cells among the
 fixed ones. The legalizer then takes them to free sites with every
 existing cell locked, so no clock-tree cell, macro, port register or
@@ -1787,17 +1797,17 @@ whose end lies nearest, with its SE from the scan_en net of the nearest
 functional flip-flop. The chain is cut at the buffer or inverter input
 nearest the last flip-flop from which the net to scan_out serves the port
 alone and carries the last QN's polarity, and that input moves to the new
-QN. Nine end chain 14 after revision 2's five (734 flip-flops) and
-out_clip ends chain 0 (720). The clk chains then hold 719 to 734
-flip-flops, within 10% of each other, and no earlier flip-flop changes its
-chain, position or neighbour.
+QN. The eight end chain 3 (731 flip-flops), and out_clip and sticky[4]
+end chain 1 (724). The clk chains then hold 722 to 731 flip-flops, within
+10% of each other, and no earlier flip-flop changes its chain, position or
+neighbour.
 build/rev4/change/scan_chains.rpt lists the chains for the scan-shift
 check.
 
 19.4 Routing
 ------------
 
-Wires are taken off every net whose pins changed, 228 in all, and only
+Wires are taken off every net whose pins changed, 221 in all, and only
 those nets are routed again, first globally and then in detail, around
 the unchanged wiring. The timing repair step runs only where a check
 fails.
@@ -1826,123 +1836,4 @@ make rev4-checks-demo        each of the three options above fails once on a
                              wrong input
 sign-off frozen              clock tree, ports, pins, pin order and outline
                              as in revision 3; cells touched at most 1,500
-===========================  ================================================
-
-20. Register port reset change on revision 2
-=============================================
-
-20.1 Change
------------
-
-The register port's reset change (doc/spec.rst section 10.2) reaches
-revisions 2, 3 and 4 as an all-layer ECO on revision 2's routed layout,
-the layout on which revisions 3 and 4 stand. Revision 2 is first made as
-in release 1.7, on the base of release 1.7, which build/r17 rebuilds from
-the RTL and constraints of that release (eco/handshake/unfixed.patch
-takes the change out of rtl/ and constraints/). Both rebuild to their
-released DEFs, 661b1a5e and 579fecf4. The change is then derived as in
-revision 4 (section 19.1). eco/handshake/logic.sv holds the next-state
-functions that the change adds or alters, cut at register boundaries,
-synthesis maps them alone into 95 cells, and eco/handshake/derive.py binds
-them to revision 2's nets.
-
-====================  ======================================================
-Register              Next state in the added logic
-====================  ======================================================
-u_rst_hs_reg.         synced and retimed of the reg_clk side's synchronizer
-released
-u_sync_hold.meta      released, in place of hs_reg_rst_n
-u_rst_hs_clk.seen     synced and the synchronized released
-u_rst_hs_clk.aligned  the old D net and seen
-u_regs.u_host.        req_pin, busy, the synchronized acknowledge and the
-unanswered            reg_clk side's handshake reset
-u_regs.u_host.        busy and unanswered
-cross_repeat
-u_regs.u_core.        the handshake states, access_we, srst_n and the clk
-cut_write             side's handshake reset
-u_regs.u_core.        the handshake states, the synchronized request, the
-state[2:0]            table access decode, tbl_req, tbl_ack and the clk
-                      side's handshake reset
-u_regs.u_core.        the old D nets, ORed with the drop of a repeat, which
-access_addr[7:6]      compares cross_we, cross_addr and cross_wdata with
-                      tbl_we, tbl_addr and tbl_wdata
-u_regs.u_core.        access_wdata[30:28] in DECODE with no table access
-tbl_wdata[30:28]      pending; the release 1.7 netlist has no such
-                      registers, because nothing read them
-====================  ======================================================
-
-The resets come from the buffered copies of srst_n and the two handshake
-resets nearest the new logic, each behind an even number of inversions.
-Before writing the edits the script compares the D input of every
-register with that of the base's synthesis of the changed RTL, over
-4,096 random values of their leaves (CHANGE PASS, 10,926 registers).
-make rev2-change-demo binds the seen flag to the synchronized released
-instead and must fail (2 registers differ, aligned and seen).
-
-20.2 Registers and cells
-------------------------
-
-The five new clk registers are spare flip-flops, one a cluster, from
-clusters that revision 3's table leaves free, and the nearest to the
-register that each works beside. The three reg_clk registers are new
-SDFHx1_ASAP7_75t_R cells on the clock leaf of their neighbour, named as
-in the synthesis, which the sign-off's crossing rules name.
-
-=============================  =====================  ==================  =========
-Register                       Cell                   Beside              Distance
-=============================  =====================  ==================  =========
-u_rst_hs_clk.seen              spare_c33_sdfhx1_0     u_rst_hs_clk.       21.1 um
-                                                      aligned
-u_regs.u_core.cut_write        spare_c31_sdfhx1_0     access_we           17.9 um
-u_regs.u_core.tbl_wdata[28]    spare_c26_sdfhx1_0     tbl_wdata[27]       27.6 um
-u_regs.u_core.tbl_wdata[29]    spare_c14_sdfhx1_0     tbl_wdata[27]       31.1 um
-u_regs.u_core.tbl_wdata[30]    spare_c19_sdfhx1_0     tbl_wdata[27]       38.4 um
-u_rst_hs_reg.released          new, clknet_leaf_2     u_rst_hs_reg.       placed by
-                               _reg_clk               retimed             legalizer
-u_regs.u_host.unanswered       new, clknet_leaf_1     u_regs.u_host.busy  placed by
-                               _reg_clk                                   legalizer
-u_regs.u_host.cross_repeat     new, clknet_leaf_1     u_regs.u_host.busy  placed by
-                               _reg_clk                                   legalizer
-=============================  =====================  ==================  =========
-
-The change adds 98 cells (95 of logic and the three flip-flops) and
-removes, resizes and moves none. Gates that fed only the old D inputs
-stay in place without loads. The new cells are placed and legalized as in
-section 19.2, and the two reg_clk leaf nets that gain sinks are routed
-again with the signal nets.
-
-20.3 Scan and routing
----------------------
-
-The five clk registers end chain 14 (725 flip-flops) and the three reg_clk
-registers end chain 15 (125), by the rule of section 19.3. Wires come off
-the 222 nets whose pins changed, and only those are routed again. The
-router's timing of the finished layout gives +32.7 ps setup at SS and
-+8.9 ps hold at FF, as before the change, and the repair step had nothing
-to do. Revision 3's table then applies unchanged, and revision 4 is
-derived on the result. The change map (make rev2-picture) is
-doc/bhangra_css_rev2_change.png.
-
-20.4 Checks
------------
-
-The checks below hold the change to this plan, in addition to those that
-revision 2 keeps from section 12.
-
-===========================  ================================================
-Check                        What it holds
-===========================  ================================================
-D comparison (derive.py)     every register's D equal to the base's
-                             synthesis of the changed RTL
-make rev2-change-demo        the seen flag left out must fail
-make spares-check (revision  used spares as the change lists them, and every
-2 arguments)                 site within 36 um of a cluster that keeps a free
-                             flip-flop
-make floorplan-final         used spare flip-flops on the chains as registers
-(revision 2 arguments)
-make eco-check (revision 2   macros and port registers as in release 1.7's
-arguments)                   base, each chain the base's with registers
-                             appended
-sign-off frozen              ports, clock tree and outline as in release
-                             1.7's base; cells touched at most 1,500
 ===========================  ================================================

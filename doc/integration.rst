@@ -19,11 +19,7 @@ The block comes in three revisions with the same clocks, ports and
 latency. The base revision places the output bus east of the centre.
 Revision 2, made by eco/eco.tcl on the base's routed layout, moves it
 west of the input bus for the top's revised floorplan and takes wider
-stream budgets (doc/spec.rst section 15). It also carries the register
-port's reset change, added by an all-layer ECO with eight new registers
-appended to chains 14 and 15 (doc/spec.rst section 15.4), so a test
-program of revision 2 as released in 1.7 does not fit it. Revision 3 is
-revision 2 with a
+stream budgets (doc/spec.rst section 15). Revision 3 is revision 2 with a
 metal-only change of function: STATUS.CLIP and ID.VERSION 0x02
 (doc/spec.rst section 16). It has revision 2's pins, budgets, outline,
 cell placement and front-end layers, and its GDS differs from revision
@@ -110,9 +106,7 @@ the derivative's its two (func_compact.sdc, shift_compact.sdc, with the
 shift.sdc that the latter reads). Revision 4's folder holds the ECO as
 it ran: the RTL patch, the added logic, the derivation and ECO scripts,
 the change list and the chain report (rtl.patch, logic.sv, derive.py,
-eco.tcl, change.csv, scan_chains.rpt), with func.sdc. Revision 2's folder
-holds its reset change in the same form (logic.sv, derive.py, change.csv,
-scan_chains.rpt).
+eco.tcl, change.csv, scan_chains.rpt), with func.sdc.
 
 ===================  ==========================  ================================
 View                 File                        Rests on
@@ -147,11 +141,10 @@ cluster's TIELOx1 and every other output is open. The spare flip-flops
 are clocked from clk at leaves of the tree, and a free one is on no scan
 chain.
 
-From revision 2 on, bhangra_css.spares also marks each spare as used or
-free. Revision 2's reset change uses five spare flip-flops and revision 3
-adds the 20 cells of its ECO table, and a later change starts from the
-free ones. The 720 spare cells of the base, the grade and the derivatives
-are all free.
+From revision 3 on, bhangra_css.spares also marks each spare as used or
+free. The 20 cells that revision 3 uses are listed in its ECO table with
+their nets, and a later change starts from the free ones. The 720 spare
+cells of revision 2, the grade and the derivatives are all free.
 
 6. Revision 3 for integration
 =============================
@@ -172,7 +165,7 @@ masks                    V1, M2, V2 and M3; every other layer as in
 timing views             new Liberty, SPEF and netlist; the stream ports'
                          timing is that of revision 2 within the figures of
                          runs/rev3_1.rst
-scan                     revision 2's 16 chains; the two new flip-flops
+scan                     the same 16 chains; the two new flip-flops
                          (u_ola.out_clip in spare_c34_sdfhx1_0,
                          u_regs.u_core.sticky[4] in spare_c30_sdfhx1_0) are
                          on no chain (doc/floorplan.rst section 14.3), so a
@@ -443,14 +436,13 @@ Item                     Change from revision 3
 =======================  ===================================================
 register map             SLOT_MODE (0x08) and ACTIVE_MODE (0x09),
                          ID.VERSION 0x03 (doc/interface.rst section 3.5)
-masks                    every layer, front end included: 99 new cells and
-                         228 nets routed again (runs/rev4_1.rst)
+masks                    every layer, front end included: 97 new cells and
+                         221 nets routed again (runs/reset_2.rst)
 timing views             new Liberty, SPEF, LEF and netlist; the stream
                          ports keep revision 3's slacks within 0.2 ps
-scan                     revision 3's 16 chains, with ten flip-flops
-                         appended: chain 0 has 720 flip-flops and chain 14
-                         has 734; every other chain keeps its length and
-                         order
+scan                     the same 16 chains, with ten flip-flops appended:
+                         chain 1 has 724 flip-flops and chain 3 has 731;
+                         every other chain keeps its length and order
 =======================  ===================================================
 
 Software reads ID.VERSION first and uses SLOT_MODE only where it reads
@@ -463,30 +455,30 @@ both halves' INVERT, and reg_rst_n alone keeps them. ACTIVE_MODE tells
 which the running half uses. Where the eight instances of a chip mix
 revisions, only those of revision 4 can invert.
 
-A test program for revision 4 must load chains 0 and 14 at their new
-lengths. Chain 0 ends on u_ola.out_clip (spare_c34_sdfhx1_0), after
-u_ifft.u_stage_9.g_two_points.read_data[8], and chain 14 ends on the
-nine flip-flops below, in shift order, after revision 2's
-spare_c19_sdfhx1_0 (u_regs.u_core.tbl_wdata[30]). Every other flip-flop
-keeps its place, so revision 3's patterns for chains 1 to 13 and 15 apply
-unchanged. The chain report is among the views (scan_chains.rpt).
+A test program for revision 4 must load chains 1 and 3 at their new
+lengths. Chain 3 ends on the eight flip-flops below after
+u_ifft.u_stage_9.g_two_points.word[63], and chain 1 on the two after
+u_ifft.u_stage_9.g_two_points.word[33], in shift order. Every other
+flip-flop keeps its place, so revision 3's patterns for chains 0, 2 and 4
+to 15 apply unchanged. The chain report is among the views
+(scan_chains.rpt).
 
-=====  ====================  ============================
-Order  Spare                 Register
-=====  ====================  ============================
-1      spare_c32_sdfhx1_0    u_remap.invert[0]
-2      spare_c08_sdfhx1_0    u_remap.invert[1]
-3      spare_c02_sdfhx1_0    u_remap.pass_invert
-4      spare_c09_sdfhx1_0    u_remap.s6_conjugate
-5      spare_c15_sdfhx1_0    u_remap.weight_conjugate
-6      spare_c10_sdfhx1_0    u_weight.conjugate_1
-7      spare_c35_sdfhx1_0    u_weight.conjugate_2
-8      spare_c16_sdfhx1_0    u_weight.conjugate_3
-9      spare_c30_sdfhx1_0    u_regs.u_core.sticky[4]
-=====  ====================  ============================
+=====  =====  ====================  ============================
+Chain  Order  Spare                 Register
+=====  =====  ====================  ============================
+3      1      spare_c33_sdfhx1_0    u_remap.invert[0]
+3      2      spare_c08_sdfhx1_0    u_remap.invert[1]
+3      3      spare_c09_sdfhx1_0    u_remap.pass_invert
+3      4      spare_c03_sdfhx1_0    u_remap.s6_conjugate
+3      5      spare_c15_sdfhx1_0    u_remap.weight_conjugate
+3      6      spare_c35_sdfhx1_0    u_weight.conjugate_1
+3      7      spare_c10_sdfhx1_0    u_weight.conjugate_2
+3      8      spare_c16_sdfhx1_0    u_weight.conjugate_3
+1      1      spare_c34_sdfhx1_0    u_ola.out_clip
+1      2      spare_c30_sdfhx1_0    u_regs.u_core.sticky[4]
+=====  =====  ====================  ============================
 
-The scan inputs keep +9.0 ps of hold at FF inside the block, 0.2 ps less
-than in revision 3 on the same path (scan_in[11]). The spare list
-(bhangra_css.spares) marks the 32 spare cells in use.
+The scan inputs keep +13.4 ps of hold at FF inside the block. The
+spare list (bhangra_css.spares) marks the 27 spare cells in use.
 Every cluster keeps a free flip-flop, so a later metal-only change finds
 one within 36 um of every standard cell.

@@ -536,23 +536,26 @@ A request that is pending while the handshake is in reset stays pending,
 with reg_ack low, and is carried out once both sides are out of reset. A
 request whose acknowledge the reset cut off is held by the master and taken
 again. The reg_clk side marks a request that it takes while the previous
-one is unanswered and reg_req has stayed high. The clk side records a write
-that the reset cut off after it was carried out, or while it waited at the
-table bus, which completes it anyway. The record is kept through reg_rst_n
-and cleared by rst_n and by the next access. A marked request that equals
-the recorded write in reg_we, reg_addr and reg_wdata goes to an unmapped
-address, so it is acknowledged and has no effect, and the write is carried
-out once. Without that rule, a table write that a switch separates from its
-repeat would land in both halves. A read is carried out again, and after
-rst_n a held write is carried out on the reset map.
+one is unanswered and reg_req has stayed high. A write is carried out at
+the clk edge at which it leaves DECODE out of reset: a local write takes
+effect, and a table write is placed on the table bus, which completes it
+even if a reset follows. The clk side keeps the address and data of the
+last write that it carried out. A marked write that equals the kept one in
+reg_addr and reg_wdata goes to an unmapped address, so it is acknowledged,
+has no effect and leaves the record as it is. The record is cleared by
+rst_n and whenever cross_req rises for any other request, also while the
+clk side is in reset. cross_req stays high for at least one reg_clk cycle,
+so the clk side sees every request that the reg_clk side takes, including
+one that a reset keeps it from carrying out. A write is therefore carried
+out exactly once over any number of resets, and a write that was never
+carried out is never acknowledged. Without the rule, a table write that a
+switch separates from its repeat would land in both halves. A read is
+carried out again, and after rst_n a held write is carried out on the reset
+map.
 
 A table access that a reset cut off while the remap held its acknowledge
 keeps the table bus until the pass boundary. The next table access waits for
-it, and other accesses go ahead. If a write to STATUS or SCRATCH is taken in
-that time and is itself cut off by a second reset, its repeat is carried out
-again, because the recorded write is compared with the table bus registers,
-which still hold the table access. A repeated STATUS write clears again any
-bit set between the two.
+it, and other accesses go ahead.
 
 10.3 Modes
 ----------
@@ -670,8 +673,7 @@ the script may do.
 =====================  =======================================================
 Item                   Revision 2
 =====================  =======================================================
-RTL                    as frozen in section 14, with the register port's
-                       reset change of section 10.2 (section 15.4)
+RTL                    as frozen in section 14
 clock tree             every cell of the base, in place and size
 macros                 places and orientations of the base
 port registers         clock leaves and scan positions of the base, also for
@@ -694,22 +696,6 @@ file of revision 2, eco/bhangra_css.pins, from its layout. Both revisions
 must pass sign-off, each at its own pins and budgets. The base is judged
 by signoff/bhangra_css.toml and revision 2 by
 signoff/bhangra_css_eco.toml.
-
-15.4 Register port reset change
--------------------------------
-
-Revision 2 carries the register port's reset handling of section 10.2,
-like every other level. It is added by an all-layer ECO on revision 2 as
-released in 1.7, which build/r17 and build/eco rebuild from that
-release's RTL and constraints, and revisions 3 and 4 stand on the
-result. The change adds eight registers: the reg_clk side's released,
-unanswered and cross_repeat as new cells, and the clk side's seen flag,
-cut_write and tbl_wdata[30:28] on five spare flip-flops. All eight join
-the scan chains of their clocks (chain 14 and chain 15). The clock tree,
-ports, macros and outline are kept, and the new reg_clk cells hang on
-existing leaves of the reg_clk tree. The method and its figures are in
-doc/floorplan.rst section 20. make rev2 builds the level into
-build/rev2, which signoff/bhangra_css_eco.toml judges.
 
 16. Revision 3
 ==============
@@ -1742,10 +1728,9 @@ levels
 ------------------
 
 Every register of the change is a spare flip-flop (SDFHx1), which the
-clock tree already reaches. After revisions 2 and 3, 65 of the 72 spare
-flip-flops are free. The change takes at most one from a cluster, and
-only from clusters that no earlier change uses, so every cluster keeps a
-free flip-flop and a later metal-only
+clock tree already reaches. After revision 3, 70 of the 72 spare
+flip-flops are free, two a cluster. The change takes at most one from a
+cluster, so every cluster keeps a free flip-flop and a later metal-only
 change finds a register within 36 um of every standard cell. The logic
 in front of them is new standard cells in free sites of their own cone.
 At most 1,500 standard cells are added, removed, resized or moved in
@@ -1756,8 +1741,9 @@ u_regs.u_core.sticky[4]) and the eight that revision 4 takes into use
 join the nearest clk chain. Each is appended after that chain's last
 flip-flop, ahead of scan_out, with its scan enable from the nearest
 scan_en buffer, so no earlier flip-flop changes its chain, its position
-or its scan neighbour. The method and the figures of the change are in
-doc/floorplan.rst section 19 and runs/rev4_1.rst.
+or its scan neighbour. The method is recorded in runs/rev4_1.rst, and the
+figures of the present layout in doc/floorplan.rst section 19 and
+runs/reset_2.rst.
 
 21.7 Build and sign-off
 -----------------------

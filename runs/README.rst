@@ -115,6 +115,19 @@ reset-so-1    low-power           sign-off      +35.4   0       +7.0   --       
 reset-so-1    eleven-macro        sign-off      +30.8   0       +7.8   --        0      9,567     reset_1.rst
 reset-so-1    revision 4          sign-off      +42.7   0       +8.8   --        0      9,399     reset_1.rst
 clone-1       eight, clean clone  final         --      --      --     --        --     --        reset_1.rst
+repeat-1      base, 54,959 cells  final         +30.0   0       +8.9   --        0      --        reset_2.rst
+repeat-1      rev2 + 50 cells     ECO final     +30.0   0       +8.9   --        0      --        reset_2.rst
+repeat-1      rev3, table found   final         +30.0   0       +8.9   --        0      --        reset_2.rst
+repeat-1      rev3 + 97 cells     ECO final     +30.0   0       +8.9   --        0      --        reset_2.rst
+repeat-so-0   base, older GDS     sign-off      +37.3   0       +8.6   --        --     9,364     reset_2.rst
+repeat-so-1   base                sign-off      +37.3   0       +8.6   --        0      9,364     reset_2.rst
+repeat-so-1   revision 2          sign-off      +37.3   0       +8.6   --        0      9,370     reset_2.rst
+repeat-so-1   revision 3          sign-off      +37.3   0       +8.6   --        0      9,370     reset_2.rst
+repeat-so-1   grade 1100          sign-off      +36.1   0       +8.1   --        0      9,518     reset_2.rst
+repeat-so-1   compact             sign-off      +28.6   0       +8.2   --        0      9,405     reset_2.rst
+repeat-so-1   low-power           sign-off      +30.1   0       +2.6   --        0      9,539     reset_2.rst
+repeat-so-1   eleven-macro        sign-off      +36.8   0       +8.6   --        0      9,599     reset_2.rst
+repeat-so-1   revision 4          sign-off      +37.3   0       +8.6   --        0      9,380     reset_2.rst
 ============  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

@@ -5,6 +5,11 @@ bhangra-css register port reset runs
 1. Runs
 =======
 
+These runs made the layouts up to commit 1853c49, whose documents the
+sections below cite. Revisions 2 to 4 of these runs stand on release
+1.7's base. runs/reset_2.rst replaces them with revisions on the present
+base.
+
 The register port's handshake broke three rules of the interface after a
 short reset pulse, a reset with reg_clk stopped, and a cut-off table
 write around a switch (doc/spec.rst section 10.2 gives the rules the RTL
