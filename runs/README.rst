@@ -128,6 +128,7 @@ repeat-so-1   compact             sign-off      +28.6   0       +8.2   --       
 repeat-so-1   low-power           sign-off      +30.1   0       +2.6   --        0      9,539     reset_2.rst
 repeat-so-1   eleven-macro        sign-off      +36.8   0       +8.6   --        0      9,599     reset_2.rst
 repeat-so-1   revision 4          sign-off      +37.3   0       +8.6   --        0      9,380     reset_2.rst
+clone-2       eight, clean clone  final         --      --      --     --        --     --        reset_2.rst
 ============  ==================  ============  ======  ======  =====  ========  =====  ========  =========================
 
 The synthesis slack is the synthesis tool's estimate of the layout. The

@@ -34,6 +34,8 @@ repeat-so-1     whole sign-off run of each level of repeat-1 with --record,
                 one at a time
 repeat-own-1    the own checks of each level of repeat-1, and the own port
                 query on each with its sign-off run's extraction
+clone-2         the eight layouts of repeat-1 rebuilt in a clean checkout of
+                b8395ed with an empty HOME
 ==============  =============================================================
 
 2. The faults and the mend
@@ -124,7 +126,8 @@ eleven-macro    2725a1b7    +28.8       +9.3      laid out again
 
 The own checks rebuilt revisions 3 and 4 once more after a checkout that
 renewed the dates of their scripts, and both came out with the same
-sums.
+sums. clone-2 rebuilt all eight layouts in a clean checkout of b8395ed
+with an empty HOME, in 798 s, to the same SHA-256 sums as above.
 
 4. Sign-off and own checks
 ==========================
