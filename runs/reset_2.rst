@@ -185,9 +185,9 @@ All 88 own checks of repeat-own-1 passed: 9 for the base, 10 for
 revision 2, 12 for revision 3, 11 for each of the grade and the three
 derivatives, and 13 for revision 4. Revision 2's own proof is again the
 equivalence checker's search from its routed netlist, which proved it in
-31 s. The same search from revision 3's routed netlist ended without an
-answer after 870 s, while sign-off runs shared the machine, and revision
-4's was stopped. Revision 4's port query first failed on the extraction
+31 s. The same search from the routed netlists of revisions 3 and 4
+ended without an answer (exit 2): revision 3's after 870 s beside the
+sign-off runs and after 687 s alone, revision 4's after 842 s. Revision 4's port query first failed on the extraction
 of the earlier sign-off run, which names nets that the new layout lacks
 (STA-0100), and passed on repeat-so-1's. The own port query gave the
 figures below, against the project's +8 ps of scan-input hold for the
@@ -210,7 +210,8 @@ revision 4    +13.4            +273.1            +173.1
 5. Open
 =======
 
-* Revisions 3 and 4 are proved only through their synthesis (section 4).
+* Revisions 3 and 4 are proved only through their synthesis, as their
+  direct searches ended without an answer (section 4).
 * Mutants 101, 102 and 112 stay survivors of the sign-off's count
   (section 4).
 * The reset bench's last four cases read only the ports and place their
